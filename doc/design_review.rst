@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed by reading, before any design work, by passes that were given only the requirements and the plan. A second reading of the plan later added the cases S1 to S5. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``) in the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With round-robin slot grants, port 1 can take the slot that port 0 counted on for an 8-byte payload placed three cycles earlier. The block then returns 12 cycles after the payload has left, and the aligner stays out of step from then on.
+     - high
+     - Each port owns one slot of every round unit at fixed phases, and the scheduler requests its blocks only in its own slots, so grants are known at placement.
+     - ``test=short_phase``, and the engine's assertion on requests outside the port's slot
+   * - R2
+     - Requesting all 94 blocks of a 1,500-byte payload at placement leaves about 77 blocks, some 10 kbit per port, waiting in the aligner.
+     - medium
+     - Each block is requested only when its first byte is within the issue window, so the aligner holds at most four blocks.
+     - ``test=long`` and the aligner's occupancy assertion in every run
+   * - R3
+     - A throughput figure that counts only payload bytes can never reach 1.0 (at most about 0.87), and one that counts every lane byte reads 1.0 even when the scheduler throttles.
+     - medium
+     - The figure counts matched lane bytes less idle fill that the frame rules do not require.
+     - ``test=workload``, ``test=worst_short``, and the two-unit run of ``test=worst_short``, which must read below 1.0 with every byte matched
+   * - R4
+     - A select flop on raw ``lclk`` checked against ``sclk`` gives edges 7.5 ps apart, a synthesized mux maps to AO22 with no gating check, and a select flop on ``sclk`` never resets in ``func`` and can hold LCLK off.
+     - high
+     - The controller is a switch of instantiated AND and OR cells, its functional enable registered on the falling edge of its own clock, its ``sclk`` enable a latch, both forced by ``test_mode`` low and kept off the chains.
+     - the gating-check count per controller and mode, the pulse-count simulation, and every bench run, which starts ``func`` from power-up with ``sclk`` stopped
+   * - R5
+     - An idle port with an empty map and no PLOAM has a 135,428-byte XGEM region, 4 modulo 8, so 8-byte idle frames leave 4 bytes that nothing can fill. Every map and PLOAM count gives the same.
+     - high
+     - The frame filling rules never leave 4 bytes: a 12-byte idle frame or a fragment that fills the region exactly.
+     - ``test=frame_end``, with regions ending 4, 8, 12 and 16 bytes past the last whole SDU, idle and loaded
+   * - R6
+     - An FCLK reset that flushes the ring cuts a payload after its header has announced it. After an LCLK reset the write side commits the rest of a cut SDU as a whole one. A PCLK reset clears a PLOAM message that the lane is reading.
+     - medium
+     - An FCLK reset discards only the SDU being written, the rest of a cut SDU is discarded up to its last beat, and a committed PLOAM slot belongs to the lane until sent.
+     - ``test=lrst``, ``test=frst``, ``test=prst``, each with an access in the first cycle after the reset
+   * - R7
+     - A 4,097-byte SDU fills the 512-word ring without TLAST, no descriptor exists, and ``s_axis_tready`` stays low for both ports.
+     - medium
+     - An SDU longer than ``MAX_SDU`` (at most the ring) is accepted, discarded up to its last beat and counted.
+     - ``test=oversize``
+   * - R8
+     - With real clock-to-Q, setup and OCV on clock-to-Q, a round stage built to a 670 ps logic budget arrives 48 ps late before any clock tree.
+     - high
+     - The LCLK budget leaves about 600 ps of logic with LVT flops and no skew credit, and every stage is built to it.
+     - placed timing at SS in the flow through placement, and the record of the first synthesis
+   * - R9
+     - A tuned tree of this size shows about 300 ps of insertion in LVT, and with the controller and a long run from the pin the total passes 350 ps.
+     - medium
+     - SLVT clock buffers on M5 and M6 with a non-default rule, the controller next to its pin, and ``lclk`` at the middle of the south edge.
+     - the insertion and skew report after the first clock tree
+   * - R10
+     - Fed only at two edges, about 63 mA per rail needs an effective sheet resistance of 3.2 ohm per square, which stock straps miss (4.5% drop).
+     - medium
+     - Feed along all four edges, and derive the M7 strap width and pitch before placement.
+     - the sign-off IR-drop check with the edge feed points, and the strap derivation in the plan
+   * - R11
+     - With the macros' 6,460 um2 and 8 to 24% cell growth, the first outline lands at 57 to 62%, and the engine column between the key SRAMs is 27 um wide.
+     - medium
+     - A first die of about 212 x 132 um and an engine column of at least 45 um.
+     - the floorplan check in CI, and the congestion map and picture of the first placement
+   * - R12
+     - The cell ceiling of the limits allows three times the estimate, and choosing the round units by cell count looks like adding logic to reach a size.
+     - medium
+     - None. The ceiling bounds what synthesis settings alone do to the count, while the project tracks its own count at each synthesis. The requirements set the round units after trial synthesis, and the third unit serves the function by removing the idle fill of R3.
+     - the cell counts per unit recorded with the first synthesis
+   * - S1
+     - After a capture, the ``sclk`` enable, registered on the falling edge of ``sclk``, is still 0 at the first unload pulse, so LCLK and FCLK flops miss it while PCLK flops shift, and chains crossing domains lose a bit.
+     - high
+     - The ``sclk`` enable is a latch transparent while ``sclk`` is low, and ``scan_en`` and the capture ports change only while ``sclk`` is stopped low.
+     - the load, capture and unload simulation of the clock controllers
+   * - S2
+     - After a 4-byte tail frame, an encrypted SDU placed one frame ahead has 20 cycles until its payload, while its keystream needs 25 or more.
+     - high
+     - The scheduler places up to 96 bytes ahead through an 8-record queue, and a frame is placed only where its first blocks return in time.
+     - ``test=frame_end`` and ``test=short_phase``, and the aligner's assertion on a missing block
+   * - S3
+     - An FCLK reset after beat 100 of 188 leaves beats 101 to 188 to be committed as a new 704-byte SDU, and discarding up to TLAST after a reset between SDUs loses a good one.
+     - medium
+     - An in-packet flag that only a reset of both domains clears. After either reset alone the rest is discarded up to TLAST only if the flag was set, and the source goes on with its SDU across the reset.
+     - ``test=frst`` and ``test=lrst``, each in mid-SDU and between SDUs
+   * - S4
+     - If idle counts against the figure only while a complete SDU waits, an ingress that accepts one word every 8 cycles sends 60% idle and still reads 1.0.
+     - medium
+     - The workload keeps SDUs offered for both ports through the window, and every idle byte there counts as lost unless rule 3 requires it.
+     - ``test=workload``
+   * - S5
+     - Map writes for frame N+2 after the commit for N+1 but before the page swap overwrite the committed map, and N+1 carries a mix of both.
+     - high
+     - A commit closes the page until the swap. Later writes and commits are ignored and counted, and ``bwm_open`` shows when the page is open.
+     - ``test=control``

@@ -1,0 +1,226 @@
+Weft-TC design plan
+===================
+
+Weft-TC is a two-port XGS-PON OLT downstream framer for ASAP7. Each port builds the 125 us downstream PHY frame on a byte lane at 1244.16 MHz, one byte per LCLK cycle, and encrypts XGEM payloads with AES-128 in counter mode. Payload arrives from the traffic manager on one 64-bit AXI4-Stream at 1000 MHz. The design is one flat block, ``weft_tc``, of about 50,000 cells and 12 SRAMs. What is seen at the ports and registers is specified in the Weft-TC interface document. This document holds the units, their pipelines and the internal interfaces, the memories, the clocking, the floorplan and the derivation of the main sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Clock
+     - Function
+   * - ``ingress_buffer``
+     - ``u_ingress``
+     - FCLK write, LCLK read
+     - AXI4-Stream slave, four two-clock 128x64 register files per port forming a 512-word ring, descriptors committed on TLAST, byte streams towards the packers
+   * - ``placement_scheduler``
+     - ``u_sched0``, ``u_sched1``
+     - LCLK
+     - Places XGEM frames, applies the frame filling rules, drops SDUs without a key, and requests keystream blocks in the port's engine slots
+   * - ``key_store``
+     - ``u_key0``, ``u_key1``
+     - LCLK
+     - The port's 256x128 key SRAM and its 256 loaded flags
+   * - ``keystream_engine``
+     - ``u_engine``
+     - LCLK
+     - ``ROUND_UNITS`` iterated AES-128 round units with on-the-fly key expansion
+   * - ``keystream_aligner``
+     - ``u_aligner0``, ``u_aligner1``
+     - LCLK
+     - Holds returned keystream blocks, XORs the payload bytes, lane output register
+   * - ``frame_packer``
+     - ``u_packer0``, ``u_packer1``
+     - LCLK
+     - Frame timing, synchronization block, framing header from its 256x64 map SRAM and the PLOAM queue, XGEM headers with HEC, payload, padding, idle frames, parity positions
+   * - ``apb_regs``
+     - ``u_apb``
+     - PCLK
+     - APB slave, PCLK registers, key staging, PLOAM slots, handshakes towards the other domains
+   * - ``lclk_regs``, ``fclk_regs``
+     - ``u_lregs``, ``u_fregs``
+     - LCLK, FCLK
+     - Registers and counters of those domains, reached through a synchronized request and acknowledge
+   * - ``clock_controller``
+     - ``u_lclk_ctrl``, ``u_fclk_ctrl``
+     - own clock, SCLK
+     - Glitch-free switch between the functional clock and ``sclk``, and the capture pulse gate
+   * - ``clock_test_mux``
+     - ``u_pclk_mux``
+     - PCLK, SCLK
+     - PCLK test mux
+
+Every SRAM, clock cell and synchronizer is instantiated through a wrapper (``sram_*``, ``clock_*``, ``sync_*``). Each domain's reset passes through ``sync_reset`` and is then used synchronously.
+
+Lane pipeline
+-------------
+
+The packer's front decides, in every lane cycle, which byte the lane sends a fixed number of cycles later. It keeps the lane cycle counter of the PHY frame and the XGTC offset of the next data byte, and it pops placed frames from the scheduler's queue. The aligner XORs a payload byte with its keystream byte and registers the result in the lane output register. The scheduler works ahead of the front in XGTC offsets. Its lead is the distance from the front's offset to the scheduler's pointer, counted across the frame boundary, and it is never more than the time left, because the synchronization block and the parity positions only add time.
+
+Placement
+~~~~~~~~~
+
+The scheduler's pointer is the offset of the next frame to place, with a bit that tells whether it is in the front's XGTC frame or the next. Each placement adds the frame's length to the pointer and compares the result with the end of the XGTC frame in one cycle (the 18-bit add and compare that the requirements fix). When the region is full, the pointer moves to the next frame's first XGEM offset, which is known once that frame's header has been frozen.
+
+A placed frame record holds the kind (SDU frame or idle), the frame length, PLI, key index, XGEM port-ID and LF. The queue between scheduler and packer holds 8 records.
+
+The scheduler places an SDU frame when all of these hold:
+
+1. a descriptor (or the rest of a fragmented SDU) waits and its key is loaded,
+2. the queue has room and the lead is below the cap of 96 bytes,
+3. no keystream block of an earlier frame is still waiting for its slot,
+4. the payload's first byte has a lead of at least the keystream lead plus the cycles to the port's next slot, and, where the payload reaches a second 16-byte block, that block has a lead of at least the same plus one slot period.
+
+It places an idle frame when the lead falls below 16 and no SDU frame can be placed. An SDU whose key is not loaded, or whose key index is 3, is discarded at the head of the queue: the scheduler takes its descriptor with the drop flag, and the buffer skips its bytes.
+
+When the port is idle the lead stays between 16 and 24 bytes. A waiting SDU is then placed in the cycle before one of its slots, with its payload 22 to 24 bytes ahead, so its first payload byte leaves the lane 25 to 27 cycles after placement (see `Latency`_). Under load SDUs are placed back to back as soon as the conditions hold.
+
+Keystream requests
+~~~~~~~~~~~~~~~~~~
+
+Every payload of an encrypted SDU frame needs one keystream block for each 16-byte block index that it touches. Blocks are never shared between frames, so a 16-byte block that holds the end of one payload and the start of the next gets two AES blocks. The scheduler queues the blocks of each placed frame in order. At each of its port's slots it issues the head block if the lead of that block's first payload byte is at most the issue window. The window is the keystream lead plus two slot periods. A block is thus entered as late as its first byte allows, and the aligner holds at most four blocks.
+
+The key of the head request, or of the waiting descriptor while no request is queued, is read from the key SRAM ahead of time, so that it is in the SRAM's output register at the slot.
+
+Keystream engine
+~~~~~~~~~~~~~~~~
+
+A round unit computes one AES round in two pipeline stages, split inside the S-box, and keeps two blocks in flight. The round key is expanded beside the state. Each unit yields a block every 10 cycles. Each port owns one of the two slots of every unit, at fixed phases of a 20-cycle counter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ROUND_UNITS``
+     - Port 0 slots
+     - Port 1 slots
+     - Port share, blocks per cycle
+   * - 2
+     - 0, 10
+     - 5, 15
+     - 1/10
+   * - 3
+     - 0, 7, 14
+     - 5, 11, 18
+     - 3/20
+
+A block entered in slot cycle s leaves the engine registered in cycle s + 22. The demand of one port is 1/16 of a block per cycle for long payloads and 1/8 for 8-byte payloads that straddle a block boundary. Three units cover the worst case. With two units the scheduler's condition 3 holds back short SDUs and places idle frames ahead of them.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - LCLK cycles
+   * - placement, in the cycle before a slot
+     - 1
+   * - counter block and entry (key read ahead from the descriptor), initial AddRoundKey
+     - 1
+   * - 10 rounds of 2 stages
+     - 20
+   * - engine output register to aligner
+     - 1
+   * - XOR and lane register
+     - 1
+   * - total, against 27
+     - 24
+
+The remaining cycles leave room for the placement to fall 1 to 3 cycles before the slot.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Clocks
+     - Contents
+   * - ingress ring
+     - ``fakeregfile_128x64``
+     - 8 (4 per port)
+     - write FCLK, read LCLK
+     - payload words
+   * - keys
+     - ``fakeram_256x128``
+     - 2
+     - LCLK
+     - 128 ONUs by 2 key indices (address ONU times 2 plus key index less 1)
+   * - bandwidth map
+     - ``fakeram_256x64``
+     - 2
+     - LCLK
+     - two pages of 128 allocation structures
+
+The kit ships these with typical-only Liberty and abstract views, so every figure that rests on them is an estimate. The project's own models stand behind the wrappers. SRAM outputs are registered with no logic in front, and every wrapper holds the enables low while ``scan_en`` is 1.
+
+Clock domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Scheme
+   * - ring write pointer and descriptor count
+     - FCLK to LCLK
+     - Gray-coded pointers through ``sync_bit``
+   * - descriptor words
+     - FCLK to LCLK
+     - flops written before the pointer moves, read after it has been synchronized
+   * - ring read pointer
+     - LCLK to FCLK
+     - Gray-coded pointer
+   * - register requests
+     - PCLK to LCLK and FCLK
+     - four-phase request and acknowledge, address and data held stable
+   * - key staging
+     - PCLK to LCLK
+     - held stable during the ``KEY_LOAD`` request
+   * - PLOAM slots
+     - PCLK to LCLK
+     - commit and release toggles, message flops held while the lane owns them
+   * - reset status
+     - each domain to the others
+     - ``sync_bit``
+
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one period of the faster clock, with its hold path false.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Pin edge
+     - Sinks
+   * - ``lclk``
+     - 803.75 ps
+     - south, middle
+     - scheduler, engine, aligner, packer, key and map SRAMs, read side of the ring
+   * - ``fclk``
+     - 1,000 ps
+     - west
+     - ingress write side, ring write ports
+   * - ``pclk``
+     - 10 ns
+     - south
+     - APB registers, PLOAM slots, key staging
+   * - ``sclk``
+     - 10 ns
+     - south
+     - every scan flop in ``shift``
+
+Each domain resets synchronously from its own pin through ``sync_reset``. The state that a crossing owns jointly (the ingress in-packet flag and the PLOAM commit and release toggles) is cleared only when both domains are in reset, so that a reset of one domain alone neither cuts nor repeats a packet or message.
+
+The modes are ``func``, ``shift`` and ``capture``. Each clock controller is a glitch-free switch of instantiated AND and OR cells. The functional clock's enable is registered on its falling edge and comes from a register, so a gating check is inferred and lies within one clock. The ``sclk`` enable is a latch that is transparent while ``sclk`` is low, so the first ``sclk`` pulse after ``scan_en`` rises already shifts. ``test_mode`` low forces the functional enable on and the scan enable off without any clock. The controllers' select flops and latches stay off the scan chains.
