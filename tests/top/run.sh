@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# usage: tests/top/run.sh [bench ...]
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+out=${BUILD_DIR:-$root/build/top}
+platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
+seed=${SEED:-1}
+cells=$platform/verilog/stdcell
+
+# the whole design, with the kit's cell models behind the clock wrappers and
+# the project's memory models behind the SRAM wrappers
+sources=(
+  "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
+  "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+  "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  "$root"/models/*.sv
+  "$root"/rtl/*_pkg.sv
+)
+for file in "$root"/rtl/*.sv; do
+  case $file in
+    *_pkg.sv) ;;
+    *) sources+=("$file") ;;
+  esac
+done
+
+benches=("$@")
+if [ ${#benches[@]} -eq 0 ]; then
+  benches=(bridge_tb top_tb)
+fi
+
+mkdir -p "$out"
+passed=0
+failed=0
+
+for bench in "${benches[@]}"; do
+  log=$out/$bench.log
+  if ! verilator --binary --timing --assert -j 4 --timescale 1ps/1fs \
+      -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
+      --x-assign unique --x-initial unique \
+      --top-module "$bench" -Mdir "$out/$bench" -I"$here" \
+      "${sources[@]}" "$here/$bench.sv" > "$out/$bench.build.log" 2>&1; then
+    echo "$bench: build failed, see $out/$bench.build.log"
+    failed=$((failed + 1))
+    continue
+  fi
+
+  timeout 300 "$out/$bench/V$bench" +verilator+rand+reset+2 +verilator+seed+"$seed" > "$log" 2>&1
+  status=$?
+  grep -E '^(FAIL|stress)' "$log"
+
+  result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
+  if [ -z "$result" ]; then
+    echo "$bench: no result line (exit $status), see $log"
+    failed=$((failed + 1))
+    continue
+  fi
+  echo "$bench: $result"
+  read -r bench_passed _ bench_failed _ <<< "$result"
+  passed=$((passed + bench_passed))
+  failed=$((failed + bench_failed))
+  if [ "$status" -ne 0 ] && [ "$bench_failed" -eq 0 ]; then
+    echo "$bench: exit $status, see $log"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
