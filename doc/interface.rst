@@ -317,6 +317,12 @@ Registers
      - RO
      - 0
      - Bit 0: LCLK domain out of reset. Bit 1: FCLK domain out of reset
+   * - 0x008
+     - ``CONFIG``
+     - PCLK
+     - RO
+     - 2
+     - Bits 3 to 0: round units in the keystream engine (``ROUND_UNITS``)
    * - 0x010 to 0x01C
      - ``KEY0`` to ``KEY3``
      - PCLK

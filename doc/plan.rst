@@ -107,7 +107,9 @@ A round unit computes one AES round in two pipeline stages, split inside the S-b
      - 5, 11, 18
      - 3/20
 
-A block entered in slot cycle s leaves the engine registered in cycle s + 22. The demand of one port is 1/16 of a block per cycle for long payloads and 1/8 for 8-byte payloads that straddle a block boundary. Three units cover the worst case. With two units the scheduler's condition 3 holds back short SDUs and places idle frames ahead of them.
+A block entered in slot cycle s leaves the engine registered in cycle s + 22.
+
+``ROUND_UNITS`` is 2. The first synthesis of the whole design gave 54,980 cells with two units and 59,708 with three, and two is the nearer to the planned 50,000. ``CONFIG`` reads the value back, so a testbench can tell which of the two it runs. The demand of one port is 1/16 of a block per cycle for long payloads and 1/8 for 8-byte payloads that straddle a block boundary. Three units cover the worst case. With two units the scheduler's condition 3 holds back short SDUs and places idle frames ahead of them.
 
 Latency
 ~~~~~~~

@@ -1,4 +1,6 @@
-module apb_regs (
+module apb_regs #(
+  parameter int ROUND_UNITS = 2
+) (
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -42,6 +44,7 @@ module apb_regs (
 
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] CONFIG = 12'h008;
   localparam logic [11:0] KEY0 = 12'h010;
   localparam logic [11:0] KEY_LOAD = 12'h020;
   localparam logic [11:0] PLOAM_COMMIT = 12'h300;
@@ -202,6 +205,10 @@ module apb_regs (
         end
         STATUS: begin
           local_data = {30'd0, fclk_target_ready, lclk_target_ready};
+          local_error = pwrite_q;
+        end
+        CONFIG: begin
+          local_data = {28'd0, 4'(ROUND_UNITS)};
           local_error = pwrite_q;
         end
         KEY0, KEY0 + 12'h4, KEY0 + 12'h8, KEY0 + 12'hc: begin

@@ -1,7 +1,7 @@
 module weft_tc
   import weft_pkg::*;
 #(
-  parameter int ROUND_UNITS = 3
+  parameter int ROUND_UNITS = 2
 ) (
   input  logic        lclk,
   input  logic        fclk,
@@ -214,7 +214,9 @@ module weft_tc
   logic [127:0]           load_key;
   logic [1:0]             load_done;
 
-  apb_regs u_apb (
+  apb_regs #(
+    .ROUND_UNITS (ROUND_UNITS)
+  ) u_apb (
     .clk                    (pclk_core),
     .rst_n                  (pclk_rst_n),
     .apb_psel               (apb_psel),
