@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# usage: tools/xcheck/run.sh [source tree]
+# the source tree holds design.json, rtl/ and models/ and is the repository by default
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+tree=${1:-$root}
+out=${BUILD_DIR:-$root/build/xcheck}
+platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
+cells=$platform/verilog/stdcell
+seed=${SEED:-1}
+limit=${TIME_LIMIT:-1200}
+
+fail() {
+  echo "$1"
+  echo "0 passed, 1 failed"
+  exit 1
+}
+
+command -v poppy > /dev/null || fail "poppy is not on the path"
+[ -f "$tree/design.json" ] || fail "no design.json in $tree"
+tree=$(cd "$tree" && pwd)
+mkdir -p "$out" || fail "cannot make $out"
+
+# kit cells behind the clock wrappers, memory models, then the design in its own order
+sources=(
+  "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
+  "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+  "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  "$tree"/models/*.sv
+)
+design=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+  "$tree/design.json") || fail "cannot read the file list of $tree/design.json"
+while read -r file; do
+  sources+=("$tree/$file")
+done <<< "$design"
+sources+=("$here/xcheck_tb.sv")
+
+list=$out/files.f
+: > "$list"
+for file in "${sources[@]}"; do
+  [ -f "$file" ] || fail "missing source $file"
+  echo "$file" >> "$list"
+done
+
+log=$out/xcheck.log
+timeout "$limit" poppy sim -f "$list" --top xcheck_tb --seed "$seed" \
+  --threads 4 --build-threads 4 > "$log" 2>&1
+status=$?
+grep -E '^(MISS|FAIL)' "$log"
+
+result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
+if [ -z "$result" ]; then
+  tail -n 20 "$log"
+  fail "no result line (exit $status), see $log"
+fi
+read -r passed _ failed _ <<< "$result"
+
+# assertions of the design itself, which fail on unknown values too
+assertions=$(grep '^ERROR' "$log" | grep -v -c 'xcheck_tb\.sv')
+if [ "$assertions" -gt 0 ]; then
+  awk '/^ERROR/ { keep = !/xcheck_tb\.sv/ } keep && /^(ERROR|  )/ { print } !/^(ERROR|  )/ { keep = 0 }' \
+    "$log" | head -n 20
+  echo "FAIL $assertions assertion errors of the design"
+  failed=$((failed + 1))
+elif [ "$status" -ne 0 ] && [ "$failed" -eq 0 ]; then
+  echo "exit $status without a failed check, see $log"
+  failed=$((failed + 1))
+else
+  passed=$((passed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
