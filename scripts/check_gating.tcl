@@ -1,0 +1,148 @@
+# run by scripts/check_gating.sh, which sets MODE, DESIGN, ROWS and PLATFORM_DIR
+set mode $::env(MODE)
+set design $::env(DESIGN)
+set platform_dir $::env(PLATFORM_DIR)
+set top weft_tc
+
+# libraries by corner
+set corners {SS FF}
+define_corners {*}$corners
+set nldm $platform_dir/lib/NLDM
+set macros {fakeregfile_128x64 fakeram_256x128 fakeram_256x64}
+foreach corner $corners {
+  foreach vt {LVT RVT} {
+    foreach {family date} {AO 211120 OA 211120 SIMPLE 211120 INVBUF 220122} {
+      read_liberty -corner $corner $nldm/asap7sc7p5t_${family}_${vt}_${corner}_nldm_$date.lib.gz
+    }
+    read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  # the memories have a typical view only, which serves both corners
+  foreach macro $macros {
+    read_liberty -corner $corner $nldm/$macro.lib
+  }
+}
+
+# design
+if {[string match *.def $design]} {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  foreach macro $macros {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  read_def $design
+} else {
+  read_verilog $design
+  link_design $top
+}
+read_sdc constraints/weft_tc_$mode.sdc
+
+# switch cells and the modes in which each must pass a clock
+# The controllers' enables come from a register or a latch, so each of their AND
+# cells that passes a clock must have a gating check. The pclk mux selects with
+# test_mode itself, which is static in every mode.
+set switches {
+  u_lclk_ctrl controller {u_func_gate {func capture} u_scan_gate shift u_clock_or {func shift capture}}
+  u_fclk_ctrl controller {u_func_gate {func capture} u_scan_gate shift u_clock_or {func shift capture}}
+  u_pclk_mux  mux        {u_pclk_gate func u_sclk_gate {shift capture} u_clock_or {func shift capture}}
+}
+set gate_pins {}
+foreach {switch kind cells} $switches {
+  foreach {cell clocked_modes} $cells {
+    set found [get_cells -quiet -hierarchical $switch?$cell?u_cell]
+    set instance($switch,$cell) $found
+    if {[llength $found] == 1} {
+      lappend gate_pins {*}[get_pins -of_objects $found -filter "direction == input"]
+    }
+  }
+}
+
+# inferred gating checks, worst slack and count per cell, corner and check
+foreach corner $corners {
+  foreach {delay check} {max setup min hold} {
+    set paths [find_timing_paths -to $gate_pins -path_delay $delay -scenes $corner \
+      -group_path_count 100000 -endpoint_path_count 16]
+    foreach path $paths {
+      if {![$path is_gated_clock]} {
+        continue
+      }
+      set pin [$path pin]
+      set name [get_full_name [$pin instance]]
+      set key $name,$corner,$check
+      set slack [get_property $path slack]
+      lappend inferred($key) [get_full_name $pin]/[$path end_transition]
+      if {![info exists worst($key)] || $slack < $worst($key)} {
+        set worst($key) $slack
+      }
+    }
+  }
+}
+
+# one row per cell and corner
+set rows [open $::env(ROWS) w]
+foreach {switch kind cells} $switches {
+  foreach {cell clocked_modes} $cells {
+    foreach corner $corners {
+      set found $instance($switch,$cell)
+      set slack {setup - hold -}
+      set count 0
+      set failures {}
+      set notes {}
+      if {[llength $found] != 1} {
+        lappend failures "[llength $found] cells match $switch?$cell?u_cell"
+      } else {
+        set name [get_full_name $found]
+        set master [get_property $found ref_name]
+        set is_and [string match AND* $master]
+        if {!$is_and && ![string match OR* $master]} {
+          lappend failures "$master is neither an AND nor an OR cell"
+        }
+        set missing {}
+        foreach check {setup hold} {
+          set key $name,$corner,$check
+          if {![info exists worst($key)]} {
+            lappend missing $check
+            continue
+          }
+          dict set slack $check [format %.1f $worst($key)]
+          incr count [llength [lsort -unique $inferred($key)]]
+          if {$worst($key) < 0} {
+            lappend failures "negative $check slack"
+          }
+        }
+
+        set output [get_pins -of_objects $found -filter "direction == output"]
+        set clocks [lsort -unique [lmap clock [get_property $output clocks] {get_name $clock}]]
+        set enables {}
+        foreach pin [get_pins -of_objects $found -filter "direction == input"] {
+          if {[llength [get_property $pin clocks]] == 0} {
+            lappend enables $pin
+          }
+        }
+        if {[llength $clocks] == 0} {
+          if {$mode in $clocked_modes} {
+            lappend failures "passes no clock"
+          } else {
+            lappend notes "no clock at the output"
+          }
+        } elseif {$is_and && [llength $missing] > 0} {
+          set static [expr {[llength $enables] == 1 \
+            && [sta::pin_sim_logic_value [lindex $enables 0]] in {0 1}}]
+          if {$kind eq "mux" && $static} {
+            lappend notes "passes [join $clocks ,] with a constant select"
+          } else {
+            set what [expr {[llength $missing] == 2 ? "gating checks" : "a gating $missing check"}]
+            lappend failures "passes [join $clocks ,] without $what"
+          }
+        } elseif {$count == 0} {
+          lappend notes "passes [join $clocks ,], no gating check inferred"
+        }
+      }
+      set status [expr {[llength $failures] ? "FAIL" : "pass"}]
+      puts $rows [join [list $switch $cell $mode $corner {*}[dict values $slack] $count $status \
+        [join [concat $failures $notes] "; "]] \t]
+    }
+  }
+}
+puts $rows end
+close $rows
