@@ -190,10 +190,10 @@ Frame filling
 Each port sends its SDUs in the order in which they were committed. Let R be the bytes left in the XGEM region of the current frame and L = 8 + 4 ceil(S / 4) the length of a frame carrying the S bytes still to send of the next SDU. The scheduler places:
 
 1. the whole rest of the SDU if L = R or L <= R - 8;
-2. otherwise, if R >= 12, a fragment exactly R bytes long with R - 8 payload bytes and LF = 0, and the rest of the SDU at the start of the next frame's XGEM region;
-3. otherwise (R = 8), an 8-byte idle frame.
+2. otherwise, if L > R and R >= 12, a fragment exactly R bytes long with R - 8 payload bytes and LF = 0, and the rest of the SDU at the start of the next frame's XGEM region;
+3. otherwise (L = R - 4, or R = 8), an 8-byte idle frame, after which the rules apply again.
 
-Without an SDU to send it places an idle frame of 12 bytes when R = 12, and of 8 bytes otherwise. R is never left at 4, which no XGEM frame can fill. Idle frames are also placed where the keystream for an SDU's first blocks cannot be ready in time (see `Throughput`_), and SDUs are never reordered.
+Without an SDU to send it places an idle frame of 12 bytes when R = 12, and of 8 bytes otherwise. R is never left at 4, which no XGEM frame can fill. An SDU with L = R - 4 would leave 4 bytes whole and cannot be cut to fill R, so the 8-byte idle frame of rule 3 comes first and the SDU is then fragmented to fill the rest. Idle frames are also placed where the keystream for an SDU's first blocks cannot be ready in time (see `Throughput`_), and SDUs are never reordered.
 
 Encryption
 ~~~~~~~~~~
@@ -214,7 +214,7 @@ When the bit is cleared the lane stops taking SDUs, completes any SDU already be
 Throughput
 ~~~~~~~~~~
 
-A lane emits one byte in every cycle. With three round units, a lane whose port always has a committed SDU waiting places no idle XGEM frame except the 8-byte one that rule 3 requires. With two round units, short encrypted SDUs whose blocks arrive faster than the port's share of the keystream engine get idle frames placed ahead of them.
+A lane emits one byte in every cycle. With three round units, a lane whose port always has a committed SDU waiting places no idle XGEM frame except the 8-byte ones that rule 3 requires. With two round units, short encrypted SDUs whose blocks arrive faster than the port's share of the keystream engine get idle frames placed ahead of them.
 
 A frame's first payload byte leaves the lane at most 27 lane cycles after the frame is placed, when nothing else lies between the placement and the payload. This bound is checked inside the design, since placement is not seen at the ports.
 
