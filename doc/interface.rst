@@ -209,7 +209,7 @@ Lane start, stop and frame phase
 
 A lane runs while its bit in ``LANE_CTRL`` is 1. When the bit is set the lane starts at the first byte of codeword k = ``FRAME_PHASE`` (0 to 626). With k = 0 it starts with a whole PHY frame and ``sof``. With k > 0 the first frame is partial: the synchronization block, the framing header and the codewords before k are not sent, and XGEM frames fill the region from offset 216k. The superframe counter is 0 in the frame in which the lane starts and counts up by one at each later ``sof``. If the lane starts after the first full frame's freeze point, that header is frozen when the lane starts.
 
-When the bit is cleared the lane stops taking SDUs, completes any SDU already begun, fills the rest of the frame with idle XGEM frames and stops at the end of that PHY frame. SDUs still waiting stay in the buffer.
+When the bit is cleared the lane stops taking SDUs, completes any SDU already begun, fills the rest with idle XGEM frames and stops at the end of the last PHY frame whose header had been frozen, so a frozen map or PLOAM message is always sent. SDUs still waiting stay in the buffer. The first byte of a started lane leaves about 40 lane cycles after the ``LANE_CTRL`` write has reached the LCLK domain.
 
 Throughput
 ~~~~~~~~~~
@@ -261,7 +261,7 @@ All inputs are sampled on ``lclk``. Each port has two pages of 128 entries. Writ
 
 At most one write every second cycle is allowed for each port. A write in the cycle after another write for the same port is ignored and counted in ``MAP_IGNORED``. This bound lets the header's reads of the active page keep up, since the map memory has one port and writes take priority.
 
-``bwm_open`` is 0 while the LCLK domain is in reset and for a few cycles after, and writes are ignored then. A MAC must wait for ``bwm_open[p]`` to be 1.
+After an LCLK reset both pages are cleared to zero, which takes 256 cycles. ``bwm_open`` is 0 during the reset and the clearing, and writes are ignored then. A MAC must wait for ``bwm_open[p]`` to be 1.
 
 APB
 ---

@@ -68,6 +68,8 @@ The scheduler's pointer is the offset of the next frame to place, with a bit tha
 
 A placed frame record holds the kind (SDU frame or idle), the frame length, PLI, key index, XGEM port-ID and LF. The queue between scheduler and packer holds 8 records.
 
+Leads are counted in lane cycles until the front decides the byte, with the synchronization block, parity and start gaps included, because a lead counted in bytes lets blocks be issued up to a parity gap early (the aligner then reached five or six blocks). Only the cap of 96 is counted in bytes. The front is three cycles ahead of the pin: it decides the byte, the next stage picks it from the payload stream, the packer registers it, and the aligner XORs it into the pin register.
+
 The scheduler places an SDU frame when all of these hold:
 
 1. a descriptor (or the rest of a fragmented SDU) waits and its key is loaded,
@@ -75,16 +77,43 @@ The scheduler places an SDU frame when all of these hold:
 3. no keystream block of an earlier frame is still waiting for its slot,
 4. the payload's first byte has a lead of at least the keystream lead plus the cycles to the port's next slot, and, where the payload reaches a second 16-byte block, that block has a lead of at least the same plus one slot period.
 
+Conditions 3 and 4 apply to encrypted frames, which are placed only in the cycle before one of the port's slots. Clear frames may be placed in any cycle. The scheduler evaluates the conditions in one stage and does the pointer add and compare in the next, so it places at most every second cycle, several times the rate a lane can use.
+
 It places an idle frame when the lead falls below 16 and no SDU frame can be placed. An SDU whose key is not loaded, or whose key index is 3, is discarded at the head of the queue: the scheduler takes its descriptor with the drop flag, and the buffer skips its bytes.
 
-When the port is idle the lead stays between 16 and 24 bytes. A waiting SDU is then placed in the cycle before one of its slots, with its payload 22 to 24 bytes ahead, so its first payload byte leaves the lane 25 to 27 cycles after placement (see `Latency`_). Under load SDUs are placed back to back as soon as the conditions hold.
+For the latency bound, nothing lies between placement and payload when the frame placed just before was an idle filler and no synchronization, parity or start gap lies between the front and the payload. Such records are marked at placement and checked at the pin by an assertion. When the port is idle the lead stays between 16 and 24. A waiting SDU is then placed in the cycle before one of its slots, with its payload 22 to 24 bytes ahead, so its first payload byte leaves the lane 25 to 27 cycles after placement (see `Latency`_). Under load SDUs are placed back to back as soon as the conditions hold.
 
 Keystream requests
 ~~~~~~~~~~~~~~~~~~
 
 Every payload of an encrypted SDU frame needs one keystream block for each 16-byte block index that it touches. Blocks are never shared between frames, so a 16-byte block that holds the end of one payload and the start of the next gets two AES blocks. The scheduler queues the blocks of each placed frame in order. At each of its port's slots it issues the head block if the lead of that block's first payload byte is at most the issue window. The window is the keystream lead plus two slot periods. A block is thus entered as late as its first byte allows, and the aligner holds at most four blocks.
 
-The key of the head request, or of the waiting descriptor while no request is queued, is read from the key SRAM ahead of time, so that it is in the SRAM's output register at the slot.
+The key is read from the key SRAM two cycles before the slot, so that it is in the SRAM's output register at the slot. Each block carries a 4-bit tag that counts the port's issued blocks, and the aligner checks their order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Derivation
+   * - keystream lead
+     - 21 cycles
+     - 22 engine cycles and 1 aligner register, less the 2 cycles from the front to the XOR
+   * - slot period
+     - 10 (7 with three units)
+     - longest gap between one port's slots
+   * - issue window
+     - 41 (35)
+     - the keystream lead plus two slot periods
+   * - idle lead
+     - 16 cycles
+     - the packer needs every record at least 14 cycles before its first byte
+   * - payload lead for the latency bound
+     - at most 24 cycles
+     - 27 less the 3 cycles from the front to the pin
+   * - aligner depth
+     - 4 blocks
+     - finding R2; the lane tests saw at most 3
 
 Keystream engine
 ~~~~~~~~~~~~~~~~
