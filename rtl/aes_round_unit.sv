@@ -184,7 +184,7 @@ module aes_round_unit (
 
 `ifndef SYNTHESIS
   // a new block may only replace one that has finished its tenth round
-  entry_check: assert property (@(posedge clk) disable iff (!rst_n) entry |-> !mid_valid || mid_last)
+  entry_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry |-> !mid_valid || mid_last)
     else $error("aes_round_unit: entry while a block is mid-flight");
 `endif
 

@@ -929,22 +929,22 @@ module frame_packer
   end
 
 `ifndef SYNTHESIS
-  byte_underflow: assert property (@(posedge clk) disable iff (!rst_n) byte_pop |-> byte_valid)
+  byte_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) byte_pop |-> byte_valid)
     else $error("frame_packer: sdu byte taken while the stream has none");
 
-  queue_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     xgem_step && xgem_phase == XGEM_NEED |-> ready_valid)
     else $error("frame_packer: the queue of placed frames ran empty while the lane runs");
 
-  map_underrun: assert property (@(posedge clk) disable iff (!rst_n)
+  map_underrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pick_source == SOURCE_MAP |-> map_buffered != 2'd0)
     else $error("frame_packer: map entry not fetched in time");
 
-  gap_matches: assert property (@(posedge clk) disable iff (!rst_n)
+  gap_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     state == LANE_RUN |-> (gap == 7'd0) == data_cycle)
     else $error("frame_packer: gap count out of step with the frame position");
 
-  header_matches: assert property (@(posedge clk) disable iff (!rst_n)
+  header_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     data_cycle |-> (header_phase != HEADER_DONE) == (offset < 18'(header_length)))
     else $error("frame_packer: header length out of step with the header bytes");
 `endif

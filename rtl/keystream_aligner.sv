@@ -113,17 +113,17 @@ module keystream_aligner
     end
   end
 
-  four_blocks: assert property (@(posedge clk) disable iff (!rst_n) push |-> count < 3'(DEPTH) || pop)
+  four_blocks: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count < 3'(DEPTH) || pop)
     else $error("keystream_aligner: more than four keystream blocks held");
 
-  block_present: assert property (@(posedge clk) disable iff (!rst_n) lane_valid && lane_encrypt |-> count != 3'd0)
+  block_present: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lane_valid && lane_encrypt |-> count != 3'd0)
     else $error("keystream_aligner: payload byte without its keystream block");
 
-  block_order: assert property (@(posedge clk) disable iff (!rst_n) pop |-> tags[read_index] == expected_tag)
+  block_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> tags[read_index] == expected_tag)
     else $error("keystream_aligner: keystream block out of order (tag %0d, expected %0d)",
                 tags[read_index], expected_tag);
 
-  placement_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  placement_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     lane_valid && lane_watch |-> latency <= 8'(PLACEMENT_LATENCY))
     else $error("keystream_aligner: first payload byte %0d cycles after placement", latency);
 `endif

@@ -129,7 +129,7 @@ module keystream_engine #(
   endfunction
 
   for (genvar port = 0; port < 2; port++) begin : g_slot_check
-    slot_check: assert property (@(posedge clk) disable iff (!rst_n) req_valid[port] |-> in_slot(1'(port), phase))
+    slot_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_valid[port] |-> in_slot(1'(port), phase))
       else $error("keystream_engine: request on port %0d outside its slot (phase %0d)", port, $sampled(phase));
   end
 `endif

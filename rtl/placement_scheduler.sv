@@ -509,13 +509,13 @@ module placement_scheduler
   assign record = queue[read_index];
 
 `ifndef SYNTHESIS
-  own_slot: assert property (@(posedge clk) disable iff (!rst_n) req_valid |-> slot_now)
+  own_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_valid |-> slot_now)
     else $error("placement_scheduler: keystream request outside the port's slot");
 
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> count < 4'd8 || pop)
+  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count < 4'd8 || pop)
     else $error("placement_scheduler: record queue overflow");
 
-  pointer_ahead: assert property (@(posedge clk) disable iff (!rst_n || !front_run || front_start)
+  pointer_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !front_run || front_start)
     lead != 13'd0 || !front_advance)
     else $error("placement_scheduler: the front reached the pointer");
 `endif
