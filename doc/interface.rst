@@ -20,7 +20,7 @@ Clocks and resets
    * - ``sclk``
      - Scan shift clock, 100 MHz, test modes only. Held low in functional operation.
    * - ``lrst_n``, ``frst_n``, ``prst_n``
-     - Active-low resets of the LCLK, FCLK and PCLK domains. Each may be asserted and released at any time, independently. A reset must be held for at least 4 cycles of its own clock.
+     - Active-low resets of the LCLK, FCLK and PCLK domains. Each may be asserted and released at any time, independently. A reset must be held for at least 4 cycles of its own clock. At power-up the three resets must overlap, since the state that two domains share (the ingress in-packet flag and the PLOAM ownership toggles) is cleared only by a joint reset.
 
 All three functional clocks must run while their domain is used. A reset of one domain alone leaves the other two domains running, with the effects listed in `Resets`_.
 
@@ -65,7 +65,7 @@ Ingress stream
 
 ``tdest`` and ``tuser`` are taken from the first beat of an SDU and ignored on the others. SDUs are not interleaved. The length of an SDU is 8 bytes for each beat before the last, plus the number of ones in the last beat's ``tkeep``. Each port stores SDUs in its own 4,096-byte ring, in which every SDU starts on an 8-byte word. An SDU is committed when its last beat has been written, and it is available to the scheduler at most 12 ``lclk`` cycles after that beat was accepted.
 
-``s_axis_tready`` falls when the port that the waiting beat names has no free word in its ring, or no free descriptor (8 per port). A full port therefore stalls the shared stream until its lane drains it, but a beat for the other port is never held up by a full port before it has arrived.
+``s_axis_tready`` falls when the port that the waiting beat names has no free word in its ring, or no free descriptor (8 per port, each held from the SDU's first beat until its last word has been read or skipped). A full port therefore stalls the shared stream until its lane drains it, but a beat for the other port is never held up by a full port before it has arrived.
 
 An SDU of length 0, or longer than ``MAX_SDU`` (at most 4,096 bytes), is accepted and discarded up to its last beat, and counted in ``LENGTH_DROP``. It never blocks the stream.
 
@@ -444,9 +444,9 @@ Resets
    * - Reset alone
      - Effect
    * - ``lrst_n``
-     - Lanes stop and ``LANE_CTRL`` clears. The ring buffers are emptied and every committed SDU is lost. The FCLK side discards the rest of an SDU that it was writing, up to its last beat. Keys are marked not loaded, the map pages are emptied, LCLK registers and counters return to their reset values. PLOAM slots that the lane owned stay owned and are sent once the lane runs again. ``s_axis_tready`` is 0 from the reset until both sides of the buffer are out of reset and agree on the ring pointers, and ``bwm_open`` is 0 until the LCLK domain is out of reset.
+     - Lanes stop and ``LANE_CTRL`` clears. The ring buffers are emptied and every committed SDU is lost. The FCLK side discards the rest of an SDU that it was writing, up to its last beat. Keys are marked not loaded, the map pages are emptied, LCLK registers and counters return to their reset values. PLOAM slots that the lane owned stay owned and are sent once the lane runs again. ``s_axis_tready`` falls within about 5 ``fclk`` cycles of the reset and stays 0 until both sides of the buffer are out of reset and agree on the ring pointers, and ``bwm_open`` is 0 until the LCLK domain is out of reset.
    * - ``frst_n``
-     - The SDU being written is discarded. Committed SDUs stay and are sent. ``s_axis_tready`` is 0 from the reset until the FCLK side has taken the ring pointers again from the LCLK side. If the reset came within an SDU, the source must go on with that SDU when ``s_axis_tready`` returns, and its remaining beats are discarded up to the last one. If it came between SDUs, nothing is discarded. ``MAX_SDU`` and the length counters return to their reset values.
+     - The SDU being written is discarded. Committed SDUs stay and are sent. ``s_axis_tready`` is 0 from the reset until the FCLK side has taken the ring pointers again from the LCLK side. If the reset came within an SDU, the source must go on with that SDU when ``s_axis_tready`` returns, and its remaining beats are discarded up to the last one. If it came between SDUs, nothing is discarded, provided the previous SDU had been committed, which takes 2 to 3 ``fclk`` cycles after its last beat when its port has room. Complete SDUs still waiting in the input skid buffer behind a full port are discarded with the rest. ``MAX_SDU`` and the length counters return to their reset values.
    * - ``prst_n``
      - APB registers of the PCLK domain, the key staging and uncommitted PLOAM slots return to their reset values. Slots owned by the lane are kept. An APB access in progress is abandoned. The lanes keep running on their last configuration.
 

@@ -201,15 +201,18 @@ Clock domain crossings
    * - Crossing
      - From, to
      - Scheme
-   * - ring write pointer and descriptor count
+   * - descriptor count
      - FCLK to LCLK
-     - Gray-coded pointers through ``sync_bit``
-   * - descriptor words
+     - Gray-coded count through ``sync_bit``
+   * - descriptor words, each with its SDU's last word address
      - FCLK to LCLK
-     - flops written before the pointer moves, read after it has been synchronized
-   * - ring read pointer
+     - flops written before the count moves, read after it has been synchronized
+   * - ring read pointer and descriptor release count
      - LCLK to FCLK
-     - Gray-coded pointer
+     - Gray-coded, freed words handed back one per cycle
+   * - ring pointers for the relink after a reset
+     - LCLK to FCLK
+     - held still while the LCLK side is down, under a 2-bit link state that changes one bit per step
    * - register requests
      - PCLK to LCLK and FCLK
      - four-phase request and acknowledge, address and data held stable
