@@ -21,22 +21,16 @@ package weft_pkg;
   localparam int HLEND_BYTES = 4;
   localparam int MAP_ENTRIES = 128;
   localparam int MAP_ENTRY_BYTES = 8;
-  localparam int PLOAM_SLOTS = 2;
   localparam int PLOAM_BYTES = 48;
 
   // xgem frames
-  localparam int XGEM_HEADER_BYTES = 8;
-  localparam int MAX_SDU_BYTES = 4096;
   localparam logic [15:0] IDLE_PORT_ID = 16'hFFFF;
 
   // hec generator g(x) = x^12 + x^10 + x^8 + x^5 + x^4 + x^3 + 1, without x^12
   localparam logic [11:0] HEC_POLYNOMIAL = 12'h539;
 
-  // keystream engine slots, phases of a 20-cycle counter reset to 0
-  localparam int SLOT_PHASES = 20;
+  // keystream engine, a block entered in slot s returns in s + 22
   localparam int ENGINE_LATENCY = 22;
-  localparam int SLOT_PHASE_TWO [2][2] = '{'{0, 10}, '{5, 15}};
-  localparam int SLOT_PHASE_THREE [2][3] = '{'{0, 7, 14}, '{5, 11, 18}};
 
   // longest gap between two slots of one port
   function automatic int slot_period(input int round_units);
