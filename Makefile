@@ -1,0 +1,110 @@
+TOP := weft_tc
+ROUND_UNITS ?= 2
+FLOW_DIR ?= build/flow
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+FUNC_SDC ?= constraints/weft_tc_func.sdc
+CAPTURE_SDC ?= constraints/weft_tc_capture.sdc
+SIGNOFF_CONFIG ?= signoff/weft_tc.toml
+
+empty :=
+space := $(empty) $(empty)
+
+# sources: design.json once it exists, else every rtl file with the packages first
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+
+# slow corner libraries, LVT and RVT, macros last
+LIB_DIR := $(FLOW_DIR)/lib
+VTS := LVT RVT
+MACROS := fakeregfile_128x64 fakeram_256x128 fakeram_256x64
+PACKED_LIBS := $(foreach vt,$(VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib.gz))
+STD_LIBS := $(addprefix $(LIB_DIR)/,$(notdir $(PACKED_LIBS:.gz=))) \
+  $(foreach vt,$(VTS),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+LIB_FILES := $(STD_LIBS) $(MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
+
+RESULTS := $(FLOW_DIR)/results
+REPORTS := $(FLOW_DIR)/reports
+LOGS := $(FLOW_DIR)/logs
+SYNTH_NETLIST := $(FLOW_DIR)/synth/$(TOP).v
+UNIT_REPORT := $(REPORTS)/synth_cells.txt
+MODES := func capture
+
+# the settings that make cannot see in file times, kept in a file that changes only with them
+CONFIG := $(FLOW_DIR)/config.txt
+CONFIG_TEXT := ROUND_UNITS=$(ROUND_UNITS) FUNC_SDC=$(FUNC_SDC) CAPTURE_SDC=$(CAPTURE_SDC) RTL_FILES=$(RTL_FILES)
+$(shell mkdir -p $(FLOW_DIR) && echo '$(CONFIG_TEXT)' | cmp -s - $(CONFIG) || echo '$(CONFIG_TEXT)' > $(CONFIG))
+CONSTRAINT_FILES := $(FUNC_SDC) $(CAPTURE_SDC) $(wildcard constraints/*.tcl)
+
+export TOP ROUND_UNITS FLOW_DIR PLATFORM_DIR FUNC_SDC CAPTURE_SDC LIB_FILES RTL_FILES SYNTH_NETLIST MACROS
+
+# runs a stage with its log and its time
+define run_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1; rc=$$?; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s, exit $$rc" | tee $(LOGS)/$(1).time; \
+	  if [ $$rc -ne 0 ]; then tail -25 $(LOGS)/$(1).log; exit $$rc; fi
+endef
+
+.DELETE_ON_ERROR:
+
+.PHONY: synth floorplan pdn scan place flow-ci early checks check-floorplan images clean-flow
+
+synth: $(SYNTH_NETLIST) $(UNIT_REPORT)
+floorplan: $(RESULTS)/1_floorplan.odb
+pdn: $(RESULTS)/2_pdn.odb
+scan: $(RESULTS)/3_scan.odb
+place: $(MODES:%=$(REPORTS)/timing_%.txt) images
+
+flow-ci: place
+	@cat $(LOGS)/*.time
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(LIB_DIR)
+	gunzip -c $< > $@
+
+$(RESULTS)/4_place.def $(RESULTS)/4_place.v: $(RESULTS)/4_place.odb
+
+$(FLOW_DIR)/place.def: $(RESULTS)/4_place.def
+	cp $< $@
+
+include tools/tools.mk
+
+# pictures
+images: $(REPORTS)/place.png
+
+$(REPORTS)/place.png: $(RESULTS)/4_place.def scripts/layout_image.tcl
+	$(call run_stage,images,QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) scripts/layout_image.tcl)
+
+checks: check-floorplan
+
+# the floorplan check, then its own test on a copy with faults put in
+check-floorplan: $(RESULTS)/4_place.def $(SYNTH_NETLIST)
+	python3 scripts/check_floorplan.py --def $(RESULTS)/4_place.def --netlist $(SYNTH_NETLIST)
+	python3 scripts/check_floorplan.py --self-test --def $(RESULTS)/4_place.def --netlist $(SYNTH_NETLIST)
+
+early: $(FLOW_DIR)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# checks that every landing runs
+SIGNOFF_FUNCTION ?= lock,design,bench
+UNIT_TESTS := tests/model/run.sh tests/engine/run.sh tests/clock/run.sh tests/sram/run.sh \
+  tests/ingress/run.sh tests/lane/run.sh tests/top/run.sh
+
+.PHONY: ci signoff-ci unit-tests xcheck gating
+
+ci:
+	scripts/ci.sh
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(SIGNOFF_FUNCTION) --out build/signoff/function
+
+unit-tests:
+	scripts/run_unit_tests.sh $(UNIT_TESTS)
+
+xcheck:
+	tools/xcheck/run.sh
+
+gating: $(SYNTH_NETLIST)
+	scripts/check_gating.sh $(SYNTH_NETLIST)

@@ -1,0 +1,10 @@
+set platform_dir $::env(PLATFORM_DIR)
+set reports $::env(FLOW_DIR)/reports
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach lef [list asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a {*}$::env(MACROS)] {
+  read_lef $platform_dir/lef/$lef.lef
+}
+read_def $::env(FLOW_DIR)/results/4_place.def
+
+save_image -resolution 0.15 $reports/place.png
+save_image -resolution 0.15 -display_option {"Heat Maps/Estimated Congestion (RUDY)" true} $reports/congestion.png
