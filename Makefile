@@ -73,6 +73,7 @@ images: $(REPORTS)/place.png
 
 $(REPORTS)/place.png: $(RESULTS)/4_place.def scripts/layout_image.tcl
 	$(call run_stage,images,QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) scripts/layout_image.tcl)
+	convert $@ -resize 640x $(REPORTS)/place_small.png
 
 checks: check-floorplan
 

@@ -6,5 +6,9 @@ foreach lef [list asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a {*}$::
 }
 read_def $::env(FLOW_DIR)/results/4_place.def
 
-save_image -resolution 0.15 $reports/place.png
-save_image -resolution 0.15 -display_option {"Heat Maps/Estimated Congestion (RUDY)" true} $reports/congestion.png
+# the supply straps cover the cells, so they are left out of the cell picture;
+# display options stay set from one picture to the next
+set no_supply [list -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false}]
+save_image -resolution 0.15 {*}$no_supply $reports/place.png
+save_image -resolution 0.15 -display_option {"Nets/Power" true} -display_option {"Nets/Ground" true} $reports/place_grid.png
+save_image -resolution 0.15 {*}$no_supply -display_option {"Heat Maps/Estimated Congestion (RUDY)" true} $reports/congestion.png
