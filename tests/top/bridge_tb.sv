@@ -251,7 +251,9 @@ module bridge_tb #(
     write_reg(12'h01c, 32'h1234_5678, 1'b0, "KEY3 strobed", 4'b0101);
     read_reg(12'h01c, 32'hcc34_ee78, 1'b0, "KEY3 strobed");
     check(key_staging == 128'h0011_2233_4455_6677_8899_aabb_cc34_ee78, "key staging order");
-    read_reg(12'h008, '0, 1'b1, "unmapped 0x008");
+    read_reg(12'h008, 32'h2, 1'b0, "CONFIG, two round units");
+    write_reg(12'h008, 32'h3, 1'b1, "CONFIG is read-only");
+    read_reg(12'h00c, '0, 1'b1, "unmapped 0x00c");
     read_reg(12'h102, '0, 1'b1, "misaligned 0x102");
     read_reg(12'h500, '0, 1'b1, "unmapped 0x500");
     read_reg(12'h1f0, '0, 1'b1, "unmapped LCLK 0x1f0");
