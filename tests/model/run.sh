@@ -1,0 +1,26 @@
+#!/usr/bin/env bash
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/tb/model
+mkdir -p "$out"
+cd "$root"
+
+if ! verilator --binary -j 4 -Wno-fatal --top-module model_test -Mdir "$out/obj" \
+    tb/weft_model.sv tests/model/model_test.sv > "$out/build.log" 2>&1; then
+  tail -n 20 "$out/build.log"
+  echo "FAIL: Verilator build (see $out/build.log)"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+"$out/obj/Vmodel_test" > "$out/run.log" 2>&1
+status=$?
+grep -v '^- ' "$out/run.log"
+summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run.log" | tail -n 1)
+if [ "$status" -ne 0 ] || [ -z "$summary" ]; then
+  echo "FAIL: test ended with status $status and no summary"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+[ "${summary#*, }" = "0 failed" ]
