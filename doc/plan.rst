@@ -258,3 +258,107 @@ Clocks, resets and modes
 Each domain resets synchronously from its own pin through ``sync_reset``. The state that a crossing owns jointly (the ingress in-packet flag and the PLOAM commit and release toggles) is cleared only when both domains are in reset, so that a reset of one domain alone neither cuts nor repeats a packet or message.
 
 The modes are ``func``, ``shift`` and ``capture``. Each clock controller is a glitch-free switch of instantiated AND and OR cells. The functional clock's enable is registered on its falling edge and comes from a register, so a gating check is inferred and lies within one clock. The ``sclk`` enable is a latch that is transparent while ``sclk`` is low, so the first ``sclk`` pulse after ``scan_en`` rises already shifts. ``test_mode`` low forces the functional enable on and the scan enable off without any clock. The controllers' select flops and latches stay off the scan chains.
+
+Timing budgets
+--------------
+
+Every target holds at SS (0.63 V, 100 C) with 5% OCV on cells and nets, and hold also at FF. Setup uncertainty is 3% of each period and hold uncertainty 8 ps. The SRAMs have typical views only and get 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, ps
+     - LCLK
+     - FCLK
+   * - period
+     - 803.75
+     - 1,000
+   * - setup uncertainty
+     - 24.12
+     - 30
+   * - skew and clock-path OCV below the common point
+     - about 40
+     - about 40
+   * - clock-to-Q (LVT scan flop, 3 to 6 fF) and setup
+     - 105 to 120
+     - 105 to 120
+   * - 5% OCV on clock-to-Q and logic
+     - about 35
+     - about 45
+   * - left for logic and wire
+     - about 600
+     - about 770
+
+A round unit's stage, the scheduler's pointer update and every SRAM output path are built to the LCLK line with LVT flops. SRAM outputs are registered with no logic in front: their clock-to-Q is 218 ps in the typical view, plus the 10% derate.
+
+Every budgeted port is registered at the pin, so the port budget is spent on the pin's buffer and wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Left inside the block, ps
+   * - AXI inputs, FCLK
+     - 450 ps input delay
+     - 1,000 - 450 - 30 - setup, about 490
+   * - ``s_axis_tready``, FCLK
+     - 450 ps output delay
+     - 1,000 - 450 - 30, about 520 for clock-to-Q and wire
+   * - lanes, LCLK
+     - 320 ps output delay
+     - 803.75 - 320 - 24.12, about 460 for clock-to-Q and wire
+   * - bandwidth map inputs, LCLK
+     - 400 ps input delay
+     - 803.75 - 400 - 24.12 - setup, about 350
+   * - APB, PCLK
+     - 4 ns each way
+     - about 5,700
+
+Crossings are bounded by one period of the faster clock: 803.75 ps between LCLK and FCLK or PCLK, 1,000 ps between FCLK and PCLK. The scan ports have 2 ns of ``sclk`` each way in ``shift`` and ``capture``.
+
+Floorplan
+---------
+
+The die is sized from the first synthesis. Standard cells take 7,986 um2 after synthesis, the scan twins add 938 um2, and the clock trees and repair are allowed 15% more, which gives 10,263 um2. With the macros' 6,461 um2 the core must be 29,864 um2 to stand at 56%, so the core is 219.89 x 135.81 um and the die, with a 2.16 um margin, 224.21 x 140.13 um (1.6:1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west third
+     - AXI pins and the FCLK write logic in the middle band. Port 0's four register files along the north edge and port 1's along the south edge, as back-to-back pairs (R0 and MY) whose pin edges face a 16.4 um channel. The read-side serializers to their east.
+   * - centre
+     - The keystream engine in a column 45.36 um wide, held to 55% density during global placement, between the two key SRAMs. These stand upright with their pins facing the column, port 0's mirrored (MY).
+   * - east third
+     - Port 0's scheduler, aligner and packer in the north band and port 1's in the south. The map SRAMs in R0 flush with the east edge at the north-east and south-east corners. ``tx0_`` north of ``tx1_`` in the middle of the east edge, with the ``bwm_`` pins on either side.
+   * - south band
+     - APB registers near the APB and test pins, and ``lclk`` at the middle of the south edge.
+
+Each macro has a 1.08 um keep-out. Channels are 16.4 um, not 10, because taps need rows of at least 14 um between the keep-outs. Pins sit on M4 on the east and west edges and on M5 on the south edge. Signals and supplies use M1 to M7 only.
+
+Power grid
+----------
+
+The supply is fed along all four edges, where the chip's mesh meets the block's M6 and M7 straps, and the static drop must stay within 2.5% of 0.63 V (15.75 mV) per rail. The current per rail is estimated at 60 mA for the cells plus 28.6 mA for twelve SRAMs at 1.5 mW, 88.6 mA in all (the design review's 63 mA left out the SRAMs). Over the 219.89 x 135.81 um core that is 2.97 nA/um2, and the drop divides as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Drop, mV
+   * - M1 rails between M5 straps 5.4 um apart
+     - 0.21
+   * - V1 to V4 stacks under the M5 straps
+     - 0.27
+   * - M5 straps between M6 straps 5.4 um apart
+     - 0.23
+   * - V6 cuts, 8 per crossing
+     - 0.09
+   * - M6 straps of 0.288 um every 5.4 um (5.3% of M6) and M7 straps of 0.544 um every 3.008 um (18.1% of M7)
+     - 14.83
+   * - total, against 15.75
+     - 15.63
+
+A tenth of M7 per rail, as first planned, would drop 25.5 mV. Over the engine column the M7 straps take 304 of its 708 tracks, which are reserved before placement. Each SRAM gets M5 straps every 2.16 um to reach its M4 supply pins, and the grid's M6 to M7 vias use a cut pitch of 0.34 by 0.08 um. These figures rest on the estimated current and on the SRAMs' abstract views, so they are estimates until the sign-off IR-drop check runs on the routed block.
