@@ -27,13 +27,14 @@ if {$sdc_mode eq "func"} {
   # keeps the latch output from setting up a gating check against the functional clock
   set_disable_timing [get_cells -hierarchical {*u_lclk_ctrl?u_scan_gate?u_cell *u_fclk_ctrl?u_scan_gate?u_cell}]
 } else {
-  # sclk takes a name of its own where it enters each switch, and the exclusive
-  # group below then covers that switch alone
+  # sclk takes a name of its own at the scan input of each switch's OR, and the
+  # exclusive group below then covers that switch alone. it is created after the scan
+  # AND, not on its output, because a clock created there hides the AND's gating check
   create_generated_clock -name sclk_lane -source [get_ports sclk] -combinational \
-    [get_pins -hierarchical *u_lclk_ctrl?u_scan_gate?u_cell/Y]
+    [get_pins -hierarchical *u_lclk_ctrl?u_clock_or?u_cell/B]
   # as above, for the ingress switch
   create_generated_clock -name sclk_ingress -source [get_ports sclk] -combinational \
-    [get_pins -hierarchical *u_fclk_ctrl?u_scan_gate?u_cell/Y]
+    [get_pins -hierarchical *u_fclk_ctrl?u_clock_or?u_cell/B]
   set_clock_uncertainty -setup 300 [get_clocks {sclk_lane sclk_ingress}]
   set_clock_uncertainty -hold 8 [get_clocks {sclk_lane sclk_ingress}]
 

@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/tb/two_units
+out=$root/build/tb/three_units
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 cells=$platform/verilog/stdcell
 mkdir -p "$out"
@@ -28,9 +28,9 @@ finish() {
 }
 
 # the bench copy differs only in the design's parameter
-sed 's/^  weft_tc dut (/  weft_tc #(.ROUND_UNITS(2)) dut (/' tb/tb_weft_tc.sv > "$out/tb_weft_tc.sv"
-if grep -q 'weft_tc #(.ROUND_UNITS(2)) dut (' "$out/tb_weft_tc.sv"; then
-  pass "bench copy instantiates the design with two round units"
+sed 's/^  weft_tc dut (/  weft_tc #(.ROUND_UNITS(3)) dut (/' tb/tb_weft_tc.sv > "$out/tb_weft_tc.sv"
+if grep -q 'weft_tc #(.ROUND_UNITS(3)) dut (' "$out/tb_weft_tc.sv"; then
+  pass "bench copy instantiates the design with three round units"
 else
   fail "no instance line to change in tb/tb_weft_tc.sv"
   finish
@@ -51,15 +51,15 @@ fi
 status=$?
 grep -v '^- ' "$out/run.log"
 
-if grep -q '^CONFIG reads .*: 2 round units$' "$out/run.log"; then
-  pass "CONFIG reads two round units"
+if grep -q '^CONFIG reads .*: 3 round units$' "$out/run.log"; then
+  pass "CONFIG reads three round units"
 else
-  fail "CONFIG does not read two round units"
+  fail "CONFIG does not read three round units"
 fi
 
 last=$(grep -v '^- ' "$out/run.log" | tail -n 1)
 if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|^ERROR' "$out/run.log"; then
-  pass "every lane byte matches with two round units"
+  pass "every lane byte matches with three round units"
 else
   fail "run ended with status $status and last line '$last'"
 fi
@@ -67,10 +67,10 @@ fi
 figure=$(sed -n 's/^FIGURE lane_bytes_per_cycle \([0-9.]*\)$/\1/p' "$out/run.log" | tail -n 1)
 if [ -z "$figure" ]; then
   fail "no throughput figure printed"
-elif python3 -c "import sys; sys.exit(0 if float('$figure') < 1.0 else 1)"; then
-  pass "throughput figure $figure is below 1.0"
+elif python3 -c "import sys; sys.exit(0 if float('$figure') >= 1.0 else 1)"; then
+  pass "throughput figure $figure reaches 1.0"
 else
-  fail "throughput figure $figure is not below 1.0"
+  fail "throughput figure $figure is below 1.0"
 fi
 
 finish
