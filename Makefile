@@ -89,7 +89,7 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # checks that every landing runs
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 UNIT_TESTS := tests/model/run.sh tests/engine/run.sh tests/clock/run.sh tests/sram/run.sh \
   tests/ingress/run.sh tests/lane/run.sh tests/top/run.sh tests/three_units/run.sh
 

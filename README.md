@@ -1,0 +1,50 @@
+# Weft-TC
+
+Weft-TC is a two-port XGS-PON OLT downstream framer with AES-128 counter-mode payload encryption, built as one flat block, `weft_tc`, in the ASAP7 kit. Each port builds the 125 us downstream PHY frame on its own byte lane at 1244.16 MHz: the synchronization block, the framing header from the bandwidth map and the PLOAM queue, and XGEM frames with HEC, fragmented at frame ends and padded with idle XGEM. Payload arrives on one 64-bit AXI4-Stream at 1000 MHz, keys, PLOAM messages and configuration over APB at 100 MHz. The block holds about 55,000 cells and 12 SRAMs, and works in functional, scan shift and at-speed capture modes.
+
+![Placed layout, run 02 (commit 0fc24e7)](doc/figures/placement_run02.png)
+
+The picture is the placed layout of run 02 with the supply straps hidden: the ingress register files on the west edge, the two key SRAMs on either side of the keystream engine's column, and the bandwidth-map SRAMs at the east corners.
+
+## Targets
+
+The design is **not signed off**. It has been placed, not yet routed. Figures below come from the runs named, each from a clean checkout of the commit given.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| LCLK setup, SS with 5% OCV | 1244.16 MHz (803.75 ps), WNS >= 0 at sign-off; placed WNS >= -40 ps | placed +1.3 ps, ideal clocks | 02, 0fc24e7 |
+| FCLK setup | 1000 MHz, placed WNS >= -50 ps | placed +134.1 ps, ideal clocks | 02, 0fc24e7 |
+| PCLK setup | 100 MHz | placed +5,420 ps | 02, 0fc24e7 |
+| Hold at FF | >= 0 | not yet measured (no clock tree) | |
+| Skew per domain and mode | <= 80 ps | not yet measured | |
+| Insertion delay | <= 350 ps | not yet measured | |
+| SLVT share | <= 25% of cells | 0% (synthesis maps to LVT and RVT; repair may add SLVT later) | 02, 0fc24e7 |
+| Outline | 1.6:1 at 56% | 224.21 x 140.13 um, 1.600, 56.00% allowing for scan and tree growth (53% placed) | 02, 0fc24e7 |
+| Routing layers | M1 to M7 | pins and grid on M4 to M7; not routed | 02, 0fc24e7 |
+| Static IR drop | <= 2.5% per rail | 2.48% derived from the strap sizes (estimate); not measured | plan |
+| Scan | 16 chains within 10% of mean | flops swapped to scan twins, chains not stitched | 02, 0fc24e7 |
+| Lane throughput | 1.0 byte per cycle on the slower lane | 1.0000 in the workload run | testbench |
+| Cells | about 50,000 planned (limit 100,000) | 55,440 after synthesis, 2 round units | 01, 5fbd4e2 |
+
+## What is closed and what is open
+
+Closed: the specification, the reference model and the self-checking testbench, whose ten runs pass on the RTL; the RTL at full size; the constraints of all three modes, which pass the sign-off command's constraint checks; the flow through placement, with placed timing within its goal at SS. Open, and listed in `signoff/pending`: the scan chains, clock trees, routing, GDS and every sign-off check that needs them, and the mutant check, whose baseline run on the RTL as Yosys reads it does not pass yet. `doc/design_review.rst` lists each review finding with the test or run that covers it.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | Everything a landing must pass (what `.ci/run` calls): the sign-off command's lock, design and bench checks, the unit tests, the four-state reset check, the flow through placement, the floorplan check, the clock-gating check count, equivalence of the placed netlist with the RTL and the early sign-off run |
+| `make place` | Synthesis, floorplan, power grid, scan swap and placement into `build/flow` |
+| `make unit-tests` | The unit tests under `tests/` |
+| `make eqcheck` | Equivalence of the placed netlist with the RTL |
+| `make early` | The sign-off command's early run on the placed layout |
+
+The project needs the installed design tools and the sign-off command `signoff` (version 1.6d). Which tool runs each step, and every command line that names one, is in `tools/` (see `tools/README.rst`). The build writes only to `build/`.
+
+## Documents
+
+- `doc/interface.rst`: what is seen at the ports and registers
+- `doc/plan.rst`: units, pipelines, memories, clocking, floorplan, budgets and power grid
+- `doc/design_review.rst`: review findings and the tests that cover them
+- `runs/`: the table of runs and a record of each run that decided something
