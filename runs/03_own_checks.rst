@@ -1,0 +1,44 @@
+Own checks seen failing
+=======================
+
+Every check that the project writes was run once on a deliberately bad input, in a scratch copy under ``build/`` that was then thrown away, to show that it can fail. The copies and their logs are not kept. This record lists what was broken and what the check printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - floorplan check (``make check-floorplan``)
+     - a pin moved to the wrong edge, a macro turned to S, a stitched chain of one flop
+     - ``fclk on the right edge, not the left``, the orientation and ``1 chains of 1 to 1 flops``; its self-test runs in every CI run
+   * - flow through placement
+     - a constraint on a port that does not exist, a macro at R90, the vias over one SRAM removed, the lane output delays removed
+     - ``has 2 warnings of queries that match nothing``, the macro refused, PSM-0069, ``20 unconstrained endpoints in func, first tx0_data[0]``, each with exit 1
+   * - equivalence
+     - one AND2 of the placed netlist swapped for an OR2, and an RTL file edited after synthesis
+     - no answer (exit 2), which fails the target, and ``the rtl changed after synthesis``
+   * - clock-gating check count
+     - the functional enable flop tied high, and an enable held by case analysis
+     - ``passes lclk without gating checks``, 40 and 42 passed with 14 and 12 failed
+   * - four-state reset check
+     - the aligner's ``tx_sof`` without its reset
+     - ``tx0_sof in power-up reset: 8 of 98 samples unknown``, 58 passed, 3 failed
+   * - clock controller simulations
+     - the sclk enable as a falling-edge flop, the double pulse ignored, the forced enable removed
+     - ``unloaded 1101, expected 1001``, ``gave 1 pulses ... 2 expected``, ``missed 2488 of 4977 edges``
+   * - keystream engine test
+     - one S-box inverse entry changed, the latency one cycle short, a request outside its slot
+     - all 800 block checks fail, ``ks_valid low 22 cycles later``, the slot assertion fires
+   * - ingress buffer test
+     - 25 broken copies, among them a wrong byte order, a slow commit synchronizer and an FCLK reset that clears the packet flag
+     - each fails its check, for example ``within 12 lclk cycles (10226 ps)``
+   * - lane test
+     - the PSync constant, padding, keystream byte order, the L = R - 4 rule, release toggles reset by the LCLK reset, and one break for each assertion
+     - each fails its test or fires its assertion
+   * - model test
+     - the FIPS-197 C.1 ciphertext changed
+     - ``FAIL: aes appendix C.1``
+   * - testbench scoreboard
+     - an expected payload byte, the HEC polynomial and a model key changed
+     - ``payload byte 37 of sdu 1 ... is 73, expected 72``, ``has a bad hec``, ``is 82, expected 5e``, each ending ``BENCH FAIL``
