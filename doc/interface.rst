@@ -291,7 +291,7 @@ APB
      - 1
      - out
 
-The port follows AMBA APB4 with registered inputs and outputs, so every access has at least one wait state. Accesses to registers in the LCLK or FCLK domain wait for a synchronized handshake, about 10 ``pclk`` cycles. Write strobes select the bytes written. An access to an unmapped address, a write to a read-only register, and any access to a register of a domain that is in reset, or enters reset during the access, completes with ``apb_pslverr`` = 1 and no effect.
+The port follows AMBA APB4 with registered inputs and outputs, so every access has at least one wait state. ``apb_prdata`` and ``apb_pslverr`` keep the values of the last completed access until the next one completes. Accesses to registers in the LCLK or FCLK domain wait for a synchronized handshake, about 10 ``pclk`` cycles. Write strobes select the bytes written. An access to an unmapped address, a write to a read-only register, and any access to a register of a domain that is in reset, or enters reset during the access, completes with ``apb_pslverr`` = 1 and no effect.
 
 Registers
 ~~~~~~~~~
@@ -471,4 +471,4 @@ Test modes
    * - ``test_capture_double``
      - Two capture pulses in place of one.
 
-In shift every flop shifts on ``sclk``, and the memories are disabled. In capture the chosen domain's clock controller passes exactly one pulse of its functional clock, or two with ``test_capture_double``, after ``scan_en`` falls, and the PCLK domain captures on an ``sclk`` pulse. ``scan_en`` and the capture ports change only while ``sclk`` is stopped low. After ``scan_en`` falls the tester waits at least 8 cycles of the chosen clock before it raises ``scan_en`` again, and the first ``sclk`` pulse after that shifts every domain.
+In shift every flop shifts on ``sclk``, and the memories are disabled. While ``test_mode`` is 1 the PCLK domain, APB included, runs on ``sclk`` and ignores ``pclk``, and the LCLK and FCLK domains receive no pulse of their own clocks outside a capture. With ``scan_en`` at 0 and ``sclk`` stopped low they therefore hold their state, and a capture advances the chosen domain by exactly its one or two cycles, so a lane that was running resumes where it stopped when ``test_mode`` returns to 0 between frames of a test. In capture the chosen domain's clock controller passes exactly one pulse of its functional clock, or two with ``test_capture_double``, after ``scan_en`` falls, and the PCLK domain captures on an ``sclk`` pulse. ``scan_en`` and the capture ports change only while ``sclk`` is stopped low. After ``scan_en`` falls the tester waits at least 8 cycles of the chosen clock before it raises ``scan_en`` again, and the first ``sclk`` pulse after that shifts every domain.

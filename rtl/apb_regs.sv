@@ -298,9 +298,13 @@ module apb_regs #(
     if (!rst_n) begin
       key_staging <= '0;
     end else if (local_write && byte_address[11:4] == KEY0[11:4]) begin
-      for (int i = 0; i < 4; i++) begin
-        if (pstrb_q[i]) begin
-          key_staging[96 - 32 * byte_address[3:2] + 8 * i +: 8] <= pwdata_q[8*i +: 8];
+      // constant part-selects only, because a variable one becomes a select
+      // at a negative offset in the netlist, which Verilator reads as zero
+      for (int word = 0; word < 4; word++) begin
+        for (int i = 0; i < 4; i++) begin
+          if (byte_address[3:2] == 2'(word) && pstrb_q[i]) begin
+            key_staging[96 - 32 * word + 8 * i +: 8] <= pwdata_q[8*i +: 8];
+          end
         end
       end
     end
