@@ -1,7 +1,7 @@
 Weft-TC interface
 =================
 
-Weft-TC builds the downstream PHY frames of two XGS-PON OLT ports. Payload arrives as SDUs on one 64-bit AXI4-Stream, is stored per port, placed into XGEM frames, encrypted with AES-128 in counter mode where the SDU asks for it, and leaves on one byte lane per port towards the FEC encoder. The bandwidth map arrives on its own write port, and keys, PLOAM messages, configuration and counters are reached over APB. Everything below is what can be observed at the block's ports and registers. The frame format follows ITU-T G.9807.1 (XGS-PON transmission convergence layer) where this document does not say otherwise.
+Weft-TC builds the downstream PHY frames of two XGS-PON OLT ports. Payload arrives as SDUs on one 64-bit AXI4-Stream, is stored per port, placed into XGEM frames, encrypted with AES-128 in counter mode where the SDU asks for it, and leaves on one byte lane per port towards the FEC encoder. The bandwidth map arrives on its own write port, and keys, PLOAM messages, configuration and counters are reached over APB. The frame format follows ITU-T G.9807.1 (XGS-PON transmission convergence layer) where this document does not say otherwise.
 
 Clocks and resets
 -----------------

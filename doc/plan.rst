@@ -1,7 +1,7 @@
 Weft-TC design plan
 ===================
 
-Weft-TC is a two-port XGS-PON OLT downstream framer for ASAP7. Each port builds the 125 us downstream PHY frame on a byte lane at 1244.16 MHz, one byte per LCLK cycle, and encrypts XGEM payloads with AES-128 in counter mode. Payload arrives from the traffic manager on one 64-bit AXI4-Stream at 1000 MHz. The design is one flat block, ``weft_tc``, of about 50,000 cells and 12 SRAMs. What is seen at the ports and registers is specified in the Weft-TC interface document. This document holds the units, their pipelines and the internal interfaces, the memories, the clocking, the floorplan and the derivation of the main sizes and margins.
+Weft-TC is a two-port XGS-PON OLT downstream framer for ASAP7. Each port builds the 125 us downstream PHY frame on a byte lane at 1244.16 MHz, one byte per LCLK cycle, and encrypts XGEM payloads with AES-128 in counter mode. Payload arrives from the traffic manager on one 64-bit AXI4-Stream at 1000 MHz. The design is one flat block, ``weft_tc``, of about 50,000 cells and 12 SRAMs. What is seen at the ports and registers is specified in the Weft-TC interface document.
 
 Units
 -----
