@@ -39,7 +39,7 @@
     {"port": "lclk", "period_ns": 0.80375, "target_ns": 0.80375},
     {"port": "fclk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "sclk", "period_ns": null, "target_ns": 10.0}
+    {"port": "sclk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "lrst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -53,7 +53,7 @@
     "data": [],
     "seconds": 30,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=lrst", "+test=frst", "+test=prst", "+test=frame_end", "+test=short_phase", "+test=long", "+test=worst_short", "+test=oversize", "+test=control"]
+    "plusargs": ["+test=workload", "+test=lrst", "+test=frst", "+test=prst", "+test=frame_end", "+test=short_phase", "+test=long", "+test=worst_short", "+test=oversize", "+test=control", "+test=test_modes"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/weft_model.sv",
