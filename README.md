@@ -28,7 +28,7 @@ The design is **not signed off**. It has been placed, not yet routed. Figures be
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and the self-checking testbench, whose ten runs pass on the RTL; the RTL at full size; the constraints of all three modes, which pass the sign-off command's constraint checks; the flow through placement, with placed timing within its goal at SS. Open, and listed in `signoff/pending`: the scan chains, clock trees, routing, GDS and every sign-off check that needs them, and the mutant check, whose baseline run on the RTL as Yosys reads it does not pass yet. `doc/design_review.rst` lists each review finding with the test or run that covers it.
+Closed: the specification, the reference model and the self-checking testbench, whose eleven runs pass on the RTL and whose mutant check catches 27 of 30 drawn mutants (18 of 20 in control logic); the RTL at full size; the constraints of all three modes, which pass the sign-off command's constraint checks; the flow through placement, with placed timing within its goal at SS. Open, and listed in `signoff/pending`: the scan chains, clock trees, routing, GDS and every sign-off check that needs them. Three mutants survive: two in the FCLK controller's scan-enable latch that only illegal test-mode sequences would show, and one HEC bit of the superframe counter that the short runs, which see counts 0 to 2, cannot reach. `doc/design_review.rst` lists each review finding with the test or run that covers it.
 
 ## Using the repository
 
