@@ -63,3 +63,68 @@ eqcheck: $(RESULTS)/4_place.v
 	  -e "s|@CLOCKS@|$(call yaml_list,$(EQ_CLOCKS))|" tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  rc=$$?; tail -5 eqcheck.log; echo "eqcheck exit $$rc"; exit $$rc
+
+# back end
+# the router's thread count is pinned, so that its results repeat
+ROUTE_THREADS := 8
+ROUTE_LAYOUT = $(LAYPNR) -exit -no_init -no_splash -threads $(ROUTE_THREADS)
+KLAYOUT ?= klayout
+OPENROAD ?= openroad
+
+$(RESULTS)/5_scan_stitch.odb: $(RESULTS)/4_place.odb flow/scan_stitch.tcl flow/clock_domains.tcl
+	$(call run_stage,scan_stitch,$(LAYOUT) flow/scan_stitch.tcl)
+
+# the tree builder spends skew on setup unless it is bounded, and aims its sink slew at the limit that
+# the typical corner is judged by
+export CTS_ARGS := -max_skew 50 -max_slew 50
+
+$(RESULTS)/6_cts.odb: $(RESULTS)/5_scan_stitch.odb flow/cts.tcl flow/corners.tcl flow/clock_domains.tcl \
+  flow/route_settings.tcl
+	$(call run_stage,cts,$(LAYOUT) flow/cts.tcl)
+
+$(RESULTS)/8_route.odb: $(RESULTS)/6_cts.odb flow/route.tcl flow/shift_hold.tcl flow/detail_route.tcl \
+  flow/route_settings.tcl
+	$(call run_stage,global_route,$(LAYOUT) flow/route.tcl)
+	$(call run_stage,shift_hold,SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT) flow/shift_hold.tcl)
+	$(call run_stage,detail_route,$(ROUTE_LAYOUT) flow/detail_route.tcl)
+
+$(REPORTS)/congestion_groute.png: $(RESULTS)/7_groute.def flow/congestion_image.tcl
+	$(call run_stage,congestion_image,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash \
+	  -threads $(THREADS) flow/congestion_image.tcl)
+
+$(RESULTS)/final.odb: $(RESULTS)/8_route.odb flow/finish.tcl
+	$(call run_stage,finish,$(LAYOUT) flow/finish.tcl)
+
+check-taps: $(RESULTS)/final.odb flow/check_taps.tcl
+	$(call run_stage,check_taps,STAGE=final $(LAYOUT) flow/check_taps.tcl)
+
+check-route: $(RESULTS)/final.def flow/check_route.tcl
+	$(call run_stage,check_route,$(ROUTE_LAYOUT) flow/check_route.tcl)
+
+# the macros have no layout and stay black boxes
+GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
+$(RESULTS)/final.gds: $(RESULTS)/final.def flow/merge_gds.py
+	$(call run_stage,gds,$(KLAYOUT) -zz -rd def=$(RESULTS)/final.def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LAYOUT_LEFS)" -rd gds="$(KIT_GDS)" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -r flow/merge_gds.py)
+
+# the shift through every chain, then the same on a copy with a chain cut, which must fail
+scan-shift:
+	BUILD_DIR=$(FLOW_DIR)/scan_shift tools/scan_shift/run.sh $(SCAN_NETLIST) $(REPORTS)/scan_chains.txt
+	BUILD_DIR=$(FLOW_DIR)/scan_shift tools/scan_shift/run.sh $(SCAN_NETLIST) $(REPORTS)/scan_chains.txt --broken
+
+# insertion and skew of every tree in every mode, from the extracted layout or the clock tree stage
+clock-report: scripts/clock_report.tcl
+	@failed=0; for mode in $(BACKEND_MODES); do \
+	  STAGE=$(CLOCK_STAGE) MODE=$$mode SPEF=$(if $(filter final,$(CLOCK_STAGE)),$(RESULTS)/final.spef) \
+	    $(LAYOUT) scripts/clock_report.tcl > $(LOGS)/clock_$(CLOCK_STAGE)_$$mode.log 2>&1 || failed=1; \
+	  tail -n 1 $(LOGS)/clock_$(CLOCK_STAGE)_$$mode.log; \
+	done; exit $$failed
+
+# setup at the slow corner and hold at the fast one, one session each
+final-timing: flow/report_final.tcl
+	@for mode in $(BACKEND_MODES); do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner $(LAYOUT) flow/report_final.tcl > $(LOGS)/final_timing_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/final_timing_$${mode}_$$corner.log; exit 1; }; \
+	  tail -n 1 $(REPORTS)/final_timing_$${mode}_$$corner.txt | sed "s/^/$$mode $$corner: /"; \
+	done; done
