@@ -109,3 +109,47 @@ xcheck:
 
 gating: $(SYNTH_NETLIST)
 	scripts/check_gating.sh $(SYNTH_NETLIST)
+
+# back end: scan chains, clock trees, routing and the final layout
+# the clock trees take SLVT buffers, and setup and hold are repaired at the slow and fast corners together
+corner_libs = $(subst _SS_,_$(1)_,$(STD_LIBS)) \
+  $(LIB_DIR)/$(basename $(notdir $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_$(1)_nldm_*.lib.gz))) \
+  $(MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
+SLOW_LIB_FILES := $(call corner_libs,SS)
+FAST_LIB_FILES := $(call corner_libs,FF)
+TYPICAL_LIB_FILES := $(call corner_libs,TT)
+CORNER_LIBS := $(filter $(LIB_DIR)/%,$(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES))
+export SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES
+
+SHIFT_SDC ?= constraints/weft_tc_shift.sdc
+SCAN_NETLIST ?= $(RESULTS)/final.v
+CLOCK_STAGE ?= final
+BACKEND_MODES := func shift capture
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: scan-stitch cts route finish gds backend check-scan scan-shift clock-report final-timing check-taps check-route
+
+scan-stitch: $(RESULTS)/5_scan_stitch.odb
+cts: $(RESULTS)/6_cts.odb
+route: $(RESULTS)/8_route.odb $(REPORTS)/congestion_groute.png
+finish: $(RESULTS)/final.odb check-taps check-route
+gds: $(RESULTS)/final.gds
+
+backend: route finish gds check-scan scan-shift clock-report final-timing
+
+scan-shift: $(SCAN_NETLIST) $(REPORTS)/scan_chains.txt
+clock-report: $(RESULTS)/$(CLOCK_STAGE).odb
+final-timing: $(RESULTS)/final.spef
+
+$(RESULTS)/5_scan_stitch.v $(REPORTS)/scan_chains.txt: $(RESULTS)/5_scan_stitch.odb
+$(RESULTS)/6_cts.odb: | $(CORNER_LIBS)
+$(RESULTS)/7_groute.def: $(RESULTS)/8_route.odb
+$(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef: $(RESULTS)/final.odb
+
+# the chains on the netlist given, then the check's own faults
+check-scan: $(SCAN_NETLIST)
+	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  --report $(REPORTS)/scan_check.txt
+	python3 scripts/check_scan.py --self-test --netlist $(SCAN_NETLIST) $(addprefix --lef ,$(LAYOUT_LEFS))
