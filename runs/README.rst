@@ -36,3 +36,15 @@ Each row is a run of the flow from a clean checkout of the named commit. Timing 
      - not run
      - die 224.21 x 140.13 um, 53% placed
      - ``02_first_placement.rst``
+   * - 03
+     - f83f58d, back end 1f080cc
+     - routed, GDS
+     - +23.2 (func); -1,677.8 on the scan ports (shift, capture)
+     - 0 (func)
+     - +3.1
+     - 0
+     - 0 router, 98 V1.S.3 at sign-off
+     - 16,096 um2 placed, 54%
+     - ``03_first_routed_layout.rst``
+
+The checks of the project's own scripts on bad inputs are in ``own_checks.rst``.

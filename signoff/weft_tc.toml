@@ -157,3 +157,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and until then scan_out is tied low in the RTL"
+
+# latches
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*", "u_lclk_ctrl.u_ctrl_sel_scan_enable.u_cell", "u_fclk_ctrl.u_ctrl_sel_scan_enable.u_cell"]
+reason = "lock-up latches where a scan chain passes from one clock tree to another, and the controllers' sclk enables, which are latches open while sclk is low so the first unload pulse after a capture shifts"
