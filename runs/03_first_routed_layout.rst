@@ -29,7 +29,7 @@ The back-end stages were run once from an empty build folder with the RTL and co
 
 The sign-off command's groups gave these results on the routed layout. Placement, macros, grid, routing, antenna, crossings, power, parasitics, corners, equivalence with the synthesized netlist and with the RTL, LVS, sdc and exceptions pass; their pending rows are removed. What fails:
 
-- slack: ``setup/shift/SS: -1.6739 ns, scan_in[11] to u_sched0.req_sfc[18]/SI; 14 of 26750 endpoints miss`` and ``output_setup/shift/SS: -1.5922 ns, ... to scan_out[5]``, the same in capture. The chains' first and last flops lie far from the south-edge scan pins, and the 2 ns port budget of ``sclk`` leaves too little for the wire and the SLVT-free buffering to the middle of the die. The fix is to register the scan ports at the pins, or to order each chain so it starts and ends near its pins.
+- slack: ``setup/shift/SS: -1.6739 ns, scan_in[11] to u_sched0.req_sfc[18]/SI; 14 of 26750 endpoints miss`` and ``output_setup/shift/SS: -1.5922 ns, ... to scan_out[5]``, the same in capture. The cause is in the constraints: the test-mode bound of one LCLK or FCLK period between ``sclk`` and the functional clocks also covers the paths from ``scan_in`` to a chain's first flop and from its last flop to ``scan_out``, whose 2 ns port delays cannot fit under it. Scan data moves only on ``sclk``, so those port paths need their own exception in the test modes, with its reason.
 - ir: ``drop/VDD: 2.9241 % (at most 2.5), 18.4 mV at clkbuf_4_3__f__013768_ (50.166, 112.59)``, VSS 2.9654%. The power of the run is 105.6 mW, of which the SRAMs take 81.2 mW from their typical views, against the 18 mW that the plan's 1.5 mW per SRAM assumed, so the strap derivation must be redone with the measured current.
 - drc: ``rule/V1.S.3: 98`` corner-to-corner spacing markers between V1 cuts, which stock blocks do not have.
 - clocks: ``tree/func: sclk: drives 2 registers with no tree between``, the two scan-enable latches, in every mode.
