@@ -89,7 +89,7 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # checks that every landing runs
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 UNIT_TESTS := tests/model/run.sh tests/engine/run.sh tests/clock/run.sh tests/sram/run.sh \
   tests/ingress/run.sh tests/lane/run.sh tests/top/run.sh tests/three_units/run.sh
 
@@ -153,3 +153,41 @@ check-scan: $(SCAN_NETLIST)
 	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  --report $(REPORTS)/scan_check.txt
 	python3 scripts/check_scan.py --self-test --netlist $(SCAN_NETLIST) $(addprefix --lef ,$(LAYOUT_LEFS))
+
+# supply feed points for the IR-drop check, written from the routed layout's core ring
+.PHONY: feed-points check-feed-points check-vt check-final-floorplan own-checks signoff
+
+feed-points: $(RESULTS)/final.def
+	python3 scripts/feed_points.py --def $< --out signoff/feed_points.toml
+
+# the committed feed points must be those of the layout just built
+check-feed-points: $(RESULTS)/final.def
+	python3 scripts/feed_points.py --def $< --out $(FLOW_DIR)/feed_points.toml
+	diff signoff/feed_points.toml $(FLOW_DIR)/feed_points.toml
+
+check-vt: $(RESULTS)/final.def
+	python3 scripts/check_vt.py --def $< $(addprefix --lef ,$(LAYOUT_LEFS))
+	python3 scripts/check_vt.py --self-test --def $< $(addprefix --lef ,$(LAYOUT_LEFS))
+
+# the final layout against the floorplan, pin and layer targets
+check-final-floorplan: $(RESULTS)/final.def $(SYNTH_NETLIST)
+	python3 scripts/check_floorplan.py --def $(RESULTS)/final.def --netlist $(SYNTH_NETLIST)
+
+# the project's own checks of what the sign-off command does not measure; every one runs, and any failure fails
+OWN_CHECKS := check-final-floorplan check-vt check-scan scan-shift clock-report gating check-feed-points \
+  check-taps check-route xcheck unit-tests
+own-checks:
+	@mkdir -p build/own_checks
+	@failed=0; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > build/own_checks/$$check.log 2>&1; status=$$?; \
+	  tail -n 3 build/own_checks/$$check.log; \
+	  if [ $$status -eq 0 ]; then echo "PASS $$check"; else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
+	done; echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
+
+# everything from a clean checkout: the layout to GDS, the sign-off command, then the own checks
+SIGNOFF_OUT ?= build/signoff/weft_tc
+signoff:
+	$(MAKE) backend
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT); echo "sign-off exit $$?" > build/signoff_status.txt
+	$(MAKE) own-checks
+	@cat build/signoff_status.txt; grep -q "exit 0" build/signoff_status.txt
