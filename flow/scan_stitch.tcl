@@ -12,7 +12,7 @@ set scan_out_port scan_out
 set lockup_master DLLx1_ASAP7_75t_R
 set lockup_prefix scan_lockup
 set domain_order {fclk pclk lclk}
-# first stages of the synchronizers, which must feed nothing but their second stage
+# first stages of the synchronizers, which must not hand a chain to another domain or to scan_out
 set sync_first_stage {\.sample(\\?\[[0-9]+\\?\])?\$}
 
 proc fail {message} {

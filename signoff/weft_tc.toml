@@ -1,4 +1,4 @@
-include = "signoff/weft_tc.limits.toml"
+include = ["signoff/weft_tc.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 [files]
