@@ -36,11 +36,23 @@ set_output_delay {*}$outside -max 4000 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
 # scan chains
-# func leaves the stand-in scan ports unconstrained because they carry no data there
-if {$sdc_mode ne "func"} {
+if {$sdc_mode eq "func"} {
+  # func holds scan_en low, so no flop takes scan_in and scan_out only repeats a
+  # functional flop that nothing outside reads
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+} else {
   set outside [at_mean_arrival sclk]
   set_input_delay {*}$outside -max 2000 [get_ports {scan_in[*]}]
   set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
   set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
   set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+  # test_mode holds both switches' functional enables clear, so a chain's first flop
+  # takes scan_in only on sclk. the bound between sclk and lclk or fclk must not
+  # cover the port, which the timer still sees clocked by both
+  set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {lclk fclk}]
+  # a capture pulse on lclk or fclk changes scan_out at least one sclk period before
+  # the first shift strobes it
+  set_false_path -from [get_clocks {lclk fclk}] -to [get_ports {scan_out[*]}]
 }
