@@ -19,7 +19,9 @@ set current [expr {($cell_current_ma + $macro_current) / 1000.0}]
 set budget [expr {$ir_drop_share * $supply_voltage}]
 set density [expr {$current / ($core_width * $core_height)}]
 
-set rail_drop [expr {$density * $row_height * ($m1_ohm_per_sq / $rail_width) * $m5_pitch ** 2 / 8}]
+# the rails are M1 and M2 side by side
+set rail_ohm_per_sq [expr {1.0 / (1.0 / $m1_ohm_per_sq + 1.0 / $m2_ohm_per_sq)}]
+set rail_drop [expr {$density * $row_height * ($rail_ohm_per_sq / $rail_width) * $m5_pitch ** 2 / 8}]
 set rail_via_drop [expr {$density * $row_height * $m5_pitch * $rail_stack_ohm}]
 set m5_drop [expr {$density * $m5_pitch * ($m5_ohm_per_sq / $m5_width) * $m6_pitch ** 2 / 8}]
 # V6 cuts at the pitch of a tenth of M7, which is more than the straps will need
@@ -47,7 +49,7 @@ proc mesh_drop {m6_share m7_share} {
 
 set m6_share [expr {$m6_width / $m6_pitch}]
 set low 0.01
-set high 0.45
+set high 0.6
 for {set step 0} {$step < 40} {incr step} {
   set middle [expr {($low + $high) / 2}]
   if {[mesh_drop $m6_share $middle] > $mesh_budget} {
@@ -68,8 +70,8 @@ foreach line [list \
   [format "supply %.2f V, static drop limit %.1f%% per rail = %.2f mV" $supply_voltage [expr {100 * $ir_drop_share}] [expr {1000 * $budget}]] \
   [format "current per rail: cells %.1f mA + %d SRAMs at %.1f mW = %.1f mA" $cell_current_ma $macro_count $macro_power_mw [expr {1000 * $current}]] \
   [format "core %.2f x %.2f um, even load %.3g A/um2" $core_width $core_height $density] \
-  [format "M1 rails between M5 straps %.1f um apart:  %.2f mV" $m5_pitch [expr {1000 * $rail_drop}]] \
-  [format "V1 to V4 stacks under the M5 straps:      %.2f mV" [expr {1000 * $rail_via_drop}]] \
+  [format "M1 and M2 rails between M5 straps %.1f um apart: %.2f mV" $m5_pitch [expr {1000 * $rail_drop}]] \
+  [format "V1 to V4 stacks under the M5 straps:         %.2f mV" [expr {1000 * $rail_via_drop}]] \
   [format "M5 straps between M6 straps %.1f um apart: %.2f mV" $m6_pitch [expr {1000 * $m5_drop}]] \
   [format "V6 cuts (%d a crossing):                  %.2f mV" [expr {int($via_cuts)}] [expr {1000 * $mesh_via_drop}]] \
   [format "left for the M6 and M7 mesh:              %.2f mV" [expr {1000 * $mesh_budget}]] \
@@ -94,11 +96,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_ring -grid core -layers {M6 M7} -widths $m7_width -spacings $m7_spacing -core_offsets 0.4
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+# M2 doubles the rails, so that every V1 of the grid sits under a continuous M2 wire. the deck's
+# corner-to-corner rule for V1 cuts without an M2 end cap then never meets a grid via
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 0.4 \
   -extend_to_core_ring
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 

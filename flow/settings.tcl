@@ -60,12 +60,15 @@ set middle_south_pin lclk
 # power grid
 set supply_voltage 0.63
 set ir_drop_share 0.025
-set macro_power_mw 1.5
-set cell_current_ma 60.0
+# the currents that the sign-off check draws: the cells' power in the routed workload, and each
+# SRAM's typical view with the 1.5 mW that the check adds to it. 168 mA a rail in all, against
+# the 88.6 mA that the first plan took with the requirements' 1.5 mW an SRAM
+set macro_power_mw 6.77
+set cell_current_ma 39.0
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 5.4
+set m5_pitch 2.7
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
@@ -73,6 +76,7 @@ set m7_width 0.544
 set m7_spacing 0.096
 # ohm per square, from the platform's resistance per um at each layer's least width
 set m1_ohm_per_sq [expr {70.4175 * 0.018}]
+set m2_ohm_per_sq [expr {46.2311 * 0.018}]
 set m5_ohm_per_sq [expr {19.3005 * 0.024}]
 set m6_ohm_per_sq [expr {11.8619 * 0.032}]
 set m7_ohm_per_sq [expr {12.5311 * 0.032}]
