@@ -36,23 +36,24 @@ set_output_delay {*}$outside -max 4000 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
 # scan chains
-if {$sdc_mode eq "func"} {
-  # func holds scan_en low, so no flop takes scan_in and scan_out only repeats a
-  # functional flop that nothing outside reads
-  set_false_path -from [get_ports {scan_in[*]}]
-  set_false_path -to [get_ports {scan_out[*]}]
-} else {
-  set outside [at_mean_arrival sclk]
-  set_input_delay {*}$outside -max 2000 [get_ports {scan_in[*]}]
-  set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-  set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
-  set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# the tester drives and strobes the scan ports on sclk in every mode
+set outside [at_mean_arrival sclk]
+set_input_delay {*}$outside -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-  # test_mode holds both switches' functional enables clear, so a chain's first flop
-  # takes scan_in only on sclk. the bound between sclk and lclk or fclk must not
-  # cover the port, which the timer still sees clocked by both
-  set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {lclk fclk}]
-  # a capture pulse on lclk or fclk changes scan_out at least one sclk period before
-  # the first shift strobes it
-  set_false_path -from [get_clocks {lclk fclk}] -to [get_ports {scan_out[*]}]
+# the timer also sees a chain's first flop clocked by a functional clock, and its last
+# flop launching on one. a first flop takes scan_in only in shift, where its domain runs
+# on sclk, and scan_out is strobed only in shift, at least one sclk period after the last
+# functional edge. one sclk period bounds both
+set functional_clocks [expr {$sdc_mode eq "func" ? {lclk fclk pclk} : {lclk fclk}}]
+foreach clock $functional_clocks {
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks $clock]
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks $clock] -to [get_ports {scan_out[*]}]
+  if {$sdc_mode eq "func"} {
+    # sclk and the functional clocks are asynchronous, and a hold check between them means nothing
+    set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks $clock]
+    set_false_path -hold -from [get_clocks $clock] -to [get_ports {scan_out[*]}]
+  }
 }

@@ -64,7 +64,7 @@ output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["shift", "capture"]
+modes = ["func", "shift", "capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
