@@ -46,7 +46,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn scan place flow-ci early checks check-floorplan images clean-flow
+.PHONY: synth floorplan pdn scan place flow-ci early checks check-floorplan images images-final clean-flow
 
 synth: $(SYNTH_NETLIST) $(UNIT_REPORT)
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -70,6 +70,10 @@ include tools/tools.mk
 
 # pictures
 images: $(REPORTS)/place.png
+images-final: $(REPORTS)/final.png
+
+$(REPORTS)/final.png: $(RESULTS)/final.def scripts/final_image.tcl
+	$(call run_stage,final_image,QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) scripts/final_image.tcl)
 
 $(REPORTS)/place.png: $(RESULTS)/4_place.def scripts/layout_image.tcl
 	$(call run_stage,images,QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) scripts/layout_image.tcl)

@@ -57,6 +57,7 @@ def read_def(path):
     section = None
     pin = None
     net = None
+    connections = False
     with open(path) as file:
         text = file.read()
     design["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -72,9 +73,11 @@ def read_def(path):
         if words[0] == "END":
             section = None
             continue
-        if words[0] not in ("TRACKS", "GCELLGRID"):
-            for layer in re.findall(r"\bLAYER (M\d+)|\+ (?:ROUTED|FIXED|SHIELD|NEW) (M\d+)", line):
-                design["layers"].update(name for name in layer if name)
+        # layers of wires and pin shapes, not of the rules and tracks that the header declares
+        if section in ("NETS", "SPECIALNETS"):
+            design["layers"].update(re.findall(r"\b(?:ROUTED|FIXED|SHIELD|NEW) (M\d+)", line))
+        elif section == "PINS":
+            design["layers"].update(re.findall(r"\bLAYER (M\d+)", line))
         if section == "COMPONENTS" and words[0] == "-":
             match = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", line)
             if match:
@@ -94,8 +97,11 @@ def read_def(path):
             if words[0] == "-":
                 net = words[1]
                 design["nets"][net] = []
-            if net:
-                design["nets"][net] += re.findall(r"\( (\S+) (\S+) \)", line)
+                connections = True
+            # the connections come first, then the properties and routed wires after a plus sign
+            if net and connections:
+                design["nets"][net] += re.findall(r"\( (\S+) (\S+) \)", line.split(" + ")[0])
+                connections = " + " not in line and not words[0] == "+"
             if line.rstrip().endswith(";"):
                 net = None
     return design
@@ -295,8 +301,9 @@ def check(design, settings, sizes, netlist_counts, checker):
                 return inst
         for inst, pin in loads.get(net, []):
             master = components.get(inst, {}).get("master", "")
-            if depth < 8 and master.startswith(("BUF", "INV", "HB")):
-                found = next_flop(net_of.get((inst, "Y")), current, depth + 1)
+            if depth < 40 and master.startswith(("BUF", "INV", "HB", "DLL")):
+                # buffers, and the lock-up latches of the stitched layout
+                found = next_flop(net_of.get((inst, "Q" if master.startswith("DLL") else "Y")), current, depth + 1)
                 if found:
                     return found
         return None

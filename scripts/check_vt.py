@@ -88,6 +88,7 @@ def main():
     areas = read_lef_areas(args.lef)
     masters = read_masters(args.def_file)
     if args.self_test:
+        print("self-test: a copy with a third of the RVT logic cells swapped to SLVT")
         swapped = []
         count = 0
         for master in masters:
