@@ -341,24 +341,28 @@ Each macro has a 1.08 um keep-out. Channels are 16.4 um, not 10, because taps ne
 Power grid
 ----------
 
-The supply is fed along all four edges, where the chip's mesh meets the block's M6 and M7 straps, and the static drop must stay within 2.5% of 0.63 V (15.75 mV) per rail. The current per rail is estimated at 60 mA for the cells plus 28.6 mA for twelve SRAMs at 1.5 mW, 88.6 mA in all (the design review's 63 mA left out the SRAMs). Over the 219.89 x 135.81 um core that is 2.97 nA/um2, and the drop divides as follows:
+The supply is fed along all four edges, where the chip's mesh meets the block's core ring, and the static drop must stay within 2.5% of 0.63 V (15.75 mV) per rail. The IR-drop check feeds each rail at the ends of its M7 straps on the north and south sides of the ring and along the west and east sides at the strap pitch.
+
+The grid is sized for the current that the sign-off check draws at SS in the workload run: 39 mA of cells and 6.77 mW for each SRAM, which is its typical view's power plus the 1.5 mW that the check adds to every macro, 168 mA per rail in all. The requirements assume 1.5 mW per SRAM, which with the same cells would be 67 mA. Over the 219.78 x 135.81 um core the even load is 5.63 nA/um2, and the drop divides as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Path
      - Drop, mV
-   * - M1 rails between M5 straps 5.4 um apart
-     - 0.21
+   * - M1 rails doubled on M2, between M5 straps 2.7 um apart
+     - 0.04
    * - V1 to V4 stacks under the M5 straps
-     - 0.27
-   * - M5 straps between M6 straps 5.4 um apart
-     - 0.23
+     - 0.26
+   * - M5 straps of 0.12 um between M6 straps 5.4 um apart
+     - 0.21
    * - V6 cuts, 8 per crossing
-     - 0.09
-   * - M6 straps of 0.288 um every 5.4 um (5.3% of M6) and M7 straps of 0.544 um every 3.008 um (18.1% of M7)
-     - 14.83
+     - 0.17
+   * - M6 straps of 0.288 um every 5.4 um (5.3% of M6) and M7 straps of 0.544 um every 1.536 um (35.4% of M7)
+     - 14.64
    * - total, against 15.75
-     - 15.63
+     - 15.32
 
-A tenth of M7 per rail, as first planned, would drop 25.5 mV. Over the engine column the M7 straps take 304 of its 708 tracks, which are reserved before placement. Each SRAM gets M5 straps every 2.16 um to reach its M4 supply pins, and the grid's M6 to M7 vias use a cut pitch of 0.34 by 0.08 um. These figures rest on the estimated current and on the SRAMs' abstract views, so they are estimates until the sign-off IR-drop check runs on the routed block.
+The M6 and M7 straps act as one sheet held at the supply on all four edges, and the drop at its centre is the sum of the sheet's Fourier series. The M7 pitch is the widest that keeps the total within the limit. M7 at a tenth per rail, as first planned, would drop 48.4 mV. Wider M6 straps would feed the west and east edges better, but they overflowed global routing beside the key SRAMs (run 05). The M2 rails give every grid V1 cut a continuous M2 wire, which the deck's corner-to-corner rule for V1 cuts needs. Over the engine column the M7 straps take 590 of its 708 tracks, which are reserved before placement, and no signal is routed on M7. Each SRAM gets M5 straps every 2.16 um to reach its M4 supply pins, and the grid's M6 to M7 vias use a cut pitch of 0.34 by 0.08 um.
+
+The derivation assumes an even load, while the ingress SRAMs draw about 98 mA in the west third. The sign-off check on the routed block gives the drop that counts (run 06). Both rest on the SRAMs' typical views, so they are estimates.

@@ -1,0 +1,390 @@
+Scan and clock controllers
+==========================
+
+Each of the three clock domains is fed from a switch next to its clock pin. The LCLK and FCLK domains each have a clock controller (``u_lclk_ctrl`` and ``u_fclk_ctrl``, module ``clock_controller``), which passes the functional clock in ``func``, ``sclk`` in ``shift``, and one or two pulses of the functional clock in ``capture``. The PCLK domain has a test mux (``u_pclk_mux``, module ``clock_test_mux``) that passes either ``pclk`` or ``sclk``. The output of each switch is the root of its domain's clock tree.
+
+Scan uses 16 chains of mux-D scan flops, all shifted on ``sclk``. Plain flops are swapped for scan flops in the layout flow, and the chains are stitched by position after placement, with a lock-up latch wherever a chain passes from one clock tree to another. The ports and the rules a tester must keep are specified in Weft-TC interface, Test modes.
+
+Clock controllers
+-----------------
+
+A controller is a glitch-free switch built from instantiated kit cells, so that synthesis cannot restructure it and the timer infers a clock-gating check on each AND. One AND gates the functional clock, one gates ``sclk``, and an OR merges the two. Under the test protocol below, each enable changes only while the clock that it gates is low, so both ANDs pass whole high phases or nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance in each controller
+     - Cell
+     - Clocked by
+     - Function
+   * - ``u_func_gate``
+     - ``AND2x2_ASAP7_75t_R``
+     - none
+     - Passes the functional clock while ``func_enable`` is 1.
+   * - ``u_scan_gate``
+     - ``AND2x2_ASAP7_75t_R``
+     - none
+     - Passes ``sclk`` while ``scan_enable`` is 1.
+   * - ``u_clock_or``
+     - ``OR2x2_ASAP7_75t_R``
+     - none
+     - Merges the two gated clocks. Its output is the root of the domain's tree.
+   * - ``u_func_clk_inverter``
+     - ``INVx1_ASAP7_75t_R``
+     - none
+     - Inverts the functional clock for the enable flop.
+   * - ``u_ctrl_sel_func_enable``
+     - ``DFFASRHQNx1_ASAP7_75t_R``
+     - falling edge of the functional clock
+     - Holds ``func_enable`` on its ``QN`` output. ``test_mode`` drives its reset.
+   * - ``u_ctrl_sel_scan_enable``
+     - ``DLLx1_ASAP7_75t_R``
+     - ``sclk``, transparent while low
+     - Holds ``scan_enable``, which is ``test_mode && scan_en``.
+   * - ``u_ctrl_sel_pulse``
+     - five flops (module ``clock_pulse``)
+     - rising edge of the functional clock
+     - Synchronizes ``scan_en`` in two stages, detects its fall and drives ``func_off``.
+
+While ``test_mode`` is 0 the enable flop is held in reset, ``func_enable`` is 1 and the functional clock passes from power-up on without waiting for an edge. The latch input is 0 at the same time, so ``sclk`` is blocked. When ``test_mode`` rises, the reset is released and the flop takes ``func_off`` at the next falling edge of the functional clock. Outside a capture ``func_off`` is 1, so the functional side closes at the end of the high phase in progress. The functional clock must therefore be running when ``test_mode`` rises.
+
+The ``sclk`` enable is a latch rather than a flop because the first ``sclk`` pulse after ``scan_en`` rises must already shift. A change of ``scan_en`` made while ``sclk`` is stopped low passes the open latch and reaches the switch before the next pulse. An enable registered on the falling edge of ``sclk`` would miss that pulse in the LCLK and FCLK domains while the PCLK domain shifted (Design review, S1).
+
+The pulse logic runs on the raw functional clock. When it sees ``scan_en`` fall and ``capture_sel`` is 1, it drives ``func_off`` low for one cycle, or for two with ``capture_double``. The enable flop turns this into one or two whole high phases at ``clk_out``. Counted from the fall of ``scan_en``, the first pulse is the fourth rising edge of the functional clock and the second pulse the fifth, or one edge later when the synchronizer takes an extra cycle to see the change. Both fall well within the wait of 8 cycles that the interface requires. The double pulse gives two consecutive cycles at the functional period, which launch and capture at speed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``test_mode``
+     - ``scan_en``
+     - ``capture_sel``
+     - ``capture_double``
+     - ``clk_out``
+   * - 0
+     - any
+     - any
+     - any
+     - The functional clock.
+   * - 1
+     - 1
+     - any
+     - any
+     - ``sclk``. The functional side is closed from the first falling edge of the functional clock after ``test_mode`` rose.
+   * - 1
+     - 0
+     - 0
+     - any
+     - Held low.
+   * - 1
+     - 0
+     - 1
+     - 0
+     - One pulse of the functional clock after ``scan_en`` falls, then low.
+   * - 1
+     - 0
+     - 1
+     - 1
+     - Two consecutive pulses of the functional clock after ``scan_en`` falls, then low.
+
+In ``weft_tc`` the two controllers share ``sclk``, ``test_mode``, ``scan_en`` and ``test_capture_double``. ``u_lclk_ctrl`` takes ``lclk`` and ``test_capture_lclk``, and ``u_fclk_ctrl`` takes ``fclk`` and ``test_capture_fclk``.
+
+The PCLK test mux is built from the same AND and OR cells but has no enable register. ``test_mode`` selects directly (``pclk`` at 0, ``sclk`` at 1) because it is static within each mode. With ``test_mode`` at 1 the PCLK domain, APB included, runs on ``sclk`` in both shift and capture.
+
+Scan chains
+-----------
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Connects to
+   * - ``scan_in[15:0]``
+     - The ``SI`` input of the first flop of each chain.
+   * - ``scan_out[15:0]``
+     - The last flop of each chain, through the port buffer. In the RTL the ports are tied to 0 until stitching.
+   * - ``scan_en``
+     - ``SE`` of each scan flop, the ``sclk`` enable latches and the pulse logic of both controllers, and the SRAM enables, which it holds off.
+   * - ``test_mode``
+     - The reset of both functional enable flops, the ``sclk`` enable latches and the PCLK test mux.
+   * - ``test_capture_lclk``, ``test_capture_fclk``
+     - ``capture_sel`` of the LCLK and FCLK controllers.
+   * - ``test_capture_double``
+     - ``capture_double`` of both controllers.
+   * - ``sclk``
+     - The scan side of both controllers and of the PCLK test mux.
+
+Scan insertion
+~~~~~~~~~~~~~~
+
+Synthesis uses no scan flop, and it leaves out ``DFFHQx4`` and ``DFFLQx4``, which have no scan twin. After the floorplan and the power grid, the scan swap (``flow/scan_swap.tcl``, ``make scan``) replaces each ``DFFHQNx1``, ``x2`` and ``x3`` by the ``SDFH`` cell of the same drive and threshold voltage. It connects ``SE`` to ``scan_en`` and loops ``SI`` back to the flop's own ``QN`` until the chains are stitched. The swap writes what it replaced and what it left out to ``build/flow/reports/scan_swap.txt``. In run 06 it swapped 12,861 flops (12,807 ``SDFHx1`` RVT, 50 ``SDFHx1`` LVT and 4 ``SDFHx2`` LVT) and left 14 cells, all of them in the two controllers.
+
+The stitching stage (``flow/scan_stitch.tcl`` with ``flow/clock_domains.tcl``, ``make scan-stitch``) reads the placed database and builds the chains from the flop positions:
+
+- The domain of each scan flop is found by tracing its clock pin back through buffers and inverters to the OR of a controller or of the test mux. A scan flop that reaches none stops the stage.
+- The flops of each domain are sorted along a Hilbert curve over the die, which keeps neighbours in the chain close on the die. The domains are joined in the order ``fclk``, ``pclk``, ``lclk``, and every other one is reversed so that it begins near the end of the one before.
+- The joined order is cut into 16 slices of equal length.
+- The slices, sorted by the mean x of their flops, are given to the ``scan_in`` ports in their order along the south edge. Each chain is turned to start at its end nearer its ``scan_in`` pin.
+- Each flop's output is connected to the next flop's ``SI``, with a lock-up latch at each change of domain. The port buffer that the RTL's tie cell drove is kept and takes the chain's last output, and the tie cell is removed.
+
+The stage then repairs slew and load on the new nets, legalizes the latches with a detailed placement, and writes ``5_scan_stitch.odb``, the netlist and the chain report. The clock trees are built after it.
+
+Cells off the chains
+~~~~~~~~~~~~~~~~~~~~
+
+The cells of the two controllers stay off the chains. Their instance names contain ``u_ctrl_sel``, which the swap and the stitch both match as ``*u_ctrl_sel*``, and the stitch stops if any such cell is a scan flop. They are clocked by the raw functional clock, its inverse or ``sclk`` rather than by a controller output, and their state decides which pulses reach the domains. Shifting data through them would open and close the clocks in the middle of a load. In run 06 these are 14 cells, seven in each controller: the enable flop, the ``sclk`` latch and the five flops of the pulse logic, two of which are the stages of its ``scan_en`` synchronizer. A new cell that must stay off the chains takes the same prefix.
+
+The first stages of the other synchronizers (the flops named ``sample`` in ``sync_bit``, 87 in run 06) stay on the chains, but none of them may end a chain or a domain's run within a chain. The stitch makes such a flop change places with the nearest earlier flop of its domain that is not a first stage, and stops if there is none. A first stage can go metastable in functional operation, and in this position its output reaches only its second stage and the ``SI`` pin of the next flop of the same domain, never a lock-up latch or a ``scan_out`` port. Run 06 needed no such move.
+
+Chain polarity
+~~~~~~~~~~~~~~
+
+The kit's scan flops have a ``QN`` output only, and the stitch connects ``QN`` straight to the next ``SI`` with no inverter between. A bit is therefore inverted once by each flop it passes, and the lock-up latches do not invert. A bit appears at ``scan_out[i]`` after ``L`` ``sclk`` edges, counting the edge that takes it in, where ``L`` is the length of chain ``i``. It comes out inverted when ``L`` is odd (chains 2, 3 and 12 in run 06). The chain check reports the inversions of each chain, the scan-shift simulation expects them, and pattern generation must take the polarity of each flop from the routed netlist.
+
+Chains of run 06
+~~~~~~~~~~~~~~~~
+
+The table is the chain report of run 06, which the stitching stage writes to ``build/flow/reports/scan_chains.txt`` (``make scan-stitch``). The first flop is the one at ``scan_in``, and names are as the report prints them. The 12,861 scan flops divide into 1,736 on ``fclk``, 1,924 on ``pclk`` and 9,201 on ``lclk``. Every chain must be within 10% of the mean length, which is 803.8 flops here, so a chain may hold 724 to 884 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Domains, from ``scan_in``
+     - Lock-up latches
+     - First flop
+     - Last flop
+   * - 0
+     - 804
+     - fclk
+     - 0
+     - ``u_ingress.u_write.slot\[690\]$_DFFE_PP_``
+     - ``u_ingress.u_write.slot\[381\]$_DFFE_PP_``
+   * - 1
+     - 804
+     - lclk
+     - 0
+     - ``u_ingress.u_read0.queue_word\[154\]$_DFFE_PP_``
+     - ``u_ingress.u_read0.ring_word\[114\]$_DFF_P_``
+   * - 2
+     - 803
+     - fclk
+     - 0
+     - ``u_ingress.u_write.ring_wdata\[1\]$_DFF_P_``
+     - ``u_ingress.u_write.slot\[735\]$_DFFE_PP_``
+   * - 3
+     - 803
+     - lclk
+     - 0
+     - ``u_ingress.u_read1.queue_word\[246\]$_DFFE_PP_``
+     - ``u_packer1.pon_held\[14\]$_DFF_P_``
+   * - 4
+     - 804
+     - pclk, lclk
+     - 1
+     - ``u_apb.ploam_msg\[247\]$_DFFE_PP_``
+     - ``u_ingress.u_read1.queue_word\[118\]$_DFFE_PP_``
+   * - 5
+     - 804
+     - lclk
+     - 0
+     - ``u_packer0.pon_frame\[50\]$_DFFE_PP_``
+     - ``u_ingress.u_read0.queue_word\[24\]$_DFFE_PP_``
+   * - 6
+     - 804
+     - lclk
+     - 0
+     - ``u_packer1.pon_held\[16\]$_DFF_P_``
+     - ``u_packer0.pon_frame\[47\]$_DFFE_PP_``
+   * - 7
+     - 804
+     - lclk
+     - 0
+     - ``u_ingress.u_read0.ring_word\[119\]$_DFF_P_``
+     - ``u_packer0.ready_hec_high\[7\]$_DFFE_PP_``
+   * - 8
+     - 804
+     - pclk
+     - 0
+     - ``u_apb.ploam_msg\[287\]$_DFFE_PP_``
+     - ``u_apb.ploam_msg\[789\]$_DFFE_PP_``
+   * - 9
+     - 804
+     - fclk, pclk
+     - 1
+     - ``u_ingress.u_write.slot\[378\]$_DFFE_PP_``
+     - ``u_apb.ploam_msg\[285\]$_DFFE_PP_``
+   * - 10
+     - 804
+     - lclk
+     - 0
+     - ``u_sched0.req_sfc\[30\]$_DFFE_PP_``
+     - ``u_aligner1.blocks\[3\]\[104\]$_DFFE_PP_``
+   * - 11
+     - 804
+     - lclk
+     - 0
+     - ``u_sched0.req_sfc\[18\]$_DFFE_PP_``
+     - ``u_engine.g_unit\[0\].u_round_unit.g_state_sbox\[0\].u_sbox.sum_q\[3\]$_DFF_P_``
+   * - 12
+     - 803
+     - lclk
+     - 0
+     - ``u_packer0.ready_hec_low\[11\]$_DFFE_PP_``
+     - ``u_aligner1.blocks\[2\]\[61\]$_DFFE_PP_``
+   * - 13
+     - 804
+     - lclk
+     - 0
+     - ``u_aligner1.blocks\[3\]\[96\]$_DFFE_PP_``
+     - ``bwm_addr_q\[4\]$_DFF_P_``
+   * - 14
+     - 804
+     - lclk
+     - 0
+     - ``u_engine.g_unit\[0\].u_round_unit.g_state_sbox\[0\].u_sbox.sum_q\[2\]$_DFF_P_``
+     - ``u_packer1.map_read\[11\]$_DFF_P_``
+   * - 15
+     - 804
+     - lclk
+     - 0
+     - ``bwm_addr_q\[5\]$_DFF_P_``
+     - ``u_aligner1.blocks\[2\]\[44\]$_DFFE_PP_``
+
+Lock-up latches
+~~~~~~~~~~~~~~~
+
+In shift all three domains run on ``sclk``, but through three separate trees. In the clock report of run 06, their insertion delays from the ``sclk`` pin in shift at SS range from 215 ps (PCLK) to 271 ps (LCLK). A bit launched from the earlier tree could reach a flop on the later tree before that flop's own edge. Where a chain changes domain, the stitch therefore puts a ``DLLx1_ASAP7_75t_R`` latch between the last flop of one domain and the first of the next. Its ``D`` input takes the launching flop's output, its clock is the launching flop's clock net, and it is placed at the launching flop and then legalized. The latch is transparent while the launching clock is low, so it passes the bit half an ``sclk`` period after the launching edge and holds it through the following high phase, which covers any skew between the trees. Its ``Q`` output does not invert.
+
+Because the domains follow one another in the stitch order, there are at most two changes of domain in the whole scan. Run 06 has two latches, ``scan_lockup_4_1`` (chain 4, ``pclk`` to ``lclk``) and ``scan_lockup_9_1`` (chain 9, ``fclk`` to ``pclk``). Hold within a domain in shift is repaired after global routing with the shift constraints.
+
+Timing modes
+------------
+
+The three timing modes are set in ``constraints/weft_tc_func.sdc``, ``weft_tc_shift.sdc`` and ``weft_tc_capture.sdc``, which share ``clocks.tcl``, ``ports.tcl`` and the other constraint files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``test_capture_lclk``, ``_fclk``, ``_double``
+     - Clocks defined
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``lclk``, ``fclk``, ``pclk``, and ``sclk`` for the enable latches only, with both scan ANDs disabled
+   * - ``shift``
+     - 1
+     - 1
+     - 1
+     - ``lclk``, ``fclk``, ``sclk``, and ``sclk_lane`` and ``sclk_ingress`` generated at the scan input of each controller's OR
+   * - ``capture``
+     - 1
+     - 0
+     - 1
+     - as in ``shift``
+
+In the test modes ``pclk`` is not defined, and the PCLK domain is timed on ``sclk`` through the test mux. Each functional clock and the ``sclk`` copy at its own switch are logically exclusive. The capture selects are all set to 1 in both test modes because each controller reads only its own select, and setting both times the pulse logic of both controllers in one mode. On a tester at most one of ``test_capture_lclk`` and ``test_capture_fclk`` is 1.
+
+Test protocol
+-------------
+
+A test starts from ``func`` with ``sclk`` stopped low. ``lclk`` and ``fclk`` must be running when ``test_mode`` rises and during each capture, since the functional enables close on a falling edge of their own clock and the capture pulses are taken from them.
+
+Shift
+~~~~~
+
+With ``test_mode`` and ``scan_en`` at 1, each ``sclk`` pulse reaches all three domains and shifts all chains by one flop, and the SRAMs are disabled. A full load takes 804 pulses, the length of the longest chain. The unload of one pattern and the load of the next overlap.
+
+Capture
+~~~~~~~
+
+With ``sclk`` stopped low, the tester sets the capture selects and lowers ``scan_en``. The chosen controller passes its pulses, and the tester gives one ``sclk`` pulse, which clocks the PCLK domain. In the clock testbenches that pulse follows the wait of 8 cycles of the chosen clock, after the functional pulses. The tester then raises ``scan_en`` with ``sclk`` still low, and the first ``sclk`` pulse after that shifts all three domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture selects
+     - LCLK domain
+     - FCLK domain
+     - PCLK domain
+   * - ``test_capture_lclk``
+     - 1 ``lclk`` pulse
+     - none
+     - 1 ``sclk`` pulse
+   * - ``test_capture_lclk`` and ``test_capture_double``
+     - 2 ``lclk`` pulses
+     - none
+     - 1 ``sclk`` pulse
+   * - ``test_capture_fclk``
+     - none
+     - 1 ``fclk`` pulse
+     - 1 ``sclk`` pulse
+   * - ``test_capture_fclk`` and ``test_capture_double``
+     - none
+     - 2 ``fclk`` pulses
+     - 1 ``sclk`` pulse
+   * - none
+     - none
+     - none
+     - 1 ``sclk`` pulse
+
+With ``scan_en`` at 0 the ``sclk`` pulse does not reach the LCLK and FCLK domains, because their ``sclk`` enables are closed.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+The ordering rules are those of Weft-TC interface, Test modes. The table gives the part of the circuit that each one protects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reason in the circuit
+   * - ``test_mode`` rises with ``scan_en`` or before it, while ``lclk`` and ``fclk`` are high and ``sclk`` is low.
+     - The functional enable closes at the next falling edge, so the high phase in progress ends normally and no further rising edge follows. With ``sclk`` low, the ``sclk`` enable opens between pulses.
+   * - ``test_mode`` falls only while all four clocks are low.
+     - The reset forces the functional enable on at once, and the test mux switches at once. A clock that is high at that moment would give a short pulse.
+   * - ``scan_en`` and the capture selects change only while ``sclk`` is stopped low.
+     - The ``sclk`` enable latch is transparent while ``sclk`` is low, so a change of ``scan_en`` reaches the switches between pulses. The capture selects are read when ``scan_en`` falls and must be steady by then.
+   * - ``scan_en`` stays at 1 for at least 8 cycles of the chosen clock before it falls.
+     - The synchronizer and the edge detector need at least three cycles to see ``scan_en`` high.
+   * - ``scan_en`` rises again at least 8 cycles of the chosen clock after it fell.
+     - The functional pulses are over by the fifth or sixth rising edge.
+   * - At most one of ``test_capture_lclk`` and ``test_capture_fclk`` is 1.
+     - Both controllers would pulse, and paths between the two asynchronous domains would launch and capture in the same capture with no defined phase between them.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Input
+     - What a pass shows
+   * - chain check
+     - ``make check-scan``
+     - routed netlist
+     - Every chain runs from its ``scan_in`` to its ``scan_out`` within the length limit, with a lock-up latch on the launching clock at each change of domain, no controller cell, no chain or run ending on a synchronizer's first stage, and ``scan_en`` on every ``SE``. Its self-test must catch seven faults put into copies of the netlist.
+   * - scan-shift simulation
+     - ``make scan-shift``
+     - routed netlist
+     - A pseudo-random stream comes out of each chain with the reported length and polarity, and a copy with one scan input tied low fails.
+   * - pulse-count simulation
+     - ``tests/clock/run.sh``, in ``make unit-tests``
+     - controller RTL on kit cell models
+     - The controllers pass every ``sclk`` pulse in shift, exactly one or two full-width functional pulses in capture and only in the chosen domain, and follow the functional clock edge for edge in ``func``.
+   * - clock-gating check count
+     - ``make gating``
+     - synthesized netlist
+     - Every switch AND that passes a clock in a mode has an inferred gating setup and hold check with slack of 0 or more at SS and FF, except the test mux's, whose select is constant. It prints one row per switch cell, mode and corner, 54 in all, and passes only if all rows pass.
+
+The pulse-count simulation and the gating check run in ``make ci``. The chain check and the scan-shift simulation run in ``make backend`` on the routed layout. The scan-shift simulation uses zero-delay cell models with 50 ps on each flop and latch output, so it shows connectivity and polarity, not timing. No simulation of a capture on the routed netlist has been run.

@@ -50,5 +50,6 @@ The project needs the installed design tools and the sign-off command `signoff` 
 
 - `doc/interface.rst`: what is seen at the ports and registers
 - `doc/plan.rst`: units, pipelines, memories, clocking, floorplan, budgets and power grid
+- `doc/scan.rst`: scan chains, clock controllers and the test protocol
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `runs/`: the table of runs and a record of each run that decided something
