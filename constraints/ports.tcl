@@ -46,9 +46,11 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # the timer also sees a chain's first flop clocked by a functional clock, and its last
 # flop launching on one. a first flop takes scan_in only in shift, where its domain runs
 # on sclk, and scan_out is strobed only in shift, at least one sclk period after the last
-# functional edge. one sclk period bounds both
+# functional edge. one sclk period bounds both. before the chains are stitched the scan
+# ports reach no flop, and these exceptions are left out
+set stitched [llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[0]}]]]
 set functional_clocks [expr {$sdc_mode eq "func" ? {lclk fclk pclk} : {lclk fclk}}]
-foreach clock $functional_clocks {
+foreach clock [expr {$stitched ? $functional_clocks : {}}] {
   set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks $clock]
   set_max_delay 10000 -ignore_clock_latency -from [get_clocks $clock] -to [get_ports {scan_out[*]}]
   if {$sdc_mode eq "func"} {

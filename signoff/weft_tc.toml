@@ -90,6 +90,13 @@ model = ["models/fakeram_256x64.sv"]
 # crossings
 
 [[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "in func scan_en is low and nothing outside reads scan_out, which repeats the last flop of its chain; the tester strobes it only in shift, where that flop runs on sclk"
+
+[[crossing]]
 scheme = "reset"
 from = ["lrst_n", "frst_n", "prst_n"]
 to = ["u_lrst_sync.u_sync.sample", "u_frst_sync.u_sync.sample", "u_prst_sync.u_sync.sample"]
