@@ -189,9 +189,11 @@ own-checks:
 	done; echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
 
 # everything from a clean checkout: the layout to GDS, the sign-off command, then the own checks
+# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv, for later runs to be held to
 SIGNOFF_OUT ?= build/signoff/weft_tc
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) backend
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT); echo "sign-off exit $$?" > build/signoff_status.txt
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); echo "sign-off exit $$?" > build/signoff_status.txt
 	$(MAKE) own-checks
 	@cat build/signoff_status.txt; grep -q "exit 0" build/signoff_status.txt
