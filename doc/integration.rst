@@ -58,21 +58,21 @@ Every budgeted port is registered at the pin. Inputs are characterized against a
      - 4 ns each way
    * - scan
      - ``sclk``
-     - 2 ns each way in shift and capture
+     - 2 ns each way, in every mode
 
-Budgets count from the mean clock arrival at the block's port registers.
+Budgets count from the mean clock arrival at the block's port registers. The block is flat, with no hardened partition inside, so timing across a hierarchy does not apply within it. The chip times the block at these ports.
 
 Power
 -----
 
-The grid must be fed along all four edges, where the chip's mesh meets the block's M6 and M7 straps. The block's own static drop is planned at 2.48% of 0.63 V at SS, with 1.5 mW assumed for each SRAM. That figure is an estimate until the routed block's IR-drop check has run, and the chip's own drop adds to it, so the chip's budget must leave room for both.
+The grid must be fed along all four edges of the core ring, where the chip's mesh meets the block's M6 and M7 straps. The block's own static drop at SS is 2.42% of 0.63 V on VDD and 1.96% on VSS in the workload run (run 06), with each SRAM drawing its typical view's power plus 1.5 mW. That is more than the requirements' 1.5 mW an SRAM, so the figure errs on the high side, but it rests on typical-only SRAM views and is an estimate. The chip's own drop adds to it, so the chip's budget must leave room for both.
 
 Test
 ----
 
-Scan uses 16 chains on ``scan_in`` and ``scan_out``, shifted on ``sclk`` with ``test_mode`` and ``scan_en`` at 1. For an at-speed capture the tester stops ``sclk`` low, selects one domain with ``test_capture_lclk`` or ``test_capture_fclk`` (and ``test_capture_double`` for two pulses), lowers ``scan_en``, waits at least 8 cycles of the chosen clock, and raises ``scan_en`` again before the unload. ``scan_en`` and the capture ports change only while ``sclk`` is low.
+Scan uses 16 chains on ``scan_in`` and ``scan_out``, shifted on ``sclk`` with ``test_mode`` and ``scan_en`` at 1. For an at-speed capture the tester stops ``sclk`` low, selects one domain with ``test_capture_lclk`` or ``test_capture_fclk`` (and ``test_capture_double`` for two pulses), lowers ``scan_en``, waits at least 8 cycles of the chosen clock, and raises ``scan_en`` again before the unload. ``scan_en`` and the capture ports change only while ``sclk`` is low. The chains, the controllers and the full test protocol are described in Scan and clock controllers.
 
 Hand-off views
 --------------
 
-The routed database, GDS, LEF, Liberty views for each corner, netlist, SPEF and the per-mode SDC files are made by the flow from a clean checkout. At this stage only the synthesized and placed netlists and the constraints exist; the routed views follow the first full pass.
+``make backend`` makes the routed database, DEF, GDS, netlist and SPEF from a clean checkout, and the per-mode SDC files are in ``constraints/``. The LEF abstract and the Liberty views for each corner are not made yet.

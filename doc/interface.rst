@@ -471,6 +471,6 @@ Test modes
    * - ``test_capture_double``
      - Two capture pulses in place of one.
 
-In shift every flop shifts on ``sclk``, and the memories are disabled. While ``test_mode`` is 1 the PCLK domain, APB included, runs on ``sclk`` and ignores ``pclk``, and the LCLK and FCLK domains receive no pulse of their own clocks outside a capture. With ``scan_en`` at 0 and ``sclk`` stopped low they therefore hold their state, and a capture advances the chosen domain by exactly its one or two cycles, so a lane that was running resumes where it stopped when ``test_mode`` returns to 0 between frames of a test.
+In shift every scan flop shifts on ``sclk``, and the memories are disabled. The clock controllers' own registers are not on the chains. While ``test_mode`` is 1 the PCLK domain, APB included, runs on ``sclk`` and ignores ``pclk``, and the LCLK and FCLK domains receive no pulse of their own clocks outside a capture. With ``scan_en`` at 0 and ``sclk`` stopped low they therefore hold their state, and a capture advances the chosen domain by exactly its one or two cycles, so a lane that was running resumes where it stopped when ``test_mode`` returns to 0 between frames of a test.
 
-The controllers' switches respond to ``test_mode`` without a register, so the mode changes only at safe moments. ``scan_en`` and ``test_mode`` rise together, or ``test_mode`` first, while ``lclk`` and ``fclk`` are high and ``sclk`` is low, after which the LCLK and FCLK domains see no further rising edge. ``test_mode`` falls only while all four clocks are low. ``scan_en`` stays at 1 for at least 8 cycles of the chosen clock before it falls for a capture. During an FCLK capture a waiting AXI beat is taken once for each capture pulse. In test mode the APB port is driven from ``sclk`` edges and its outputs change only at rising ``sclk`` edges. A PCLK reset sets ``apb_prdata`` and ``apb_pslverr`` to 0. In capture the chosen domain's clock controller passes exactly one pulse of its functional clock, or two with ``test_capture_double``, after ``scan_en`` falls, and the PCLK domain captures on an ``sclk`` pulse. ``scan_en`` and the capture ports change only while ``sclk`` is stopped low. After ``scan_en`` falls the tester waits at least 8 cycles of the chosen clock before it raises ``scan_en`` again, and the first ``sclk`` pulse after that shifts every domain.
+The controllers' switches respond to ``test_mode`` without a register, so the mode changes only at safe moments. ``scan_en`` and ``test_mode`` rise together, or ``test_mode`` first, while ``lclk`` and ``fclk`` are high and ``pclk`` and ``sclk`` are low, after which the LCLK and FCLK domains see no further rising edge. ``test_mode`` falls only while all four clocks are low. ``scan_en`` stays at 1 for at least 8 cycles of the chosen clock before it falls for a capture. During an FCLK capture a waiting AXI beat is taken once for each capture pulse. In test mode the APB port is driven from ``sclk`` edges and its outputs change only at rising ``sclk`` edges. A PCLK reset sets ``apb_prdata`` and ``apb_pslverr`` to 0. In capture the chosen domain's clock controller passes exactly one pulse of its functional clock, or two with ``test_capture_double``, after ``scan_en`` falls, and the PCLK domain captures on an ``sclk`` pulse. ``scan_en`` and the capture ports change only while ``sclk`` is stopped low. After ``scan_en`` falls the tester waits at least 8 cycles of the chosen clock before it raises ``scan_en`` again, and the first ``sclk`` pulse after that shifts every domain.

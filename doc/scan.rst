@@ -347,8 +347,8 @@ The ordering rules are those of Weft-TC interface, Test modes. The table gives t
 
    * - Rule
      - Reason in the circuit
-   * - ``test_mode`` rises with ``scan_en`` or before it, while ``lclk`` and ``fclk`` are high and ``sclk`` is low.
-     - The functional enable closes at the next falling edge, so the high phase in progress ends normally and no further rising edge follows. With ``sclk`` low, the ``sclk`` enable opens between pulses.
+   * - ``test_mode`` rises with ``scan_en`` or before it, while ``lclk`` and ``fclk`` are high and ``pclk`` and ``sclk`` are low.
+     - The functional enable closes at the next falling edge, so the high phase in progress ends normally and no further rising edge follows. The PCLK test mux switches at once, so a high ``pclk`` would be cut short. With ``sclk`` low, the ``sclk`` enable opens between pulses.
    * - ``test_mode`` falls only while all four clocks are low.
      - The reset forces the functional enable on at once, and the test mux switches at once. A clock that is high at that moment would give a short pulse.
    * - ``scan_en`` and the capture selects change only while ``sclk`` is stopped low.
@@ -388,3 +388,5 @@ Checks
      - Every switch AND that passes a clock in a mode has an inferred gating setup and hold check with slack of 0 or more at SS and FF, except the test mux's, whose select is constant. It prints one row per switch cell, mode and corner, 54 in all, and passes only if all rows pass.
 
 The pulse-count simulation and the gating check run in ``make ci``. The chain check and the scan-shift simulation run in ``make backend`` on the routed layout. The scan-shift simulation uses zero-delay cell models with 50 ps on each flop and latch output, so it shows connectivity and polarity, not timing. No simulation of a capture on the routed netlist has been run.
+
+The entry and exit rules of the ordering table are not checked by any test. The clock testbenches raise ``test_mode`` at one fixed phase of the clocks and count no pulse across the change, and the functional clock test drops ``test_mode`` while the clocks run, which the rules forbid.

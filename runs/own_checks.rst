@@ -36,6 +36,15 @@ Every check that the project writes was run once on a deliberately bad input, in
    * - lane test
      - the PSync constant, padding, keystream byte order, the L = R - 4 rule, release toggles reset by the LCLK reset, and one break for each assertion
      - each fails its test or fires its assertion
+   * - floorplan check on the routed layout (``make check-final-floorplan``)
+     - the routed DEF of run 06 with one signal wire moved from M4 to M8
+     - ``routing layers: shapes up to M8, settings up to M7, limit M7``, exit 1. Before it was fixed, the check also failed on the good routed DEF (``shapes up to M9`` from the non-default rule's layer list, ``13 chains of 129 to 804 flops`` from routing points read as connections)
+   * - SLVT share (``make check-vt``)
+     - a copy of the routed cell list with a third of the RVT logic cells swapped to SLVT
+     - ``FAIL  SLVT 29.30% of 58790 logic cells, limit 25%``; this self-test runs with every check
+   * - feed points (``make check-feed-points``)
+     - the committed list with one VDD point moved, and a DEF with one M7 strap and no ring
+     - the comparison exits 1, and ``error: VDD has 0 M7 ring sides and 1 straps, not two sides and a set of straps``
    * - model test
      - the FIPS-197 C.1 ciphertext changed
      - ``FAIL: aes appendix C.1``
