@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run of the flow from a clean checkout of the named commit. Timing is setup at SS with 5% OCV; hold is at FF. A record beside this file gives the paths, the diagnosis and what followed for each run that decided something.
+Each row is a run of the flow with the files of the named commit. Runs 01, 02 and 07 started from a clean checkout; the records of the others say how they were built. Timing is setup at SS with 5% OCV; hold is at FF. A record beside this file gives the paths, the diagnosis and what followed for each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -46,5 +46,47 @@ Each row is a run of the flow from a clean checkout of the named commit. Timing 
      - 0 router, 98 V1.S.3 at sign-off
      - 16,096 um2 placed, 54%
      - ``03_first_routed_layout.rst``
+   * - 04
+     - 2a271ab, constraints of 86ea430 for the timing checks
+     - routed, GDS
+     - +36.1 (func, sign-off)
+     - 0
+     - +6.1
+     - 0
+     - 0 router, 99 V1.S.3 at sign-off; IR 5.96% fed at the edges
+     - 53.2% of the core
+     - ``04_edge_feed.rst``
+   * - 05
+     - seven grids between 86ea430 and 32bf5c4
+     - global route; D and E routed
+     - E: +35.6 (flow)
+     - 0
+     - E: +2.9 (flow)
+     - A to C, F, G: 1 to 3; D, E: 0
+     - D: 0 router, no V1.S.3 marker
+     - same placement
+     - ``05_grid_trials.rst``
+   * - 06
+     - b64cd3d
+     - routed, GDS, whole sign-off run (FAIL on crossings, exceptions and two stale pending rows)
+     - +42.1 (sign-off, every mode)
+     - 0
+     - +6.6
+     - 0
+     - 0 router, 0 deck markers (69 of 345 windows); IR 2.42%
+     - 53.2% of the core, 15,888 um2 with macros
+     - ``06_signoff.rst``
+   * - 07
+     - 71638d6, clean checkout, ``make signoff``
+     - routed, GDS, whole sign-off run: SIGNOFF PASS, own checks pass
+     - +42.1 (sign-off, every mode)
+     - 0
+     - +6.6
+     - 0
+     - 0 router, 0 deck markers (69 of 345 windows); IR 2.42%
+     - layout identical to run 06
+     - ``07_clean_signoff.rst``
+
+The RTL is frozen at commit 36604cc, which every run from 03 on used. A later RTL change needs a reason from a report, a review or a failing test, and starts a new run.
 
 The checks of the project's own scripts on bad inputs are in ``own_checks.rst``.

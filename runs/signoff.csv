@@ -4,7 +4,7 @@ weft_tc,cell_area_um2,9500.4
 weft_tc,core_area_um2,29848.3
 weft_tc,die_area_um2,31403.1
 weft_tc,excepted_endpoints,52210
-weft_tc,exceptions,20
+weft_tc,exceptions,18
 weft_tc,hold_slack_ns,0.006633
 weft_tc,max_delays_ns,11.8038
 weft_tc,period_ns,0.80375
