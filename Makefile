@@ -175,7 +175,8 @@ check-vt: $(RESULTS)/final.def
 
 # the final layout against the floorplan, pin and layer targets
 check-final-floorplan: $(RESULTS)/final.def $(SYNTH_NETLIST)
-	python3 scripts/check_floorplan.py --def $(RESULTS)/final.def --netlist $(SYNTH_NETLIST)
+	python3 scripts/check_floorplan.py --routed --def $(RESULTS)/final.def --netlist $(SYNTH_NETLIST)
+	python3 scripts/check_floorplan.py --routed --self-test --def $(RESULTS)/final.def --netlist $(SYNTH_NETLIST)
 
 # the project's own checks of what the sign-off command does not measure; every one runs, and any failure fails
 OWN_CHECKS := check-final-floorplan check-vt check-scan scan-shift clock-report gating check-feed-points \

@@ -156,7 +156,7 @@ def macro_box(component, sizes):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def check(design, settings, sizes, netlist_counts, checker):
+def check(design, settings, sizes, netlist_counts, checker, routed=False):
     die = design["die"]
     die_width = die[2] - die[0]
     die_height = die[3] - die[1]
@@ -190,18 +190,27 @@ def check(design, settings, sizes, netlist_counts, checker):
             scan_growth += count * (twin[0] - width) * height
     grown = (cell_area + scan_growth) * (1 + float(settings["tree_repair_growth"]))
     planned = (grown + macro_area) / core_area
-    target = float(settings["utilization"])
-    checker.result("utilization", abs(planned - target) <= UTILIZATION_TOLERANCE,
+    goal = float(settings["utilization_goal"])
+    checker.result("utilization", abs(planned - goal) <= UTILIZATION_TOLERANCE,
                    f"{100 * planned:.2f}% planned ({cell_area:.0f} um2 of cells, {scan_growth:.0f} of scan, "
                    f"growth {settings['tree_repair_growth']}, {macro_area:.0f} of macros over {core_area:.0f}) "
-                   f"against {100 * target:.0f}%")
+                   f"against {100 * goal:.0f}%")
+
+    # cells and macros over the core, taps and fill aside. the routed layout must lie within a point of
+    # the goal on both sides, and an earlier stage may not yet pass its upper bound
     placed = 0.0
     for component in design["components"].values():
         if component["master"] in sizes and not component["master"].startswith(PHYSICAL_ONLY):
             width, height = sizes[component["master"]]
             placed += width * height
-    checker.result("placed utilization", placed / core_area <= target,
-                   f"{100 * placed / core_area:.2f}% of the core is taken now, within the planned {100 * target:.0f}%")
+    share = placed / core_area
+    if routed:
+        checker.result("routed utilization", abs(share - goal) <= UTILIZATION_TOLERANCE,
+                       f"{100 * share:.2f}% of the core after routing, against {100 * goal:.0f}% "
+                       f"within {100 * UTILIZATION_TOLERANCE:.0f} point")
+    else:
+        checker.result("placed utilization", share <= goal + UTILIZATION_TOLERANCE,
+                       f"{100 * share:.2f}% of the core is taken now, at most {100 * (goal + UTILIZATION_TOLERANCE):.0f}%")
 
     # macros
     macros = {name: component for name, component in design["components"].items()
@@ -338,7 +347,7 @@ def run(args):
     design = read_def(args.def_file)
     netlist_counts = read_netlist_masters(args.netlist)
     checker = Checker()
-    check(design, settings, sizes, netlist_counts, checker)
+    check(design, settings, sizes, netlist_counts, checker, args.routed)
     print(f"floorplan: {checker.passed} passed, {checker.failed} failed")
     return 1 if checker.failed else 0
 
@@ -374,19 +383,27 @@ def self_test(args):
                    if component["master"].startswith("SDFH"))
     if flops:
         chain = f"    - scan_in\\[0\\] ( PIN scan_in[0] ) ( {flops[0]} SI ) + USE SIGNAL ;\n"
-        faults.append(("a single chain of one flop", "NETS", "scan chains: 1 chains",
+        faults.append(("a single chain of one flop", "NETS", "FAIL  scan chains",
                        lambda line: line + chain if line.startswith("NETS ") else line))
+    if args.routed:
+        def widen(line):
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if not match:
+                return line
+            left, bottom, right_edge, top = (int(value) for value in match.groups())
+            return f"DIEAREA ( {left} {bottom} ) ( {int(right_edge * 1.04)} {top} ) ;\n"
+        faults.append(("a die 4% wider", "DIEAREA", "of the core after routing", widen))
     folder = tempfile.mkdtemp()
     caught_all = True
     for label, name, symptom, edit in faults:
         broken = os.path.join(folder, "broken.def")
-        if name == "NETS":
+        if name in ("NETS", "DIEAREA"):
             with open(args.def_file) as source, open(broken, "w") as target:
                 target.writelines(edit(line) for line in source)
         else:
             broken_copy(args.def_file, broken, name, edit)
         command = [sys.executable, __file__, "--def", broken, "--netlist", args.netlist,
-                   "--settings", args.settings, "--platform", args.platform]
+                   "--settings", args.settings, "--platform", args.platform] + (["--routed"] if args.routed else [])
         result = subprocess.run(command, capture_output=True, text=True)
         caught = result.returncode != 0 and symptom in result.stdout
         caught_all = caught_all and caught
@@ -405,6 +422,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--routed", action="store_true", help="hold the utilization within a point of the goal")
     args = parser.parse_args()
     for path in (args.def_file, args.netlist, args.settings):
         if not os.path.exists(path):
