@@ -142,8 +142,8 @@ foreach inst $controller_cells {
   $inst setPlacementStatus PLACED
 }
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

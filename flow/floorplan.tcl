@@ -72,7 +72,7 @@ foreach line [list \
   [format "tree and repair (%2.0f%%)           %9.1f um2" [expr {100 * $tree_repair_growth}] [expr {$grown_area - $scan_area}]] \
   [format "standard cells grown            %9.1f um2" $grown_area] \
   [format "macros (%2d)                     %9.1f um2" [llength $macros] $macro_area] \
-  [format "core at %.0f%%                     %9.1f um2" [expr {100 * $utilization}] $core_area_target] \
+  [format "core at %.1f%%                   %9.1f um2" [expr {100 * $utilization}] $core_area_target] \
   [format "core                            %7.2f x %.2f um" $core_width $core_height] \
   [format "die                             %7.2f x %.2f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]] \
   [format "utilization of the core         %9.2f %%" [expr {100 * $core_utilization}]] \

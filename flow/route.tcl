@@ -14,8 +14,8 @@ set_dont_use [concat $layout_dont_use *_ASAP7_75t_SL]
 route_globally
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 route_globally

@@ -21,8 +21,14 @@ proc last_overflow {} {
   return $overflow
 }
 
+# the router writes the markers of an earlier route into the report of a route that has none, so
+# they are cleared first
 proc route_globally {} {
   file delete $::reports/congestion_groute.rpt
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL" && $markers ne ""} {
+    odb::dbMarkerCategory_destroy $markers
+  }
   global_route -congestion_report_file $::reports/congestion_groute.rpt -allow_congestion -congestion_iterations 100
   return [last_overflow]
 }

@@ -23,13 +23,18 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # floorplan
-set utilization 0.56
+# the specification's 56% holds for the routed layout, within a point. the plan aims half a point
+# above it, so that the die stays within the 30,000 um2 goal with the 2.16 um core margin
+set utilization_goal 0.56
+set utilization 0.565
 set aspect 1.6
 set core_margin 2.16
 # macros sit on the M4 track pitch, so their pins meet the tracks
 set macro_grid_y 0.048
 set macro_grid_x 0.432
-set tree_repair_growth 0.15
+# routed cells over the scan netlist's, taps and fill aside: 5.7% in run 07, and a little more for
+# the larger hold margin
+set tree_repair_growth 0.065
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set macro_keepout 1.08
 # the logic in front of macro pins needs rows of 14 um between the keep-outs, or it gets no taps
@@ -94,6 +99,13 @@ set place_density 0.62
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set worst_path_count 20
 set placed_slack_goal {lclk -40 fclk -50}
+
+# timing repair, in ps
+# hold is repaired to 15 ps at the fast corner in func and shift. detailed routing took 6.5 ps from
+# the global route's estimate in run 07, and a chip that times the block flat reads hold inside it
+# up to 6 ps worse than the block alone
+set setup_margin 5
+set hold_margin 15
 
 proc read_libraries {} {
   foreach lib $::env(LIB_FILES) {

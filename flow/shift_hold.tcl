@@ -19,7 +19,7 @@ set outside [at_mean_arrival sclk]
 set_input_delay {*}$outside -min -15 [get_ports {scan_in[*]}]
 # the test modes' crossing bound between sclk and the functional clocks also covers the scan
 # inputs, whose 2 ns outside cannot meet it, so hold repair may break that setup check
-repair_timing -hold -hold_margin 0 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
 check_placement -verbose
 set overflow [route_globally]
