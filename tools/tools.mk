@@ -128,3 +128,52 @@ final-timing: flow/report_final.tcl
 	    || { tail -n 20 $(LOGS)/final_timing_$${mode}_$$corner.log; exit 1; }; \
 	  tail -n 1 $(REPORTS)/final_timing_$${mode}_$$corner.txt | sed "s/^/$$mode $$corner: /"; \
 	done; done
+
+# hand-off views of the routed block
+VIEWS_DIR := build/views
+VIEW_WORK := $(VIEWS_DIR)/work
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift capture
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+VIEW_SCRIPTS := flow/views.tcl flow/settings.tcl
+
+# one session of the view script, logged under work
+view_session = mkdir -p $(VIEW_WORK) && VIEWS_DIR=$(VIEWS_DIR) $(1) $(LAYOUT) flow/views.tcl > $(VIEW_WORK)/$(2).log 2>&1 \
+  || { tail -n 20 $(VIEW_WORK)/$(2).log; exit 1; }
+
+views: $(VIEWS) $(RESULTS)/final.def
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(RESULTS)/final.def
+	python3 scripts/check_views.py --self-test --views $(VIEWS_DIR) --def $(RESULTS)/final.def
+
+$(VIEWS_DIR)/$(TOP).gds: $(RESULTS)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(RESULTS)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).spef: $(RESULTS)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).lef: $(RESULTS)/final.odb $(VIEW_SCRIPTS)
+	$(call view_session,VIEW=lef,lef)
+
+# the timing models' constraints are the functional ones without the driving cell, which the model
+# would otherwise count into every arc
+$(VIEW_WORK)/$(TOP)_func_model.sdc: constraints/$(TOP)_func.sdc $(wildcard constraints/*.tcl)
+	@mkdir -p $(@D)
+	awk '/^source constraints\//{file = $$2; while ((getline line < file) > 0) if (line !~ /^set_driving_cell/) print line; \
+	  close(file); next} {print}' $< > $@
+	! grep -q set_driving_cell $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(RESULTS)/final.odb $(RESULTS)/final.spef $(VIEW_WORK)/$(TOP)_func_model.sdc $(VIEW_SCRIPTS)
+	$(call view_session,VIEW=liberty CORNER=$* SDC=$(VIEW_WORK)/$(TOP)_func_model.sdc,liberty_$*)
+
+# each mode written as plain sdc, then read back in a new session, so that the check can compare
+# every clock's worst slack with that from the project's constraints
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(RESULTS)/final.odb $(RESULTS)/final.spef constraints/$(TOP)_%.sdc \
+  $(wildcard constraints/*.tcl) $(VIEW_SCRIPTS)
+	$(call view_session,VIEW=sdc SDC=constraints/$(TOP)_$*.sdc SDC_OUT=$@ SLACK_OUT=$(VIEW_WORK)/slack_$*_project.txt,sdc_$*)
+	$(call view_session,VIEW=sdc SDC=$@ SLACK_OUT=$(VIEW_WORK)/slack_$*_written.txt,sdc_$*_written)
