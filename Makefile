@@ -133,7 +133,8 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: scan-stitch cts route finish gds backend check-scan scan-shift clock-report final-timing check-taps check-route
+.PHONY: scan-stitch cts route finish gds backend check-scan scan-shift clock-report final-timing check-taps check-route \
+  views
 
 scan-stitch: $(RESULTS)/5_scan_stitch.odb
 cts: $(RESULTS)/6_cts.odb

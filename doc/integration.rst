@@ -6,7 +6,7 @@ Weft-TC is delivered as one hard block, ``weft_tc``, for a line card that carrie
 Outline and pins
 ----------------
 
-The block is 224.21 x 140.13 um with a 2.16 um margin around the core. Pins are placed by edge, from the data flow:
+The block is 218.21 x 136.35 um with a 2.16 um margin around the core. Pins are placed by edge, from the data flow:
 
 .. list-table::
    :header-rows: 1
@@ -75,4 +75,74 @@ Scan uses 16 chains on ``scan_in`` and ``scan_out``, shifted on ``sclk`` with ``
 Hand-off views
 --------------
 
-``make backend`` makes the routed database, DEF, GDS, netlist and SPEF from a clean checkout, and the per-mode SDC files are in ``constraints/``. The LEF abstract and the Liberty views for each corner are not made yet.
+``make views`` writes the block's views into ``build/views`` from the routed layout of ``make backend``, then checks that they agree with one another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Content
+   * - Layout
+     - ``weft_tc.gds``
+     - The merged layout. The SRAMs have no layout in the kit and are empty structures, which the chip's own SRAM layouts must replace.
+   * - Abstract
+     - ``weft_tc.lef``
+     - The outline, the signal pins on their edge layers, ``VDD`` and ``VSS`` on the M7 straps, and M1 to M7 blocked over the whole block.
+   * - Timing models
+     - ``weft_tc_ss.lib``, ``weft_tc_tt.lib``, ``weft_tc_ff.lib``
+     - One cell, ``weft_tc``, for each corner in the functional mode.
+   * - Netlist
+     - ``weft_tc.v``
+     - The routed netlist without tap and fill cells.
+   * - Parasitics
+     - ``weft_tc.spef``
+     - One extraction with the kit's rules, used at every corner.
+   * - Constraints
+     - ``weft_tc_func.sdc``, ``weft_tc_shift.sdc``, ``weft_tc_capture.sdc``
+     - Plain SDC for each mode, as the timer writes it from the block's constraints.
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and each timing model carries its corner's operating conditions. Each model is written in a session of its own from the routed parasitics and the functional constraints without the input driving cell, which would otherwise be counted into every arc. Setup and hold arcs count from the block's clock pin, so they contain the insertion delay. They include the block's derates (5% on cells and 10% on the SRAMs) and no clock uncertainty. Clock-to-output and clock tree arcs carry no derate, so the chip derates them as it does its own cells. Exceptions that name an endpoint or a point on the way are left out of the models, so a model can be tighter than the block's own timing. The SRAMs have typical views only, which serve at every corner, so the timing models are estimates.
+
+The constraint files name the register clock pin that each port budget is referenced to, and need no Tcl helper. Read back on the routed block, each gives the same worst slack for every clock, corner and check as the block's own constraints.
+
+Figures from the timing models, in ps, at 20 ps transitions on the clock and data pins and 4 fF on the output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``bwm_data[14]`` setup
+     - ``lclk``
+     - -64.9
+     - -69.1
+     - -67.5
+   * - ``bwm_data[14]`` hold
+     - ``lclk``
+     - 150.5
+     - 128.8
+     - 119.1
+   * - ``tx0_data[0]`` clock to output, late
+     - ``lclk``
+     - 494.2
+     - 351.8
+     - 273.5
+   * - ``tx0_data[0]`` clock to output, early
+     - ``lclk``
+     - 466.0
+     - 334.6
+     - 261.9
+   * - insertion delay, late
+     - ``lclk``
+     - 273.9
+     - 210.4
+     - 176.8
+   * - insertion delay, late
+     - ``fclk``
+     - 301.1
+     - 234.4
+     - 199.0

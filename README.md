@@ -45,6 +45,7 @@ Weaknesses found and not yet covered: hold at FF is met with only a few picoseco
 | `make signoff` | From a clean checkout: the whole flow to GDS, one whole run of the sign-off command, then every own check |
 | `make place` | Synthesis, floorplan, power grid, scan swap and placement into `build/flow` |
 | `make backend` | Scan stitching, clock trees, routing, the final layout and GDS, with the scan, clock and timing reports |
+| `make views` | The hand-off views of the routed layout in `build/views` (GDS, LEF abstract, netlist, SPEF, a Liberty model for each of SS, TT and FF, and plain SDC for each mode), then their consistency check and its self-test |
 | `make own-checks` | The project's own checks on the routed layout: floorplan, pins and layers, SLVT share, chains, scan shift, trees, gating checks, feed points, taps, routing, four-state reset and the unit tests |
 | `make feed-points` | Rewrites the IR-drop feed points in `signoff/feed_points.toml` from the routed layout |
 | `make unit-tests` | The unit tests under `tests/` |
