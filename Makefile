@@ -190,7 +190,7 @@ own-checks:
 	  if [ $$status -eq 0 ]; then echo "PASS $$check"; else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
 	done; echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
 
-# everything from a clean checkout: the layout to GDS, the sign-off command, then the own checks
+# everything from a clean checkout: the layout to GDS, the sign-off command, the own checks and the hand-off views
 # SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv, for later runs to be held to
 SIGNOFF_OUT ?= build/signoff/weft_tc
 SIGNOFF_ARGS ?=
@@ -198,4 +198,5 @@ signoff:
 	$(MAKE) backend
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); echo "sign-off exit $$?" > build/signoff_status.txt
 	$(MAKE) own-checks
+	$(MAKE) views
 	@cat build/signoff_status.txt; grep -q "exit 0" build/signoff_status.txt

@@ -320,7 +320,9 @@ Crossings are bounded by one period of the faster clock: 803.75 ps between LCLK 
 Floorplan
 ---------
 
-The die is sized from the first synthesis. Standard cells take 7,986 um2 after synthesis, the scan twins add 938 um2, and the clock trees and repair are allowed 15% more, which gives 10,263 um2. With the macros' 6,461 um2 the core must be 29,864 um2 to stand at 56%, so the core is 219.89 x 135.81 um and the die, with a 2.16 um margin, 224.21 x 140.13 um (1.6:1).
+The die is sized from synthesis and from the growth that the routed layouts showed. Standard cells take 7,978 um2 after synthesis and the scan twins add 938 um2. From this scan netlist to the routed layout, port buffers, clock trees and timing repair added 5.7% in run 07 and 6.5% in run 08, whose hold repair aims at 15 ps instead of 5 (taps and fill are not counted, since they hold no logic). The plan allows 6.5%, which gives 9,496 um2 of cells, and with the macros' 6,461 um2 it aims at 56.5% of the core. The half point above the specification's 56% is needed because at exactly 56% the die, with its 2.16 um margin, would pass the outline goal of 30,000 um2. The core is therefore 213.89 x 132.03 um and the die 218.21 x 136.35 um (1.600:1, 29,753 um2). The routed layout of run 08 takes 56.49% of the core, and the floorplan check holds the routed utilization within one point of 56% on both sides.
+
+Runs 03 to 07 used a 15% allowance and a die of 224.10 x 140.13 um, which left 53.2% of the core used and empty rows along the north edge and beside the register-file pairs. The smaller die takes its 5.9 um of width from the east third, because the engine column's west edge is set by the west third (two register-file pairs, their pin channels and the key SRAM), and its 3.8 um of height from the middle bands.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +345,7 @@ Power grid
 
 The supply is fed along all four edges, where the chip's mesh meets the block's core ring, and the static drop must stay within 2.5% of 0.63 V (15.75 mV) per rail. The IR-drop check feeds each rail at the ends of its M7 straps on the north and south sides of the ring and along the west and east sides at the strap pitch.
 
-The grid is sized for the current that the sign-off check draws at SS in the workload run: 39 mA of cells and 6.77 mW for each SRAM, which is its typical view's power plus the 1.5 mW that the check adds to every macro, 168 mA per rail in all. The requirements assume 1.5 mW per SRAM, which with the same cells would be 67 mA. Over the 219.78 x 135.81 um core the even load is 5.63 nA/um2, and the drop divides as follows:
+The grid is sized for the current that the sign-off check draws at SS in the workload run: 39 mA of cells and 6.77 mW for each SRAM, which is its typical view's power plus the 1.5 mW that the check adds to every macro, 168 mA per rail in all. The requirements assume 1.5 mW per SRAM, which with the same cells would be 67 mA. Over the 213.89 x 132.03 um core the even load is 5.95 nA/um2, and the drop divides as follows:
 
 .. list-table::
    :header-rows: 1
@@ -353,16 +355,16 @@ The grid is sized for the current that the sign-off check draws at SS in the wor
    * - M1 rails doubled on M2, between M5 straps 2.7 um apart
      - 0.04
    * - V1 to V4 stacks under the M5 straps
-     - 0.26
+     - 0.27
    * - M5 straps of 0.12 um between M6 straps 5.4 um apart
-     - 0.21
+     - 0.23
    * - V6 cuts, 8 per crossing
-     - 0.17
+     - 0.18
    * - M6 straps of 0.288 um every 5.4 um (5.3% of M6) and M7 straps of 0.544 um every 1.536 um (35.4% of M7)
-     - 14.64
+     - 14.62
    * - total, against 15.75
-     - 15.32
+     - 15.34
 
-The M6 and M7 straps act as one sheet held at the supply on all four edges, and the drop at its centre is the sum of the sheet's Fourier series. The M7 pitch is the widest that keeps the total within the limit. M7 at a tenth per rail, as first planned, would drop 48.4 mV. Wider M6 straps would feed the west and east edges better, but they overflowed global routing beside the key SRAMs (run 05). The M2 rails give every grid V1 cut a continuous M2 wire, which the deck's corner-to-corner rule for V1 cuts needs. Over the engine column the M7 straps take 590 of its 708 tracks, which are reserved before placement, and no signal is routed on M7. Each SRAM gets M5 straps every 2.16 um to reach its M4 supply pins, and the grid's M6 to M7 vias use a cut pitch of 0.34 by 0.08 um.
+The M6 and M7 straps act as one sheet held at the supply on all four edges, and the drop at its centre is the sum of the sheet's Fourier series. The M7 pitch is the widest on the track grid that keeps the total within the limit (34.4% per rail is needed). M7 at a tenth per rail, as first planned, would drop 48.4 mV. The sheet's drop depends on the current and the aspect and hardly on the size, so the smaller die keeps the strap widths and pitches of run 07. Wider M6 straps would feed the west and east edges better, but they overflowed global routing beside the key SRAMs (run 05). The M2 rails give every grid V1 cut a continuous M2 wire, which the deck's corner-to-corner rule for V1 cuts needs. Over the engine column the M7 straps take 590 of its 708 tracks, which are reserved before placement, and no signal is routed on M7. Each SRAM gets M5 straps every 2.16 um to reach its M4 supply pins, and the grid's M6 to M7 vias use a cut pitch of 0.34 by 0.08 um.
 
-The derivation assumes an even load, while the ingress SRAMs draw about 98 mA in the west third. The sign-off check on the routed block gives the drop that counts (run 06). Both rest on the SRAMs' typical views, so they are estimates.
+The derivation assumes an even load, while the ingress SRAMs draw about 98 mA in the west third. The sign-off check on the routed block gives the drop that counts: 2.01% on VDD and 2.03% on VSS in run 08, fed at 456 and 454 points on the ring's M7 straps, which ``make feed-points`` writes from the routed layout. Both rest on the SRAMs' typical views, so they are estimates.

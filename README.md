@@ -42,7 +42,7 @@ Weaknesses found and not yet covered: hold at FF is met with only a few picoseco
 | Command | What it does |
 |---|---|
 | `make ci` | Everything a landing must pass (what `.ci/run` calls): the sign-off command's lock, design, bench, mutant and coverage checks, the unit tests, the four-state reset check, the flow through placement, the floorplan check, the clock-gating check count, equivalence of the placed netlist with the RTL and the early sign-off run |
-| `make signoff` | From a clean checkout: the whole flow to GDS, one whole run of the sign-off command, then every own check |
+| `make signoff` | From a clean checkout: the whole flow to GDS, one whole run of the sign-off command, every own check, then the hand-off views |
 | `make place` | Synthesis, floorplan, power grid, scan swap and placement into `build/flow` |
 | `make backend` | Scan stitching, clock trees, routing, the final layout and GDS, with the scan, clock and timing reports |
 | `make views` | The hand-off views of the routed layout in `build/views` (GDS, LEF abstract, netlist, SPEF, a Liberty model for each of SS, TT and FF, and plain SDC for each mode), then their consistency check and its self-test |
