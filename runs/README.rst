@@ -86,6 +86,16 @@ Each row is a run of the flow with the files of the named commit. Runs 01, 02 an
      - 0 router, 0 deck markers (69 of 345 windows); IR 2.42%
      - layout identical to run 06
      - ``07_clean_signoff.rst``
+   * - 08
+     - b8d2109, clean checkout, ``make signoff``
+     - routed, GDS, whole sign-off run: FAIL on record alone (the new outline moved the areas), own checks pass
+     - +35.1 (sign-off, every mode)
+     - 0
+     - +10.4
+     - 0 (1 at the first route after the trees)
+     - 0 router, 0 deck markers (62 of 308 windows); IR 2.01%
+     - die 218.21 x 136.35 um, 29,753 um2; 56.49% of the core
+     - ``08_outline.rst``
 
 The RTL is frozen at commit 36604cc, which every run from 03 on used. A later RTL change needs a reason from a report, a review or a failing test, and starts a new run.
 
