@@ -56,17 +56,17 @@ The plan was reviewed by reading, before any design work, by passes that were gi
      - A tuned tree of this size shows about 300 ps of insertion in LVT, and with the controller and a long run from the pin the total passes 350 ps.
      - medium
      - SLVT clock buffers on M5 and M6 with a non-default rule, the controller next to its pin, and ``lclk`` at the middle of the south edge.
-     - the insertion and skew report of the routed layout (run 06: 279 ps on LCLK, 314 ps on FCLK, 207 ps on PCLK at SS, skew at most 33 ps, every mode within limits)
+     - the insertion and skew report of the routed layout (run 09: 284 ps on LCLK, 307 ps on FCLK, 205 ps on PCLK at SS, skew at most 27 ps, every mode within limits)
    * - R10
      - Fed only at two edges, about 63 mA per rail needs an effective sheet resistance of 3.2 ohm per square, which stock straps miss (4.5% drop).
      - medium
      - Feed along all four edges, and derive the M7 strap width and pitch before placement. The derivation now takes the current that the sign-off check draws (168 mA a rail), which doubled M7 to 35.4% a rail, and M2 rails and M5 straps every 2.7 um hold the local drop.
-     - the sign-off IR-drop check fed at the core ring's edges, and the strap derivation in the plan (run 04 read 5.96% on the old grid; run 06 reads 2.42% on VDD and 1.96% on VSS)
+     - the sign-off IR-drop check fed at the core ring's edges, and the strap derivation in the plan (run 04 read 5.96% on the old grid; run 06 read 2.42% on VDD and 1.96% on VSS, and run 09 on the smaller die reads 2.01% and 2.03%)
    * - R11
      - With the macros' 6,460 um2 and 8 to 24% cell growth, the first outline lands at 57 to 62%, and the engine column between the key SRAMs is 27 um wide.
      - medium
-     - A first die of about 212 x 132 um and an engine column of at least 45 um.
-     - the floorplan check in CI, and the congestion map and picture of the first placement
+     - A first die of about 212 x 132 um and an engine column of at least 45 um. Once routed layouts had measured the growth (5.7% in run 07), the die was sized from it to 218.21 x 136.35 um, with the 45.36 um column kept.
+     - the floorplan check in CI, which holds the routed layout within a point of 56% (run 09: 56.49%), the congestion map of run 08 and the picture of the first placement
    * - R12
      - The cell ceiling of the limits allows three times the estimate, and choosing the round units by cell count looks like adding logic to reach a size.
      - medium

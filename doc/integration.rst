@@ -106,7 +106,7 @@ The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and 
 
 The constraint files name the register clock pin that each port budget is referenced to, and need no Tcl helper. Read back on the routed block, each gives the same worst slack for every clock, corner and check as the block's own constraints.
 
-Figures from the timing models, in ps, at 20 ps transitions on the clock and data pins and 4 fF on the output:
+Figures from the timing models of run 09, in ps, at 20 ps transitions on the clock and data pins and 4 fF on the output:
 
 .. list-table::
    :header-rows: 1

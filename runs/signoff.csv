@@ -1,15 +1,15 @@
 name,figure,value
 weft_tc,bench_lane_bytes_per_cycle,1
-weft_tc,cell_area_um2,9500.4
-weft_tc,core_area_um2,29848.3
-weft_tc,die_area_um2,31403.1
+weft_tc,cell_area_um2,9566.23
+weft_tc,core_area_um2,28240.4
+weft_tc,die_area_um2,29753.5
 weft_tc,excepted_endpoints,52210
 weft_tc,exceptions,18
-weft_tc,hold_slack_ns,0.006633
+weft_tc,hold_slack_ns,0.010443
 weft_tc,max_delays_ns,11.8038
 weft_tc,period_ns,0.80375
-weft_tc,power_mw,105.767
-weft_tc,setup_slack_ns,0.042054
+weft_tc,power_mw,105.736
+weft_tc,setup_slack_ns,0.035098
 weft_tc,synth_cells,52595
 weft_tc,timed_endpoints,80525
-weft_tc,wire_length_um,434285
+weft_tc,wire_length_um,447333
