@@ -177,3 +177,16 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(RESULTS)/final.odb $(RESULTS)/final.spef constraint
   $(wildcard constraints/*.tcl) $(VIEW_SCRIPTS)
 	$(call view_session,VIEW=sdc SDC=constraints/$(TOP)_$*.sdc SDC_OUT=$@ SLACK_OUT=$(VIEW_WORK)/slack_$*_project.txt,sdc_$*)
 	$(call view_session,VIEW=sdc SDC=$@ SLACK_OUT=$(VIEW_WORK)/slack_$*_written.txt,sdc_$*_written)
+
+# proofs that surviving mutants of the sign-off mutant check change no port, from reset
+MUTANT_DIR := build/mutant_proof
+MUTANTS ?= 95 102
+
+$(MUTANT_DIR)/signoff/mutants/mutants.csv: $(RTL_FILES)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only mutants --out $(MUTANT_DIR)/signoff
+
+.PHONY: mutant-proof
+mutant-proof: $(MUTANT_DIR)/signoff/mutants/mutants.csv | $(STD_LIBS)
+	@for number in $(MUTANTS); do \
+	  PROOF_DIR=$(MUTANT_DIR) THREADS=$(THREADS) tools/eqcheck/mutant_proof.sh $$number top || exit 1; \
+	done
