@@ -1,0 +1,76 @@
+Proofs of mutant survivors 95 and 102
+======================================
+
+The sign-off mutant check leaves four survivors. Its own proof gives up after about a minute on a design of this size, so it keeps 95 and 102 as survivors although no bench run sees them. ``make mutant-proof`` applies each of them to a copy of the RTL, synthesizes the copy with the flow's synthesis settings, and runs the equivalence checker against a reference written from the unmutated RTL, at every port of ``weft_tc`` (ROUND_UNITS=2), from a reset of the three domains. The proof script, in ``tools/``, exits 0 only when the checker exits 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Verdict
+   * - 95
+     - ``xgem_byte == 3'd7`` stuck at 1 in port 0's packer, in the logic of ``xgem_left``
+     - equivalent, exit 0, certificate accepted by the checker's proof kernel
+   * - 102
+     - ``issue_head`` stuck at 1 in port 0's scheduler, in the logic of ``req_index``
+     - equivalent, exit 0, certificate accepted by the checker's proof kernel
+
+Neither mutant is equal to the RTL at its own module's ports. Mutant 95 changes the packer's ``lane_block_end`` in cycles where ``lane_encrypt`` is low, and 102 changes the scheduler's ``req_block`` in cycles where ``req_valid`` is low, and the reader of each ignores it then. The checker's register pairing cannot follow registers that hold other values in cycles that nobody reads, and without help it ended with no answer (exit 2). Each proof therefore gives the checker a relation between the RTL and the mutant, which it proves along with the ports and does not take on trust:
+
+- 95: copies of ``xgem_left``, ``pick_block_end`` and ``lane_block_end`` as the RTL computes them, and a flag set at the first lane start, kept in the mutant's copy and driving nothing, with four invariants on the mutant's own registers.
+- 102: 101 invariants of the form "equal to the RTL's register, or its valid is low", over ``req_index`` and the round units' state, result and S-box registers.
+
+Because the relation adds registers (95) or renames them (102), a second job proves the same netlist equal to the mutant as written, and the script passes only if both jobs pass.
+
+Results, with the proofs sharing the machine with the layout flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Level
+     - Relation
+     - Verdict
+     - Time
+   * - 95
+     - top
+     - 95's
+     - equivalent, exit 0
+     - 82 s, and 17 s for the second job
+   * - 102
+     - top
+     - 102's
+     - equivalent, exit 0
+     - 173 s, and 112 s for the second job
+   * - 95 and 102
+     - top
+     - none
+     - no answer, "no relation between the registers was found", exit 2
+     - 754 s and 806 s of a 900 s budget
+   * - 95
+     - packer alone
+     - none
+     - not equivalent at ``lane_block_end``
+     - 20 s
+   * - 102
+     - scheduler alone
+     - none
+     - not equivalent at ``req_block[9]``
+     - 3 s
+   * - 100, caught by the bench
+     - packer alone
+     - none
+     - not equivalent at ``next_start[10]``, exit 1
+     - 97 s
+   * - 100, 103 and 0, caught by the bench
+     - top
+     - none, and 95's or 102's forced onto 100 and 103
+     - no answer within 1,800 s, exit 2, which the script reports as a failure
+     - 1,359 to 1,800 s
+
+The script fails on the caught mutant 100 with a trace at the packer's level. At the top level no trace of a caught mutant was found within the budget, since a difference there needs a configured, running lane. Those runs ended with no answer, which the script counts as a failure, so it passed nothing that it could not prove.
+
+Not covered: outputs during the eight reset rounds are not compared, and glitches on clocks and resets are not looked for. ``test_mode`` is 0 only during reset, and every input is free after it. The mutants are applied to the RTL source by a script of the project. That they are the sign-off check's mutants rests on the bench, which passes all twelve runs on both copies as the check found, and fails three runs on the caught mutant 100; a proof of the copies against the check's own mutated netlist ended with no answer, because that netlist has lost its register names. The sign-off mutant check still counts 95 and 102 as survivors.
+
+Survivors 19 and 21, in the FCLK controller's scan-enable latch, stay listed as survivors until a test of the test-mode entry and exit rules can observe them.

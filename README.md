@@ -33,7 +33,7 @@ Closed: the specification, the reference model and the self-checking testbench, 
 
 RTL freeze: the RTL is frozen at commit 36604cc, and runs 03 to 09 were built from it. A later RTL change needs a reason from a report, a review or a failing test.
 
-The mutant check catches 28 of 30 mutants over all modules and 18 of 20 in control logic. Survivors 19 and 21 are in the FCLK controller's scan-enable latch and change behaviour only under test-mode sequences that the interface forbids. Survivors 95 (a header-byte compare in port 0's packer) and 102 (the request index of port 0's scheduler) were traced through the RTL to no port: 95 changes a register only before it is loaded again, and 102 changes an index only in cycles without a request. A comparison of every output at every clock edge, over the twelve runs and three seeds, found no difference; no formal proof of their equivalence was completed.
+The mutant check catches 28 of 30 mutants over all modules and 18 of 20 in control logic. Survivors 19 and 21 are in the FCLK controller's scan-enable latch and change behaviour only under test-mode sequences that the interface forbids, so they stay survivors until a test of the test-mode rules can observe them. Survivors 95 (a header-byte compare in port 0's packer) and 102 (the request index of port 0's scheduler) are proved equal to the unmutated RTL at every port of `weft_tc` from reset by the equivalence checker (`make mutant-proof`, `runs/mutant_proofs.rst`), each with a relation that the checker proves along with the ports. The proofs hold for the mutants as the project applies them to the RTL source. That these are the sign-off check's own mutants rests on the bench, which passes on both as it does in the check, not on a proof. The sign-off check, whose own proof gives up after a minute, still counts them as survivors.
 
 Weaknesses found and not yet covered: the entry and exit rules of the test modes are not checked by any test (`doc/scan.rst`); no capture has been simulated on the routed netlist; the DRC deck judges only the windows that the check samples (62 of 308 in run 09); the RTL proof rests on 20,000 random cycles for 106 of 40,274 compare points; the hand-off views have not been read by a parent design, and their timing models cover the functional mode only. Hold at FF keeps 10.4 ps, against the 15 ps that the flow's repair aims at, because detailed routing takes back about 5 ps of the global route's estimate. `doc/design_review.rst` lists each review finding with the test or run that covers it.
 
@@ -50,6 +50,7 @@ Weaknesses found and not yet covered: the entry and exit rules of the test modes
 | `make feed-points` | Rewrites the IR-drop feed points in `signoff/feed_points.toml` from the routed layout |
 | `make unit-tests` | The unit tests under `tests/` |
 | `make eqcheck` | Equivalence of the placed netlist with the RTL |
+| `make mutant-proof` | Proofs that the mutant check's survivors 95 and 102 change no port from reset |
 | `make early` | The sign-off command's early run on the placed layout |
 
 The project needs the installed design tools and the sign-off command `signoff` (version 1.6d), which is the project's sign-off: only its SIGNOFF PASS counts. Which tool runs each step, and every command line that names one, is in `tools/` (see `tools/README.rst`). The build writes only to `build/`.
