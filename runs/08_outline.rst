@@ -79,7 +79,7 @@ Fed at the core ring's four edges, the static drop is 2.01% on VDD and 2.03% on 
 Layout checks
 -------------
 
-Detailed routing left 0 violations and 0 antenna violations, and the finishing stage filled every gap with filler cells of the neighbouring threshold voltages. Sign-off's placement, routing, electrical (slew, capacitance and fanout), grid, macros, LVS and DRC passed, and the taps check passed. The DRC deck ran on 62 of the die's 308 windows, which the check draws, and found no marker beyond the 13 rules that stock blocks break too.
+Detailed routing left 0 violations and 0 antenna violations, and the finishing stage filled the gaps between cells with filler cells, offered in every threshold voltage. Sign-off's placement, routing, electrical (slew, capacitance and fanout), grid, macros, LVS and DRC passed, and the taps check passed. The DRC deck ran on 62 of the die's 308 windows, which the check draws, and found no marker beyond the 13 rules that stock blocks break too.
 
 Clocks, SLVT and scan
 ---------------------
