@@ -47,10 +47,10 @@ EQ_SCAN_OUTPUTS := scan_out
 comma := ,
 yaml_list = [$(subst $(space),$(comma) ,$(foreach word,$(1),'$(word)'))]
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # the reference is written from the rtl as it is now, so it must be the rtl that was synthesized
-eqcheck: $(RESULTS)/4_place.v
+equivalence: $(RESULTS)/4_place.v
 	@sha256sum --quiet -c $(SYNTH_DIR)/rtl.sha256 || { echo "error: the rtl changed after synthesis"; exit 1; }
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
@@ -134,7 +134,7 @@ VIEWS_DIR := build/views
 VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift capture
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .odb .lef .v _physical.v .spef $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
 VIEW_SCRIPTS := flow/views.tcl flow/settings.tcl
 
 # one session of the view script, logged under work
@@ -156,6 +156,13 @@ $(VIEWS_DIR)/$(TOP).v: $(RESULTS)/final.v
 $(VIEWS_DIR)/$(TOP).spef: $(RESULTS)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).odb: $(RESULTS)/final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_physical.v: $(RESULTS)/final.odb $(VIEW_SCRIPTS)
+	$(call view_session,VIEW=physical,physical)
 
 $(VIEWS_DIR)/$(TOP).lef: $(RESULTS)/final.odb $(VIEW_SCRIPTS)
 	$(call view_session,VIEW=lef,lef)
