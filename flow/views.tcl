@@ -11,6 +11,12 @@ if {$view eq "lef"} {
   exit
 }
 
+# netlist with the taps and fill, for layout-versus-schematic at the chip
+if {$view eq "physical"} {
+  write_verilog -include_pwr_gnd $views_dir/${top}_physical.v
+  exit
+}
+
 # libraries
 # a timing model is written with its own corner loaded alone, because with several corners the fast
 # model takes the slow clock-to-output and hides hold misses at the top

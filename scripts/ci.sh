@@ -27,7 +27,7 @@ run four_state_reset make xcheck &
 run flow_to_placement make flow-ci
 run floorplan_check make check-floorplan
 run gating_checks make gating
-run equivalence make eqcheck
+run equivalence make equivalence
 run early_signoff make early
 wait
 

@@ -49,7 +49,7 @@ Weaknesses found and not yet covered: the entry and exit rules of the test modes
 | `make own-checks` | The project's own checks on the routed layout: floorplan, pins and layers, SLVT share, chains, scan shift, trees, gating checks, feed points, taps, routing, four-state reset and the unit tests |
 | `make feed-points` | Rewrites the IR-drop feed points in `signoff/feed_points.toml` from the routed layout |
 | `make unit-tests` | The unit tests under `tests/` |
-| `make eqcheck` | Equivalence of the placed netlist with the RTL |
+| `make equivalence` | Equivalence of the placed netlist with the RTL |
 | `make mutant-proof` | Proofs that the mutant check's survivors 95 and 102 change no port from reset |
 | `make early` | The sign-off command's early run on the placed layout |
 
