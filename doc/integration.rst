@@ -92,9 +92,15 @@ Hand-off views
    * - Timing models
      - ``weft_tc_ss.lib``, ``weft_tc_tt.lib``, ``weft_tc_ff.lib``
      - One cell, ``weft_tc``, for each corner in the functional mode.
+   * - Database
+     - ``weft_tc.odb``
+     - The routed database of the finishing stage.
    * - Netlist
      - ``weft_tc.v``
      - The routed netlist without tap and fill cells.
+   * - Physical netlist
+     - ``weft_tc_physical.v``
+     - The routed netlist with tap and fill cells and their supply pins, for layout-versus-schematic at the chip.
    * - Parasitics
      - ``weft_tc.spef``
      - One extraction with the kit's rules, used at every corner.
