@@ -134,7 +134,7 @@ VIEWS_DIR := build/views
 VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift capture
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .odb .lef .v _physical.v .spef $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .odb .lef .v _physical.v .spef _scan.txt $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
 VIEW_SCRIPTS := flow/views.tcl flow/settings.tcl
 
 # one session of the view script, logged under work
@@ -156,6 +156,10 @@ $(VIEWS_DIR)/$(TOP).v: $(RESULTS)/final.v
 $(VIEWS_DIR)/$(TOP).spef: $(RESULTS)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_scan.txt: $(RESULTS)/final.v scripts/check_scan.py
+	@mkdir -p $(VIEW_WORK)
+	python3 scripts/check_scan.py --netlist $< $(addprefix --lef ,$(LAYOUT_LEFS)) --order $@ > $(VIEW_WORK)/scan.log
 
 $(VIEWS_DIR)/$(TOP).odb: $(RESULTS)/final.odb
 	@mkdir -p $(@D)
