@@ -98,6 +98,9 @@ Hand-off views
    * - Netlist
      - ``weft_tc.v``
      - The routed netlist without tap and fill cells.
+   * - Scan description
+     - ``weft_tc_scan.txt``
+     - Each chain from ``scan_in`` to ``scan_out`` in shift order, with every flop and lock-up latch, its clock domain and the chain's length and inversions, traced from the routed netlist by the chain check.
    * - Physical netlist
      - ``weft_tc_physical.v``
      - The routed netlist with tap and fill cells and their supply pins, for layout-versus-schematic at the chip.
