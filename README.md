@@ -45,7 +45,7 @@ Weaknesses found and not yet covered: the entry and exit rules of the test modes
 | `make signoff` | From a clean checkout: the whole flow to GDS, one whole run of the sign-off command, every own check, then the hand-off views |
 | `make place` | Synthesis, floorplan, power grid, scan swap and placement into `build/flow` |
 | `make backend` | Scan stitching, clock trees, routing, the final layout and GDS, with the scan, clock and timing reports |
-| `make views` | The hand-off views of the routed layout in `build/views` (GDS, LEF abstract, netlist, SPEF, a Liberty model for each of SS, TT and FF, and plain SDC for each mode), then their consistency check and its self-test |
+| `make views` | The hand-off views of the routed layout in `build/views` (GDS, routed database, LEF abstract, netlist with and without taps and fill, SPEF, a Liberty model for each of SS, TT and FF, plain SDC for each mode and the scan chains in shift order), then their consistency check and its self-test |
 | `make own-checks` | The project's own checks on the routed layout: floorplan, pins and layers, SLVT share, chains, scan shift, trees, gating checks, feed points, taps, routing, four-state reset and the unit tests |
 | `make feed-points` | Rewrites the IR-drop feed points in `signoff/feed_points.toml` from the routed layout |
 | `make unit-tests` | The unit tests under `tests/` |
