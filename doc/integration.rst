@@ -29,7 +29,7 @@ Routing inside the block uses M1 to M7, supplies included. The block's supply pi
 Clocks and resets
 -----------------
 
-``lclk`` comes from the SerDes transmit PLL at 1244.16 MHz, ``fclk`` from the traffic manager at 1000 MHz, ``pclk`` at 100 MHz from the system, and ``sclk`` from the tester at up to 100 MHz in the test modes only. The three functional clocks are asynchronous to one another, and every crossing inside the block is synchronized. The insertion delay from each clock pin is held to at most 350 ps, the block's clock controller included, so that the block balances with its neighbours.
+``lclk`` comes from the SerDes transmit PLL at 1244.16 MHz, ``fclk`` from the traffic manager at 1000 MHz, ``pclk`` at 100 MHz from the system, and ``sclk`` from the tester at up to 100 MHz in the test modes only. The three functional clocks are asynchronous to one another, and every crossing inside the block is synchronized. The insertion delay from each clock pin is held to at most 350 ps, the block's clock controller included, so that the block balances with its neighbours. In run 09 it is 284 ps on ``lclk``, 307 ps on ``fclk`` and 205 ps on ``pclk`` at SS, and 179, 202 and 131 ps at FF.
 
 The three resets are active low and asynchronous at the pins. Each is synchronized inside its domain and may be asserted alone at any time. At power-up the three must overlap for at least 4 cycles of the slowest running clock.
 
@@ -65,7 +65,7 @@ Budgets count from the mean clock arrival at the block's port registers. The blo
 Power
 -----
 
-The grid must be fed along all four edges of the core ring, where the chip's mesh meets the block's M6 and M7 straps. The block's own static drop at SS is 2.42% of 0.63 V on VDD and 1.96% on VSS in the workload run (run 06), with each SRAM drawing its typical view's power plus 1.5 mW. That is more than the requirements' 1.5 mW an SRAM, so the figure errs on the high side, but it rests on typical-only SRAM views and is an estimate. The chip's own drop adds to it, so the chip's budget must leave room for both.
+The grid must be fed along all four edges of the core ring, where the chip's mesh meets the block's M6 and M7 straps. The block draws 105.7 mW at SS in the workload run, 81.2 mW of it in the SRAMs, and its own static drop is 2.01% of 0.63 V on VDD and 2.03% on VSS (run 09), with each SRAM drawing its typical view's power plus 1.5 mW. That is more than the requirements' 1.5 mW an SRAM, so the figure errs on the high side, but it rests on typical-only SRAM views and is an estimate. The chip's own drop adds to it, so the chip's budget must leave room for both.
 
 Test
 ----
