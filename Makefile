@@ -114,6 +114,11 @@ xcheck:
 gating: $(SYNTH_NETLIST)
 	scripts/check_gating.sh $(SYNTH_NETLIST)
 
+# the same checks on the routed layout at each corner, then the check's own planted fault
+gating-routed: $(RESULTS)/final.def $(RESULTS)/final.spef
+	BUILD_DIR=build/gating_routed scripts/check_gating.sh $(RESULTS)/final.def $(RESULTS)/final.spef
+	BUILD_DIR=build/gating_routed_fault scripts/check_gating.sh --self-test $(RESULTS)/final.def $(RESULTS)/final.spef
+
 # back end: scan chains, clock trees, routing and the final layout
 # the clock trees take SLVT buffers, and setup and hold are repaired at the slow and fast corners together
 corner_libs = $(subst _SS_,_$(1)_,$(STD_LIBS)) \

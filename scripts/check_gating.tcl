@@ -1,11 +1,12 @@
-# run by scripts/check_gating.sh, which sets MODE, DESIGN, ROWS and PLATFORM_DIR
+# run by scripts/check_gating.sh, which sets MODE, CORNERS, DESIGN, SPEF, ROWS and PLATFORM_DIR
 set mode $::env(MODE)
 set design $::env(DESIGN)
+set spef $::env(SPEF)
 set platform_dir $::env(PLATFORM_DIR)
 set top weft_tc
 
 # libraries by corner
-set corners {SS FF}
+set corners $::env(CORNERS)
 define_corners {*}$corners
 set nldm $platform_dir/lib/NLDM
 set macros {fakeregfile_128x64 fakeram_256x128 fakeram_256x64}
@@ -16,6 +17,8 @@ foreach corner $corners {
     }
     read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
+  # the clock trees are built from SLVT buffers
+  read_liberty -corner $corner $nldm/asap7sc7p5t_INVBUF_SLVT_${corner}_nldm_220122.lib.gz
   # the memories have a typical view only, which serves both corners
   foreach macro $macros {
     read_liberty -corner $corner $nldm/$macro.lib
@@ -27,6 +30,7 @@ if {[string match *.def $design]} {
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
   read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   foreach macro $macros {
     read_lef $platform_dir/lef/$macro.lef
   }
@@ -35,7 +39,43 @@ if {[string match *.def $design]} {
   read_verilog $design
   link_design $top
 }
-read_sdc constraints/weft_tc_$mode.sdc
+
+# A routed layout is timed as the flow times it after the clock tree. The flag makes the
+# port budgets refer to the mean clock arrival, and the parasitics come after the clocks.
+if {$spef ne ""} {
+  set ::clock_tree_built 1
+}
+if {[info commands utl::teeStringBegin] ne ""} {
+  # read_sdc only warns where a query matches nothing, and a switch left out of an
+  # exception would change the checks found
+  utl::teeStringBegin
+  read_sdc constraints/weft_tc_$mode.sdc
+  set text [utl::teeStringEnd]
+  set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\] .*(not found|does nothing).*$} $text]
+  if {$unmatched > 0} {
+    puts "error: constraints/weft_tc_$mode.sdc has $unmatched warnings of queries that match nothing"
+    exit 1
+  }
+} else {
+  read_sdc constraints/weft_tc_$mode.sdc
+}
+if {$spef ne ""} {
+  set_propagated_clock [all_clocks]
+  source $platform_dir/setRC.tcl
+  read_spef $spef
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found ([0-9]+) unannotated drivers} $text -> count]} {
+    puts "error: no report of the parasitic annotation"
+    exit 1
+  }
+  puts "parasitics: $count drivers without parasitics"
+  set unannotated {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+      dict set unannotated $name 1
+    }
+  }
+}
 
 # switch cells and the modes in which each must pass a clock
 # The controllers' enables come from a register or a latch, so each of their AND
@@ -108,6 +148,19 @@ foreach {switch kind cells} $switches {
           incr count [llength [lsort -unique $inferred($key)]]
           if {$worst($key) < 0} {
             lappend failures "negative $check slack"
+          }
+        }
+
+        if {$spef ne ""} {
+          foreach pin [get_pins -of_objects $found] {
+            set net [get_nets -of_objects $pin]
+            set drivers [concat [get_pins -quiet -of_objects $net -filter "direction == output"] \
+              [get_ports -quiet -of_objects $net -filter "direction == input"]]
+            foreach driver $drivers {
+              if {[dict exists $unannotated [get_full_name $driver]]} {
+                lappend failures "no parasitics on the net at [get_name $pin]"
+              }
+            }
           }
         }
 
