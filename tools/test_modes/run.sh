@@ -1,0 +1,115 @@
+#!/usr/bin/env bash
+# usage: tools/test_modes/run.sh [--mutant 19|21] [case]
+# --mutant runs the bench on a copy of the rtl in which u_fclk_ctrl carries that sign-off mutant, and passes only if
+# some case fails
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+bench=$root/tests/test_modes
+platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
+cells=$platform/verilog/stdcell
+seed=${SEED:-1}
+limit=${TIME_LIMIT:-900}
+table=${MUTANT_TABLE:-$root/build/mutant_proof/signoff/mutants/mutants.csv}
+
+fail() {
+  echo "$1"
+  echo "0 passed, 1 failed"
+  exit 1
+}
+
+mutant=
+only=
+while [ $# -gt 0 ]; do
+  case $1 in
+    --mutant)
+      [ $# -ge 2 ] || fail "--mutant needs a number"
+      mutant=$2
+      shift 2
+      ;;
+    -*) fail "unknown option $1" ;;
+    *)
+      only=$1
+      shift
+      ;;
+  esac
+done
+case $mutant in
+  ""|19|21) ;;
+  *) fail "no mutant $mutant, only 19 and 21" ;;
+esac
+
+out=${BUILD_DIR:-$root/build/test_modes${mutant:+_mutant$mutant}}
+command -v poppy > /dev/null || fail "poppy is not on the path"
+mkdir -p "$out" || fail "cannot make $out"
+
+# run-time copies of the kit's models, with 50 ps on every flop and latch output
+models=$out/models
+mkdir -p "$models"
+for file in SIMPLE INVBUF; do
+  source=$(ls "$cells"/asap7sc7p5t_${file}_RVT_TT_*.v 2>/dev/null | head -n 1)
+  [ -f "$source" ] || fail "no $file models in $cells"
+  cp "$source" "$models/$file.v"
+done
+source=$(ls "$cells"/asap7sc7p5t_SEQ_RVT_TT_*.v 2>/dev/null | head -n 1)
+[ -f "$source" ] || fail "no sequential models in $cells"
+sed -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #(0.05) (\2, /' "$source" > "$models/SEQ.v"
+for cell in DLLx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R; do
+  awk -v cell="$cell" '$1 == "module" && $2 == cell { inside = 1 } inside && /buf #\(0\.05\)/ { found = 1 }
+    inside && /^endmodule/ { inside = 0 } END { exit !found }' "$models/SEQ.v" \
+    || fail "the model of $cell has no output buffer to delay"
+done
+
+# the design as design.json lists it, or its mutated copy
+design=$out/design.f
+if [ -n "$mutant" ]; then
+  [ -f "$table" ] || fail "no mutant table $table"
+  python3 "$bench/mutate.py" "$mutant" "$out/rtl" --root "$root" --table "$table" --files "$design" \
+    || fail "cannot make mutant $mutant"
+else
+  python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
+    "$root/design.json" "$root" > "$design" || fail "cannot read the file list of $root/design.json"
+fi
+
+list=$out/files.f
+: > "$list"
+for file in "$models"/*.v "$root"/models/*.sv "$root/tb/weft_model.sv" $(cat "$design") \
+    "$bench/pulse_monitor.sv" "$bench/test_modes_tb.sv"; do
+  [ -f "$file" ] || fail "missing source $file"
+  echo "$file" >> "$list"
+done
+
+log=$out/test_modes.log
+start=$(date +%s)
+timeout "$limit" poppy sim -f "$list" -I "$root/tests/top" --top test_modes_tb --seed "$seed" -nospecify \
+  --threads 4 --build-threads 4 ${only:++case=$only} > "$log" 2>&1
+status=$?
+echo "simulation: exit $status after $(( $(date +%s) - start )) s, see $log"
+grep -E '^(PASS|FAIL)' "$log" | head -n 60
+
+result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
+if [ -z "$result" ]; then
+  tail -n 20 "$log"
+  fail "no result line (exit $status), see $log"
+fi
+read -r passed _ failed _ <<< "$result"
+
+if [ -n "$mutant" ]; then
+  killers=$(grep -E '^FAIL [a-z_]+$' "$log" | cut -d' ' -f2 | tr '\n' ' ')
+  if [ "$failed" -gt 0 ] && [ -n "$killers" ]; then
+    echo "mutant $mutant is killed by: $killers($passed cases pass on it)"
+    echo "1 passed, 0 failed"
+    exit 0
+  fi
+  echo "mutant $mutant survives: all $passed cases pass"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+if [ "$status" -ne 0 ] && [ "$failed" -eq 0 ]; then
+  echo "exit $status without a failed case, see $log"
+  failed=$((failed + 1))
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
