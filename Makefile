@@ -95,9 +95,9 @@ clean-flow:
 # checks that every landing runs
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 UNIT_TESTS := tests/model/run.sh tests/engine/run.sh tests/clock/run.sh tests/sram/run.sh \
-  tests/ingress/run.sh tests/lane/run.sh tests/top/run.sh tests/three_units/run.sh
+  tests/ingress/run.sh tests/lane/run.sh tests/top/run.sh tests/three_units/run.sh tools/test_modes/run.sh
 
-.PHONY: ci signoff-ci unit-tests xcheck gating
+.PHONY: ci signoff-ci unit-tests xcheck gating gating-routed
 
 ci:
 	scripts/ci.sh
