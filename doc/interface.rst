@@ -473,4 +473,32 @@ Test modes
 
 In shift every scan flop shifts on ``sclk``, and the memories are disabled. The clock controllers' own registers are not on the chains. While ``test_mode`` is 1 the PCLK domain, APB included, runs on ``sclk`` and ignores ``pclk``, and the LCLK and FCLK domains receive no pulse of their own clocks outside a capture. With ``scan_en`` at 0 and ``sclk`` stopped low they therefore hold their state, and a capture advances the chosen domain by exactly its one or two cycles, so a lane that was running resumes where it stopped when ``test_mode`` returns to 0 between frames of a test.
 
-The controllers' switches respond to ``test_mode`` without a register, so the mode changes only at safe moments. ``scan_en`` and ``test_mode`` rise together, or ``test_mode`` first, while ``lclk`` and ``fclk`` are high and ``pclk`` and ``sclk`` are low, after which the LCLK and FCLK domains see no further rising edge. ``test_mode`` falls only while all four clocks are low. ``scan_en`` stays at 1 for at least 8 cycles of the chosen clock before it falls for a capture. During an FCLK capture a waiting AXI beat is taken once for each capture pulse. In test mode the APB port is driven from ``sclk`` edges and its outputs change only at rising ``sclk`` edges. A PCLK reset sets ``apb_prdata`` and ``apb_pslverr`` to 0. In capture the chosen domain's clock controller passes exactly one pulse of its functional clock, or two with ``test_capture_double``, after ``scan_en`` falls, and the PCLK domain captures on an ``sclk`` pulse. ``scan_en`` and the capture ports change only while ``sclk`` is stopped low. After ``scan_en`` falls the tester waits at least 8 cycles of the chosen clock before it raises ``scan_en`` again, and the first ``sclk`` pulse after that shifts every domain.
+The controllers' switches respond to ``test_mode`` without a register, so the mode changes only at safe moments. ``scan_en`` and ``test_mode`` rise together, or ``test_mode`` first, while ``lclk`` and ``fclk`` are high and ``pclk`` and ``sclk`` are low, after which the LCLK and FCLK domains see no further rising edge. ``test_mode`` falls only while all four clocks are low, and at least 200 ps before the next rising edge of ``lclk`` and of ``fclk`` at the pins, because the functional switch opens one reset-to-output delay of its enable flop after ``test_mode`` falls. ``scan_en`` stays at 1 for at least 8 cycles of the chosen clock before it falls for a capture. During an FCLK capture a waiting AXI beat is taken once for each capture pulse. In test mode the APB port is driven from ``sclk`` edges and its outputs change only at rising ``sclk`` edges. A PCLK reset sets ``apb_prdata`` and ``apb_pslverr`` to 0. In capture the chosen domain's clock controller passes exactly one pulse of its functional clock, or two with ``test_capture_double``, after ``scan_en`` falls, and the PCLK domain captures on an ``sclk`` pulse. ``scan_en`` and the capture ports change only while ``sclk`` is stopped low. After ``scan_en`` falls the tester waits at least 8 cycles of the chosen clock before it raises ``scan_en`` again, and the first ``sclk`` pulse after that shifts every domain.
+
+After a test that shifted the chains, the tester returns ``test_mode`` to 0 and then asserts ``lrst_n``, ``frst_n`` and ``prst_n`` together for at least 4 cycles of each clock, as at power-up, before functional use. The shifted state is not a functional state, and the state that two domains share is cleared only by a joint reset.
+
+A broken rule has the following outcome. Where a domain receives a short pulse, its state is undefined until the joint reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule broken
+     - Outcome
+   * - ``test_mode`` rises while ``lclk`` or ``fclk`` is low.
+     - That domain receives one more whole pulse of its own clock after ``test_mode`` rose. With ``scan_en`` already at 1, its flops are clocked once more than the ``sclk`` pulses give.
+   * - ``test_mode`` rises while ``pclk`` is high.
+     - The PCLK test mux ends that ``pclk`` pulse at once, and the PCLK domain receives a short pulse.
+   * - ``test_mode`` rises while ``sclk`` is high.
+     - The PCLK domain receives the rest of that ``sclk`` pulse as a short pulse. The LCLK and FCLK domains receive none of it.
+   * - ``scan_en`` rises before ``test_mode``.
+     - No ``sclk`` pulse reaches any domain while ``test_mode`` is 0, the functional clocks pass unchanged, and shifting starts normally once ``test_mode`` rises.
+   * - ``test_mode`` falls while ``lclk`` or ``fclk`` is high, or less than 200 ps before its rising edge.
+     - That domain receives a short pulse, the rest of the high phase in progress or a shortened first pulse.
+   * - ``scan_en`` changes while ``sclk`` is high.
+     - The ``sclk`` pulse in progress reaches the LCLK and FCLK domains whole, or not at all, as ``scan_en`` was before the change, and the change acts from the next ``sclk`` pulse. The PCLK domain receives every pulse.
+   * - ``scan_en`` stays at 1 for fewer than 8 cycles of the chosen clock before it falls.
+     - The capture is unchanged if a rising edge of the chosen clock has taken ``scan_en`` at 1 into the synchronizer, and gives no functional pulse if none has. Near one cycle either can occur.
+   * - ``scan_en`` rises again fewer than 8 cycles of the chosen clock after it fell.
+     - If a rising edge of the chosen clock has taken ``scan_en`` at 0, the capture pulses still come at the fourth rising edge after the fall, while ``scan_en`` is already back at 1. If none has, there is no capture pulse. Near one cycle either can occur.
+   * - Both ``test_capture_lclk`` and ``test_capture_fclk`` are 1.
+     - Both controllers pass their capture pulses, at times set by their own asynchronous clocks, and paths between the two domains capture with no defined phase between them.

@@ -349,8 +349,8 @@ The ordering rules are those of Weft-TC interface, Test modes. The table gives t
      - Reason in the circuit
    * - ``test_mode`` rises with ``scan_en`` or before it, while ``lclk`` and ``fclk`` are high and ``pclk`` and ``sclk`` are low.
      - The functional enable closes at the next falling edge, so the high phase in progress ends normally and no further rising edge follows. The PCLK test mux switches at once, so a high ``pclk`` would be cut short. With ``sclk`` low, the ``sclk`` enable opens between pulses.
-   * - ``test_mode`` falls only while all four clocks are low.
-     - The reset forces the functional enable on at once, and the test mux switches at once. A clock that is high at that moment would give a short pulse.
+   * - ``test_mode`` falls only while all four clocks are low, and at least 200 ps before the next rising edge of ``lclk`` and ``fclk``.
+     - The reset forces the functional enable on, and the test mux switches at once. A clock that is high at that moment would give a short pulse. On the routed block at SS the enable reaches the LCLK switch 126 ps after ``test_mode`` falls at its pin (47 ps in the port buffer and 80 ps from the flop's reset to its output), while ``lclk`` reaches it 16 ps after its pin, so a rising edge less than 110 ps after the fall is cut short. For FCLK the figure is 58 ps.
    * - ``scan_en`` and the capture selects change only while ``sclk`` is stopped low.
      - The ``sclk`` enable latch is transparent while ``sclk`` is low, so a change of ``scan_en`` reaches the switches between pulses. The capture selects are read when ``scan_en`` falls and must be steady by then.
    * - ``scan_en`` stays at 1 for at least 8 cycles of the chosen clock before it falls.
@@ -386,7 +386,83 @@ Checks
      - ``make gating``
      - synthesized netlist
      - Every switch AND that passes a clock in a mode has an inferred gating setup and hold check with slack of 0 or more at SS and FF, except the test mux's, whose select is constant. It prints one row per switch cell, mode and corner, 54 in all, and passes only if all rows pass.
+   * - routed clock-gating check
+     - ``make gating-routed``, in ``make own-checks``
+     - routed layout with its extracted parasitics
+     - The same rows from the routed DEF and SPEF with propagated clocks, each corner and mode timed in a session of its own. A row also fails if a net on its switch cell has no parasitics. Its self-test delays the enable registers' clocks in a copy of the constraints and removes one gate's net from a copy of the parasitics, and passes only if exactly the 20 affected rows fail.
+   * - test-mode simulation
+     - ``tools/test_modes/run.sh``, in ``make unit-tests``
+     - RTL of ``weft_tc`` on kit cell models with 50 ps on each flop and latch output
+     - The legal entry, shift, exit and joint reset give no short, long, joined or unknown pulse at any switch output, and both lanes carry the SDUs sent afterwards, decrypted and in order. Each broken ordering rule gives the outcome that the interface states for it.
 
 The pulse-count simulation and the gating check run in ``make ci``. The chain check and the scan-shift simulation run in ``make backend`` on the routed layout. The scan-shift simulation uses zero-delay cell models with 50 ps on each flop and latch output, so it shows connectivity and polarity, not timing. No simulation of a capture on the routed netlist has been run.
 
-The entry and exit rules of the ordering table are not checked by any test. The clock testbenches raise ``test_mode`` at one fixed phase of the clocks and count no pulse across the change, and the functional clock test drops ``test_mode`` while the clocks run, which the rules forbid.
+The test-mode simulation checks the entry and exit rules on the whole RTL, and breaks each ordering rule once, from a fresh joint reset, to show the outcome that the interface states for it. Its monitors on the three switch outputs attribute each pulse to the functional clock or to ``sclk`` by the gate that passed it, and flag a pulse that is shorter or longer than half the period of its clock by more than 10 ps, a pulse joined with the other clock, or an unknown level. The models give every flop and latch output 50 ps and every gate none, so pulse widths are model figures, and the bench keeps ``test_mode`` 100 ps from any clock edge to suit them. The two 8-cycle rules are decided in the simulation by where ``scan_en`` falls against the clock, while in silicon a time near one cycle can go either way. Violations of the entry and exit rules were simulated on LCLK and PCLK. The clock testbenches still raise ``test_mode`` at one fixed phase of the clocks.
+
+The test-mode simulation kills the mutant check's survivors 19 and 21, both in the FCLK controller's ``sclk`` enable (``tools/test_modes/run.sh --mutant 19`` and ``--mutant 21``, on a copy of the RTL in which only ``u_fclk_ctrl`` carries the mutant). Mutant 19, which ignores ``test_mode`` at the latch input, fails the case in which ``scan_en`` rises before ``test_mode`` with ``sclk`` pulsing. Mutant 21, whose latch is transparent while ``sclk`` is high, fails five cases, the legal sequence among them, with ``sclk`` pulses of 4,950 ps or 50 ps and unknown levels at the FCLK switch. The sign-off mutant check runs the sign-off testbench only, which never pulses ``sclk`` with ``scan_en`` at 1, so it still counts both as survivors.
+
+Clock-gating checks on the routed layout
+----------------------------------------
+
+On the routed layout (``make gating-routed``, run 09's layout, ``final.def`` with ``final.spef`` and propagated clocks, one corner and mode per timer session), each controller AND has four inferred gating checks, setup and hold on both edges of its enable, in every mode in which it passes a clock. The worst slacks, in ps, are the same in each mode listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Mode
+     - Corner
+     - Checks
+     - Worst setup slack
+     - Worst hold slack
+   * - ``u_lclk_ctrl.u_func_gate``
+     - ``func``, ``shift``, ``capture``
+     - SS
+     - 4
+     - 62.1
+     - 269.7
+   * - ``u_lclk_ctrl.u_func_gate``
+     - ``func``, ``shift``, ``capture``
+     - FF
+     - 4
+     - 202.1
+     - 145.6
+   * - ``u_fclk_ctrl.u_func_gate``
+     - ``func``, ``shift``, ``capture``
+     - SS
+     - 4
+     - 176.5
+     - 245.2
+   * - ``u_fclk_ctrl.u_func_gate``
+     - ``func``, ``shift``, ``capture``
+     - FF
+     - 4
+     - 306.5
+     - 131.9
+   * - ``u_lclk_ctrl.u_scan_gate``
+     - ``shift``, ``capture``
+     - SS
+     - 4
+     - 4597.7
+     - 55.3
+   * - ``u_lclk_ctrl.u_scan_gate``
+     - ``shift``, ``capture``
+     - FF
+     - 4
+     - 4652.3
+     - 23.4
+   * - ``u_fclk_ctrl.u_scan_gate``
+     - ``shift``, ``capture``
+     - SS
+     - 4
+     - 4596.8
+     - 56.2
+   * - ``u_fclk_ctrl.u_scan_gate``
+     - ``shift``, ``capture``
+     - FF
+     - 4
+     - 4651.9
+     - 23.7
+
+The other 30 rows pass with no check. Both scan ANDs pass no clock in ``func``. Each OR has clocks on both inputs in the test modes and a disabled AND in front of one input in ``func``, so no gating check is inferred on it. The test mux's ANDs select with ``test_mode``, which is constant in each mode. The functional gate of the LCLK controller has the least setup slack, 62.1 ps at SS against 298.4 ps on the synthesized netlist, because its enable flop is clocked from a leaf of the tree while the gate takes the clock near the root. The scan ANDs' hold at FF is 23.4 ps, after a hold buffer between the latch and the LCLK scan AND.
+
