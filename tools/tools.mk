@@ -113,6 +113,32 @@ scan-shift:
 	BUILD_DIR=$(FLOW_DIR)/scan_shift tools/scan_shift/run.sh $(SCAN_NETLIST) $(REPORTS)/scan_chains.txt
 	BUILD_DIR=$(FLOW_DIR)/scan_shift tools/scan_shift/run.sh $(SCAN_NETLIST) $(REPORTS)/scan_chains.txt --broken
 
+# the clock edges on every clock net through load, capture and unload, then the same on a copy with the
+# two capture selects swapped, which must fail. the layout files are read as they are and never rebuilt
+.PHONY: pulse-count pulse-count-sdf
+PULSE_DIR = $(FLOW_DIR)/pulse_count
+STA ?= sta
+
+pulse-count:
+	BUILD_DIR=$(PULSE_DIR) tools/pulse_count/run.sh $(SCAN_NETLIST) $(REPORTS)/scan_chains.txt
+	BUILD_DIR=$(PULSE_DIR) tools/pulse_count/run.sh $(SCAN_NETLIST) $(REPORTS)/scan_chains.txt --swapped
+
+# the same with the extracted delays of the slow and the fast corner, about five minutes each
+pulse-count-sdf:
+	@mkdir -p $(PULSE_DIR)/sdf
+	@for corner in ss ff; do \
+	  rm -f $(PULSE_DIR)/sdf/$$corner.sdf; \
+	  libs="$(SLOW_LIB_FILES)"; [ $$corner = ff ] && libs="$(FAST_LIB_FILES)"; \
+	  LIBS="$$libs" NETLIST=$(RESULTS)/final.v TOP=$(TOP) SPEF=$(RESULTS)/final.spef SDF_OUT=$(PULSE_DIR)/sdf/$$corner.sdf \
+	    $(STA) -no_splash -threads $(THREADS) -exit scripts/write_sdf.tcl > $(PULSE_DIR)/sdf/$$corner.log 2>&1 \
+	    || { tail -n 20 $(PULSE_DIR)/sdf/$$corner.log; exit 1; }; \
+	done
+	@failed=0; for corner in ss ff; do \
+	  SDF=$(PULSE_DIR)/sdf/$$corner.sdf BUILD_DIR=$(PULSE_DIR) tools/pulse_count/run.sh $(RESULTS)/final.v \
+	    $(REPORTS)/scan_chains.txt > $(PULSE_DIR)/sdf/run_$$corner.log 2>&1 || failed=1; \
+	  echo "$$corner: $$(tail -n 1 $(PULSE_DIR)/sdf/run_$$corner.log)"; \
+	done; exit $$failed
+
 # insertion and skew of every tree in every mode, from the extracted layout or the clock tree stage
 clock-report: scripts/clock_report.tcl
 	@failed=0; for mode in $(BACKEND_MODES); do \
