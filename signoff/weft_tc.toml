@@ -171,3 +171,21 @@ reason = "the chains are stitched after placement, and until then scan_out is ti
 what = "latch"
 names = ["scan_lockup_*", "u_lclk_ctrl.u_ctrl_sel_scan_enable.u_cell", "u_fclk_ctrl.u_ctrl_sel_scan_enable.u_cell"]
 reason = "lock-up latches where a scan chain passes from one clock tree to another, and the controllers' sclk enables, which are latches open while sclk is low so the first unload pulse after a capture shifts"
+
+# hand-off views, copied in by make update-views
+
+[[rebuilt]]
+committed = "views/weft_tc.lef"
+built = "build/views/weft_tc.lef"
+
+[[rebuilt]]
+committed = "views/weft_tc_ss.lib"
+built = "build/views/weft_tc_ss.lib"
+
+[[rebuilt]]
+committed = "views/weft_tc_tt.lib"
+built = "build/views/weft_tc_tt.lib"
+
+[[rebuilt]]
+committed = "views/weft_tc_ff.lib"
+built = "build/views/weft_tc_ff.lib"
