@@ -163,6 +163,8 @@ VIEW_MODES := func shift capture
 VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .odb .lef .v _physical.v .spef _scan.txt $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
 VIEW_SCRIPTS := flow/views.tcl flow/settings.tcl
 
+.PHONY: compare-model update-views
+
 # one session of the view script, logged under work
 view_session = mkdir -p $(VIEW_WORK) && VIEWS_DIR=$(VIEWS_DIR) $(1) $(LAYOUT) flow/views.tcl > $(VIEW_WORK)/$(2).log 2>&1 \
   || { tail -n 20 $(VIEW_WORK)/$(2).log; exit 1; }
@@ -170,6 +172,26 @@ view_session = mkdir -p $(VIEW_WORK) && VIEWS_DIR=$(VIEWS_DIR) $(1) $(LAYOUT) fl
 views: $(VIEWS) $(RESULTS)/final.def
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(RESULTS)/final.def
 	python3 scripts/check_views.py --self-test --views $(VIEWS_DIR) --def $(RESULTS)/final.def
+	$(MAKE) --no-print-directory compare-model
+
+# the timing models against the routed netlist, port by port at SS and FF, then the same with one
+# arc of the SS model made 5% slower, which must fail. the self-test runs even where the comparison
+# fails, and either failure fails the target
+COMPARE_DIR := build/compare_model
+COMPARE_ARGS = --views $(VIEWS_DIR) --netlist $(RESULTS)/final.v --spef $(RESULTS)/final.spef \
+  --sdc $(VIEW_WORK)/$(TOP)_func_model.sdc --out $(COMPARE_DIR)
+
+compare-model: $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib $(VIEW_WORK)/$(TOP)_func_model.sdc \
+  $(RESULTS)/final.v $(RESULTS)/final.spef
+	python3 scripts/compare_model.py $(COMPARE_ARGS); status=$$?; \
+	  python3 scripts/compare_model.py --self-test $(COMPARE_ARGS) && exit $$status
+
+# the committed abstract and timing models, which the sign-off check holds equal to the built ones
+COMMITTED_VIEWS := $(addprefix $(TOP),.lef $(VIEW_CORNERS:%=_%.lib))
+
+update-views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
 
 $(VIEWS_DIR)/$(TOP).gds: $(RESULTS)/final.gds
 	@mkdir -p $(@D)
