@@ -185,8 +185,8 @@ check-final-floorplan: $(RESULTS)/final.def $(SYNTH_NETLIST)
 	python3 scripts/check_floorplan.py --routed --self-test --def $(RESULTS)/final.def --netlist $(SYNTH_NETLIST)
 
 # the project's own checks of what the sign-off command does not measure; every one runs, and any failure fails
-OWN_CHECKS := check-final-floorplan check-vt check-scan scan-shift clock-report gating check-feed-points \
-  check-taps check-route xcheck unit-tests
+OWN_CHECKS := check-final-floorplan check-vt check-scan scan-shift pulse-count pulse-count-sdf clock-report gating \
+  gating-routed check-feed-points check-taps check-route views xcheck unit-tests
 own-checks:
 	@mkdir -p build/own_checks
 	@failed=0; for check in $(OWN_CHECKS); do \
@@ -195,13 +195,26 @@ own-checks:
 	  if [ $$status -eq 0 ]; then echo "PASS $$check"; else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
 	done; echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
 
-# everything from a clean checkout: the layout to GDS, the sign-off command, the own checks and the hand-off views
+# everything from a clean checkout: the layout to GDS, the hand-off views, which the sign-off command holds equal to
+# the committed ones, the sign-off command, then the own checks
 # SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv, for later runs to be held to
 SIGNOFF_OUT ?= build/signoff/weft_tc
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) backend
+	$(MAKE) $(VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); echo "sign-off exit $$?" > build/signoff_status.txt
 	$(MAKE) own-checks
-	$(MAKE) views
 	@cat build/signoff_status.txt; grep -q "exit 0" build/signoff_status.txt
+
+# the release bars of the sign-off command on the same build, with nothing open
+.PHONY: release test-mode-mutants
+release:
+	$(MAKE) backend
+	$(MAKE) $(VIEWS)
+	signoff run $(SIGNOFF_CONFIG) -j 4 --release --out build/signoff/release
+
+# the test-mode simulation on the two mutant check survivors that only the test-mode rules can show
+test-mode-mutants: build/mutant_proof/signoff/mutants/mutants.csv
+	tools/test_modes/run.sh --mutant 19
+	tools/test_modes/run.sh --mutant 21
