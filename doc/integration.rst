@@ -1,42 +1,163 @@
 Weft-TC integration notes
 =========================
 
-Weft-TC is delivered as one hard block, ``weft_tc``, for a line card that carries eight of them. This document gives what the chip around it must provide. The ports, registers and their behaviour are in the Weft-TC interface document, and the derivations of the sizes below are in the Weft-TC design plan.
+Weft-TC is delivered as one hard block, ``weft_tc``, which serves two PON ports. The line card's MAC carries eight instances for 16 PON ports. Each instance takes payload from the traffic manager on its own AXI4-Stream, drives the FEC encoders of its two ports on ``tx0_`` and ``tx1_``, takes its bandwidth maps on ``bwm_``, and is configured over APB. This document gives what the chip around the block must provide and what it can rely on. The ports, registers and their behaviour are specified in the Weft-TC interface document, and the derivations of the sizes below are in the Weft-TC design plan. Figures are those of run 09, from commit 2d2463a, unless a row says otherwise.
 
-Outline and pins
-----------------
-
-The block is 218.21 x 136.35 um with a 2.16 um margin around the core. Pins are placed by edge, from the data flow:
+Line card
+---------
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
+   * - Item
+     - One instance
+     - Eight instances
+   * - PON ports
+     - 2 (``tx0_``, ``tx1_``)
+     - 16
+   * - Die area
+     - 29,753 um2
+     - 238,024 um2, without channels
+   * - Power at SS, workload run
+     - 105.7 mW (estimate)
+     - 846 mW (estimate)
+   * - Scan chains
+     - 16 of 803 or 804 flops
+     - 128
+   * - SRAMs
+     - 12
+     - 96
+
+Both lanes of an instance run on its ``lclk``, so the two PON ports that share an instance must share a transmit clock. ``fclk``, ``pclk`` and ``sclk`` can be common to all eight instances. Each instance has its own APB select and its own AXI4-Stream. ``s_axis_tdest`` chooses the port within the instance.
+
+Outline, pins and layers
+------------------------
+
+The block is 218.214 x 136.35 um (1.600:1, 29,753 um2) with the core 2.16 um inside the die on every side. The abstract has class BLOCK and its origin at the south-west corner. Signal pins are 0.024 um wide and 0.084 um deep, on M4 on the west and east edges and on M5 on the south edge. Nothing is placed on the north edge. Positions are along the edge, from the south-west corner, in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Edge
      - Layer
-   * - west
-     - ``s_axis_*``, ``fclk``, ``frst_n``
+     - From
+     - To
+   * - ``fclk``, ``frst_n``
+     - 2
+     - west
      - M4
-   * - east
-     - ``tx0_*`` north of ``tx1_*`` in the middle third, ``bwm_*`` and ``lrst_n`` on either side
+     - 38.08
+     - 38.65
+   * - ``s_axis_tdata``, ``tdest``, ``tkeep``, ``tlast``, ``tready``, ``tuser``, ``tvalid``
+     - 101
+     - west
      - M4
-   * - south
-     - ``lclk`` at the middle, ``apb_*``, ``pclk``, ``prst_n``, ``sclk`` and the test ports
+     - 39.23
+     - 98.32
+   * - ``bwm_data``
+     - 64
+     - east
+     - M4
+     - 46.33
+     - 90.01
+   * - ``bwm_count``, ``bwm_commit``, ``bwm_addr``
+     - 16
+     - east
+     - M4
+     - 55.55
+     - 60.68
+   * - ``tx1_valid``, ``tx1_sof``, ``tx1_data``
+     - 10
+     - east
+     - M4
+     - 61.21
+     - 67.79
+   * - ``tx0_valid``, ``tx0_sof``, ``tx0_data``
+     - 10
+     - east
+     - M4
+     - 68.56
+     - 75.13
+   * - ``lrst_n``, ``bwm_valid``, ``bwm_port``, ``bwm_open``
+     - 5
+     - east
+     - M4
+     - 75.71
+     - 77.10
+   * - ``apb_paddr``, ``apb_penable``, ``apb_prdata``, ``apb_pready``, ``apb_psel``, ``apb_pslverr``, ``apb_pstrb``, ``apb_pwdata``, ``apb_pwrite``
+     - 117
+     - south
      - M5
+     - 70.86
+     - 141.28
+   * - ``lclk``
+     - 1
+     - south
+     - M5
+     - 109.12
+     - 109.12
+   * - ``pclk``, ``prst_n``
+     - 2
+     - south
+     - M5
+     - 142.67
+     - 144.01
+   * - ``scan_en``, ``scan_in``, ``scan_out``, ``sclk``, ``test_capture_double``, ``test_capture_fclk``, ``test_capture_lclk``, ``test_mode``
+     - 39
+     - south
+     - M5
+     - 145.40
+     - 196.62
 
-Routing inside the block uses M1 to M7, supplies included. The block's supply pins are its M7 straps.
+The ``bwm_data`` pins are interleaved with the lane and control pins of the east edge, and ``lclk`` stands among the ``apb_pwdata`` pins, below the engine column at the middle of the south edge. The exact position of every pin is in the LEF abstract.
 
-Clocks and resets
------------------
+Routing inside the block uses M1 to M7, supplies included, and the abstract blocks M1 to M7 over the whole outline. The chip may route over the block on M8 and M9 only. ``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide, which run north to south over the whole core.
 
-``lclk`` comes from the SerDes transmit PLL at 1244.16 MHz, ``fclk`` from the traffic manager at 1000 MHz, ``pclk`` at 100 MHz from the system, and ``sclk`` from the tester at up to 100 MHz in the test modes only. The three functional clocks are asynchronous to one another, and every crossing inside the block is synchronized. The insertion delay from each clock pin is held to at most 350 ps, the block's clock controller included, so that the block balances with its neighbours. In run 09 it is 284 ps on ``lclk``, 307 ps on ``fclk`` and 205 ps on ``pclk`` at SS, and 179, 202 and 131 ps at FF.
+Clocks
+------
 
-The three resets are active low and asynchronous at the pins. Each is synchronized inside its domain and may be asserted alone at any time. At power-up the three must overlap for at least 4 cycles of the slowest running clock.
+.. list-table::
+   :header-rows: 1
 
-Port timing
------------
+   * - Clock
+     - Source
+     - Frequency
+     - Insertion at SS
+     - Insertion at FF
+     - Skew at SS
+   * - ``lclk``
+     - transmit PLL of the instance's SerDes
+     - 1244.16 MHz
+     - 284 ps
+     - 179 ps
+     - 18 ps
+   * - ``fclk``
+     - traffic manager
+     - 1000 MHz
+     - 307 ps
+     - 202 ps
+     - 27 ps
+   * - ``pclk``
+     - system
+     - 100 MHz
+     - 205 ps
+     - 131 ps
+     - 18 ps
+   * - ``sclk``
+     - tester, test modes only
+     - up to 100 MHz
+     - 276 ps (LCLK domain), 257 ps (FCLK), 213 ps (PCLK)
+     - 177 ps (LCLK domain), 166 ps (FCLK), 136 ps (PCLK)
+     - 27 ps
 
-Every budgeted port is registered at the pin. Inputs are characterized against a ``BUFx4_ASAP7_75t_R`` driver and outputs against 4 fF.
+Insertion is measured in run 09 from the clock pin to the flops' clock pins on the extracted layout, the clock controller included, and is held to at most 350 ps so that the block balances with its neighbours. The chip balances its own port registers against these arrivals. The three functional clocks are asynchronous to one another, and every crossing inside the block is synchronized. ``sclk`` is stopped low in functional operation and is never related to the functional clocks.
+
+Port budgets
+------------
+
+Every budgeted port is registered at the pin. The budgets are the time outside the block and count from the mean clock arrival at the block's port registers, so the chip sees them after the insertion delay above. Inputs are characterized against a ``BUFx4_ASAP7_75t_R`` driver and outputs against 4 fF.
 
 .. list-table::
    :header-rows: 1
@@ -47,35 +168,68 @@ Every budgeted port is registered at the pin. Inputs are characterized against a
    * - AXI4-Stream
      - ``fclk``
      - 450 ps input and output delay
-   * - lanes to the FEC encoder
+   * - lanes to the FEC encoders
      - ``lclk``
      - 320 ps output delay
    * - bandwidth map
      - ``lclk``
      - 400 ps input delay, 320 ps on ``bwm_open``
    * - APB
-     - ``pclk``
+     - ``pclk``, and ``sclk`` in the test modes
      - 4 ns each way
    * - scan
      - ``sclk``
      - 2 ns each way, in every mode
 
-Budgets count from the mean clock arrival at the block's port registers. The block is flat, with no hardened partition inside, so timing across a hierarchy does not apply within it. The chip times the block at these ports.
+Minimum input and output delays are 0, so the chip must hold every input for the block's hold figure after the launching edge. The timing models give the setup, hold and clock-to-output figures of every port at SS, TT and FF.
 
-Power
------
+Resets
+------
 
-The grid must be fed along all four edges of the core ring, where the chip's mesh meets the block's M6 and M7 straps. The block draws 105.7 mW at SS in the workload run, 81.2 mW of it in the SRAMs, and its own static drop is 2.01% of 0.63 V on VDD and 2.03% on VSS (run 09), with each SRAM drawing its typical view's power plus 1.5 mW. That is more than the requirements' 1.5 mW an SRAM, so the figure errs on the high side, but it rests on typical-only SRAM views and is an estimate. The chip's own drop adds to it, so the chip's budget must leave room for both.
+``lrst_n``, ``frst_n`` and ``prst_n`` are active low, one for each domain, and asynchronous at the pins. Each is synchronized inside its domain, so it can be asserted at any time and released without a timing relation to the clock. A reset must be held for at least 4 cycles of its own clock while that clock runs. At power-up the three must overlap, because the state that two domains share is cleared only by a joint reset. A reset of one domain alone leaves the other two running, with the effects given in the interface document, section Resets. After a scan test the three resets are asserted together, as at power-up, before functional traffic starts.
 
-Test
-----
+Test access
+-----------
 
-Scan uses 16 chains on ``scan_in`` and ``scan_out``, shifted on ``sclk`` with ``test_mode`` and ``scan_en`` at 1. For an at-speed capture the tester stops ``sclk`` low, selects one domain with ``test_capture_lclk`` or ``test_capture_fclk`` (and ``test_capture_double`` for two pulses), lowers ``scan_en``, waits at least 8 cycles of the chosen clock, and raises ``scan_en`` again before the unload. ``scan_en`` and the capture ports change only while ``sclk`` is low. The chains, the controllers and the full test protocol are described in Scan and clock controllers.
+The block has 16 scan chains of mux-D flops on ``scan_in[15:0]`` and ``scan_out[15:0]``, all shifted on ``sclk``, 803 or 804 flops long. The chip can join the chains of several instances or bring them to a compressor. Each chain's order, length, lock-up latches, domains and inversions are in the scan description view. Chains 2, 3 and 12 have an odd length and come out inverted.
+
+The LCLK and FCLK domains each have a clock controller, and the PCLK domain a test mux, at the clock pin. The tester drives ``test_mode``, ``scan_en``, ``sclk`` and the capture selects, and keeps ``lclk`` and ``fclk`` running during a test, since the capture pulses are taken from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ports
+     - Effect
+   * - enter
+     - ``test_mode`` and ``scan_en`` rise together, or ``test_mode`` first, while ``lclk`` and ``fclk`` are high and ``pclk`` and ``sclk`` are low
+     - The LCLK and FCLK domains see no further edge of their own clock. The PCLK domain runs on ``sclk``.
+   * - shift
+     - ``test_mode`` and ``scan_en`` at 1, ``sclk`` pulses
+     - Every chain shifts one flop for each pulse. The SRAMs are disabled.
+   * - capture
+     - with ``sclk`` stopped low, one of ``test_capture_lclk`` and ``test_capture_fclk`` set, and ``test_capture_double`` for two pulses, ``scan_en`` falls after at least 8 cycles of the chosen clock at 1
+     - The chosen domain gets one or two pulses of its functional clock at full rate. One ``sclk`` pulse then captures the PCLK domain.
+   * - unload
+     - ``scan_en`` rises again at least 8 cycles of the chosen clock after it fell, with ``sclk`` low
+     - The first ``sclk`` pulse shifts every domain.
+   * - leave
+     - ``test_mode`` falls while all four clocks are low and at least 200 ps before the next rising edge of ``lclk`` and ``fclk``, then the joint reset
+     - The functional clocks pass again.
+
+``scan_en`` and the capture selects change only while ``sclk`` is stopped low, and at most one capture select is 1. What each of these rules protects, and what happens when one is broken, is given in Scan and clock controllers, Ordering rules, and in the interface document, section Test modes.
+
+Power and IR drop
+-----------------
+
+The supply is one domain at 0.7 V nominal (0.63 V at SS). The block draws 105.7 mW at SS in the testbench's workload run, 81.2 mW of it in the 12 SRAMs, each counted at its typical view's power plus 1.5 mW.
+
+The chip feeds the block along all four edges of its core ring, where the chip's mesh meets the block's M6 and M7 straps. Fed at those points, the block's own static drop at SS is 2.01% of 0.63 V on VDD and 2.03% on VSS. The specification gives the block 2.5% per rail. Drops at the block and chip levels add, so the chip's grid must deliver the supply to the block's edges within the chip's total budget less the block's 2.5%. A chip that drops vias from M8 onto the M7 straps over the whole block feeds it better than the check assumes. The feed points that the check used are in the sign-off configuration's feed-point list.
 
 Hand-off views
 --------------
 
-``make views`` writes the block's views into ``build/views`` from the routed layout of ``make backend``, then checks that they agree with one another.
+``make views`` writes the block's views into ``build/views`` from the routed layout of ``make backend``, checks that they agree with one another, and compares the timing models with the routed netlist. ``make signoff`` builds them before the sign-off command runs.
 
 .. list-table::
    :header-rows: 1
@@ -111,47 +265,54 @@ Hand-off views
      - ``weft_tc_func.sdc``, ``weft_tc_shift.sdc``, ``weft_tc_capture.sdc``
      - Plain SDC for each mode, as the timer writes it from the block's constraints.
 
-The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and each timing model carries its corner's operating conditions. Each model is written in a session of its own from the routed parasitics and the functional constraints without the input driving cell, which would otherwise be counted into every arc. Setup and hold arcs count from the block's clock pin, so they contain the insertion delay. They include the block's derates (5% on cells and 10% on the SRAMs) and no clock uncertainty. Clock-to-output and clock tree arcs carry no derate, so the chip derates them as it does its own cells. Exceptions that name an endpoint or a point on the way are left out of the models, so a model can be tighter than the block's own timing. The SRAMs have typical views only, which serve at every corner, so the timing models are estimates.
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and each timing model carries its corner's operating conditions. Each model is written in a session of its own from the routed parasitics and the functional constraints without the input driving cell, which would otherwise be counted into every arc. Setup and hold arcs count from the block's clock pin, so they contain the insertion delay. They include the block's derates (5% on cells and 10% on the SRAMs) and no clock uncertainty. Clock-to-output and clock tree arcs carry no derate, so the chip derates them as it does its own cells. The early clock-to-output arcs are the timing groups that carry an ``sdf_cond``. Exceptions that name an endpoint or a point on the way are left out of the models, so a model can be tighter than the block's own timing.
 
 The constraint files name the register clock pin that each port budget is referenced to, and need no Tcl helper. Read back on the routed block, each gives the same worst slack for every clock, corner and check as the block's own constraints.
 
-Figures from the timing models of run 09, in ps, at 20 ps transitions on the clock and data pins and 4 fF on the output:
+Committed views
+~~~~~~~~~~~~~~~
+
+The abstract and the three timing models are also kept in ``views/``, so that the chip can take them without running the flow. The build writes a note at the top of each file, which says that it is generated by ``make views`` from the routed layout and is not to be edited by hand, and removes the writer's own header, which holds its version and build. The files therefore hold no date, machine path or revision, and the view check fails a file that does. ``make update-views`` copies them from ``build/views``. The sign-off command's rebuilt check requires each committed file to equal the one just built, with Liberty figures allowed to differ by 1% or 0.5 ps. The GDS, netlists, SPEF and database are build products only.
+
+Model against netlist
+~~~~~~~~~~~~~~~~~~~~~
+
+``make compare-model``, part of ``make views``, times every port path at SS and at FF, one corner to a session, once with the timing model instantiated as a black box in a wrapper with the block's ports, and once with the routed netlist and its parasitics. Both read the functional constraints that the models are written from, and clock uncertainty is cleared in both, since the models carry none. For an input, setup is the data path plus the register's setup time less its clock latency, and hold is the register's hold time plus its clock latency less the data path. For an output, clock to output is the time from the clock pin to the port, late and early. A set_max_delay with ``-ignore_clock_latency`` takes the launch latency off the netlist path's arrival (the functional clocks to ``scan_out``), while the model's arc keeps it, so that latency is added back from the path's own clock points. A figure differs when model and netlist are further apart than 1% of the netlist's figure or 1 ps, whichever is larger, and a path timed on one side only also differs. The target fails on any difference. Its self-test scales the late ``lclk`` clock-to-output tables of ``tx0_data[0]`` by 1.05 in a copy of the SS model, and passes only if the comparison then reports that port (26.1 ps, 5.1%).
+
+Results on the routed layout of run 09, with 615 figures at each corner, none of which differs:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Clock
-     - SS
-     - TT
-     - FF
-   * - ``bwm_data[14]`` setup
-     - ``lclk``
-     - -64.9
-     - -69.1
-     - -67.5
-   * - ``bwm_data[14]`` hold
-     - ``lclk``
-     - 150.5
-     - 128.8
-     - 119.1
-   * - ``tx0_data[0]`` clock to output, late
-     - ``lclk``
-     - 494.2
-     - 351.8
-     - 273.5
-   * - ``tx0_data[0]`` clock to output, early
-     - ``lclk``
-     - 466.0
-     - 334.6
-     - 261.9
-   * - insertion delay, late
-     - ``lclk``
-     - 273.9
-     - 210.4
-     - 176.8
-   * - insertion delay, late
-     - ``fclk``
-     - 301.1
-     - 234.4
-     - 199.0
+   * - Check
+     - Figures
+     - Largest difference at SS
+     - Largest difference at FF
+   * - setup
+     - 252
+     - 0.15 ps (``scan_in[9]``, ``fclk``)
+     - 0.09 ps (``scan_in[8]``, ``pclk``)
+   * - hold
+     - 233
+     - 0.14 ps (``apb_pwdata[2]``, ``pclk``)
+     - 0.08 ps (``bwm_count[4]``, ``lclk``)
+   * - clock to output, late
+     - 73
+     - 1.23 ps, 0.17% (``scan_out[0]``, ``lclk``)
+     - 0.58 ps, 0.16% (``scan_out[4]``, ``lclk``)
+   * - clock to output, early
+     - 57
+     - 0.17 ps (``tx0_data[4]``, ``lclk``)
+     - 0.11 ps (``tx0_data[2]``, ``lclk``)
+
+Hold has fewer figures than setup because the ``scan_in`` and reset inputs have no hold check in ``func``, and early fewer than late for the same reason on ``scan_out``. Inputs have no driving cell and outputs carry 4 fF, so one point of each model table is compared. TT is not compared, and the test modes have no timing model.
+
+Typical-only SRAM views
+-----------------------
+
+The kit's SRAMs come with a typical Liberty view and an abstract only. The block therefore rests on them in these places, and each figure there is an estimate:
+
+- Timing through the SRAMs uses the typical view at SS and FF alike, with a derate of 10% on their cells in place of the 5% on the logic. No port path passes an SRAM, so the port figures of the timing models do not depend on it.
+- Power and the static drop count each SRAM at its typical view's power plus 1.5 mW, about three quarters of the block's power.
+- The GDS has no SRAM layout, so the chip's DRC and layout-versus-schematic must take the real SRAMs' views, and the block's own checks saw the SRAMs as black boxes.
+- Hold at the SRAM pins was repaired against the typical view, so the real SRAMs' hold times must be checked at the chip.
