@@ -31,7 +31,7 @@ The plan was reviewed by reading, before any design work, by passes that were gi
      - A select flop on raw ``lclk`` checked against ``sclk`` gives edges 7.5 ps apart, a synthesized mux maps to AO22 with no gating check, and a select flop on ``sclk`` never resets in ``func`` and can hold LCLK off.
      - high
      - The controller is a switch of instantiated AND and OR cells, its functional enable registered on the falling edge of its own clock, its ``sclk`` enable a latch, both forced by ``test_mode`` low and kept off the chains.
-     - the gating-check count per controller and mode, the pulse-count simulation, and every bench run, which starts ``func`` from power-up with ``sclk`` stopped
+     - the gating-check count per controller and mode on the synthesized netlist and on the routed layout with its parasitics at SS and FF, the pulse-count simulations on the RTL and on the routed netlist with extracted delays, the test-mode simulation of entry, exit and each broken ordering rule, and every bench run, which starts ``func`` from power-up with ``sclk`` stopped
    * - R5
      - An idle port with an empty map and no PLOAM has a 135,428-byte XGEM region, 4 modulo 8, so 8-byte idle frames leave 4 bytes that nothing can fill. Every map and PLOAM count gives the same.
      - high
@@ -76,7 +76,7 @@ The plan was reviewed by reading, before any design work, by passes that were gi
      - After a capture, the ``sclk`` enable, registered on the falling edge of ``sclk``, is still 0 at the first unload pulse, so LCLK and FCLK flops miss it while PCLK flops shift, and chains crossing domains lose a bit.
      - high
      - The ``sclk`` enable is a latch transparent while ``sclk`` is low, and ``scan_en`` and the capture ports change only while ``sclk`` is stopped low.
-     - the load, capture and unload simulation of the clock controllers
+     - the load, capture and unload simulation of the clock controllers, the same on the routed netlist with 804-pulse loads and unloads around each capture, and the test-mode simulation's case in which ``scan_en`` changes while ``sclk`` is high
    * - S2
      - After a 4-byte tail frame, an encrypted SDU placed one frame ahead has 20 cycles until its payload, while its keystream needs 25 or more.
      - high
