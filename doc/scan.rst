@@ -141,12 +141,12 @@ The first stages of the other synchronizers (the flops named ``sample`` in ``syn
 Chain polarity
 ~~~~~~~~~~~~~~
 
-The kit's scan flops have a ``QN`` output only, and the stitch connects ``QN`` straight to the next ``SI`` with no inverter between. A bit is therefore inverted once by each flop it passes, and the lock-up latches do not invert. A bit appears at ``scan_out[i]`` after ``L`` ``sclk`` edges, counting the edge that takes it in, where ``L`` is the length of chain ``i``. It comes out inverted when ``L`` is odd (chains 2, 3 and 12 in run 06). The chain check reports the inversions of each chain, the scan-shift simulation expects them, and pattern generation must take the polarity of each flop from the routed netlist.
+The kit's scan flops have a ``QN`` output only, and the stitch connects ``QN`` straight to the next ``SI`` with no inverter between. A bit is therefore inverted once by each flop it passes, and the lock-up latches do not invert. A bit appears at ``scan_out[i]`` after ``L`` ``sclk`` edges, counting the edge that takes it in, where ``L`` is the length of chain ``i``. It comes out inverted when ``L`` is odd (chains 2, 3 and 12 in run 09). The chain check reports the inversions of each chain, the scan-shift simulation expects them, and pattern generation must take the polarity of each flop from the routed netlist.
 
-Chains of run 06
+Chains of run 09
 ~~~~~~~~~~~~~~~~
 
-The table is the chain report of run 06, which the stitching stage writes to ``build/flow/reports/scan_chains.txt`` (``make scan-stitch``). The first flop is the one at ``scan_in``, and names are as the report prints them. The 12,861 scan flops divide into 1,736 on ``fclk``, 1,924 on ``pclk`` and 9,201 on ``lclk``. Every chain must be within 10% of the mean length, which is 803.8 flops here, so a chain may hold 724 to 884 flops.
+The table is the chain report of run 09, which the stitching stage writes to ``build/flow/reports/scan_chains.txt`` (``make scan-stitch``). The first flop is the one at ``scan_in``, and names are as the report prints them. The 12,861 scan flops divide into 1,736 on ``fclk``, 1,924 on ``pclk`` and 9,201 on ``lclk``. Every chain must be within 10% of the mean length, which is 803.8 flops here, so a chain may hold 724 to 884 flops.
 
 .. list-table::
    :header-rows: 1
@@ -159,107 +159,107 @@ The table is the chain report of run 06, which the stitching stage writes to ``b
      - Last flop
    * - 0
      - 804
-     - fclk
+     - lclk
      - 0
-     - ``u_ingress.u_write.slot\[690\]$_DFFE_PP_``
-     - ``u_ingress.u_write.slot\[381\]$_DFFE_PP_``
+     - ``u_ingress.u_read0.read_address\[5\]$_DFFE_PP_``
+     - ``u_key0.loaded\[126\]$_DFFE_PP_``
    * - 1
      - 804
+     - fclk
+     - 0
+     - ``u_ingress.u_write.slot\[421\]$_DFFE_PP_``
+     - ``u_ingress.u_write.skid_user\[13\]$_DFFE_PP_``
+   * - 2
+     - 803
      - lclk
      - 0
-     - ``u_ingress.u_read0.queue_word\[154\]$_DFFE_PP_``
-     - ``u_ingress.u_read0.ring_word\[114\]$_DFF_P_``
-   * - 2
+     - ``u_sched1.queue\[1\]\[12\]$_DFFE_PP_``
+     - ``u_ingress.u_read1.ring_word\[98\]$_DFF_P_``
+   * - 3
      - 803
      - fclk
      - 0
-     - ``u_ingress.u_write.ring_wdata\[1\]$_DFF_P_``
-     - ``u_ingress.u_write.slot\[735\]$_DFFE_PP_``
-   * - 3
-     - 803
-     - lclk
-     - 0
-     - ``u_ingress.u_read1.queue_word\[246\]$_DFFE_PP_``
-     - ``u_packer1.pon_held\[14\]$_DFF_P_``
+     - ``u_ingress.u_write.ring_wdata\[0\]$_DFF_P_``
+     - ``u_ingress.u_write.slot\[517\]$_DFFE_PP_``
    * - 4
      - 804
      - pclk, lclk
      - 1
-     - ``u_apb.ploam_msg\[247\]$_DFFE_PP_``
-     - ``u_ingress.u_read1.queue_word\[118\]$_DFFE_PP_``
+     - ``u_apb.ploam_msg\[1368\]$_DFFE_PP_``
+     - ``u_sched1.queue\[1\]\[22\]$_DFFE_PP_``
    * - 5
      - 804
      - lclk
      - 0
-     - ``u_packer0.pon_frame\[50\]$_DFFE_PP_``
-     - ``u_ingress.u_read0.queue_word\[24\]$_DFFE_PP_``
+     - ``u_packer0.pon_frame\[11\]$_DFFE_PP_``
+     - ``u_ingress.u_read0.read_address\[4\]$_DFFE_PP_``
    * - 6
      - 804
      - lclk
      - 0
-     - ``u_packer1.pon_held\[16\]$_DFF_P_``
-     - ``u_packer0.pon_frame\[47\]$_DFFE_PP_``
+     - ``u_ingress.u_read1.ring_word\[100\]$_DFF_P_``
+     - ``u_packer0.pon_frame\[15\]$_DFFE_PP_``
    * - 7
      - 804
      - lclk
      - 0
-     - ``u_ingress.u_read0.ring_word\[119\]$_DFF_P_``
-     - ``u_packer0.ready_hec_high\[7\]$_DFFE_PP_``
+     - ``u_key0.loaded\[159\]$_DFFE_PP_``
+     - ``u_sched0.pointer\[4\]$_DFFE_PP_``
    * - 8
      - 804
      - pclk
      - 0
-     - ``u_apb.ploam_msg\[287\]$_DFFE_PP_``
-     - ``u_apb.ploam_msg\[789\]$_DFFE_PP_``
+     - ``u_apb.ploam_msg\[91\]$_DFFE_PP_``
+     - ``u_apb.ploam_msg\[1369\]$_DFFE_PP_``
    * - 9
      - 804
      - fclk, pclk
      - 1
-     - ``u_ingress.u_write.slot\[378\]$_DFFE_PP_``
-     - ``u_apb.ploam_msg\[285\]$_DFFE_PP_``
+     - ``u_ingress.u_write.skid_user\[12\]$_DFFE_PP_``
+     - ``u_apb.key_staging\[29\]$_DFFE_PP_``
    * - 10
      - 804
      - lclk
      - 0
-     - ``u_sched0.req_sfc\[30\]$_DFFE_PP_``
-     - ``u_aligner1.blocks\[3\]\[104\]$_DFFE_PP_``
+     - ``u_packer1.clear_addr\[2\]$_DFFE_PP_``
+     - ``u_aligner1.blocks\[3\]\[58\]$_DFFE_PP_``
    * - 11
      - 804
      - lclk
      - 0
-     - ``u_sched0.req_sfc\[18\]$_DFFE_PP_``
-     - ``u_engine.g_unit\[0\].u_round_unit.g_state_sbox\[0\].u_sbox.sum_q\[3\]$_DFF_P_``
+     - ``bwm_count_q\[6\]$_DFF_P_``
+     - ``u_engine.g_unit\[0\].u_round_unit.key_prefix\[3\]$_DFF_P_``
    * - 12
      - 803
      - lclk
      - 0
-     - ``u_packer0.ready_hec_low\[11\]$_DFFE_PP_``
-     - ``u_aligner1.blocks\[2\]\[61\]$_DFFE_PP_``
+     - ``u_sched0.region_left\[2\]$_DFFE_PP_``
+     - ``u_aligner0.blocks\[3\]\[79\]$_DFFE_PP_``
    * - 13
      - 804
      - lclk
      - 0
-     - ``u_aligner1.blocks\[3\]\[96\]$_DFFE_PP_``
-     - ``bwm_addr_q\[4\]$_DFF_P_``
+     - ``u_aligner1.blocks\[0\]\[2\]$_DFFE_PP_``
+     - ``u_engine.g_unit\[1\].u_round_unit.key_prefix\[50\]$_DFF_P_``
    * - 14
      - 804
      - lclk
      - 0
-     - ``u_engine.g_unit\[0\].u_round_unit.g_state_sbox\[0\].u_sbox.sum_q\[2\]$_DFF_P_``
-     - ``u_packer1.map_read\[11\]$_DFF_P_``
+     - ``u_engine.g_unit\[0\].u_round_unit.key_prefix\[6\]$_DFF_P_``
+     - ``u_packer1.map_read\[1\]$_DFF_P_``
    * - 15
      - 804
      - lclk
      - 0
-     - ``bwm_addr_q\[5\]$_DFF_P_``
-     - ``u_aligner1.blocks\[2\]\[44\]$_DFFE_PP_``
+     - ``u_aligner0.blocks\[2\]\[87\]$_DFFE_PP_``
+     - ``u_engine.g_unit\[1\].u_round_unit.key\[52\]$_DFF_P_``
 
 Lock-up latches
 ~~~~~~~~~~~~~~~
 
-In shift all three domains run on ``sclk``, but through three separate trees. In the clock report of run 06, their insertion delays from the ``sclk`` pin in shift at SS range from 215 ps (PCLK) to 271 ps (LCLK). A bit launched from the earlier tree could reach a flop on the later tree before that flop's own edge. Where a chain changes domain, the stitch therefore puts a ``DLLx1_ASAP7_75t_R`` latch between the last flop of one domain and the first of the next. Its ``D`` input takes the launching flop's output, its clock is the launching flop's clock net, and it is placed at the launching flop and then legalized. The latch is transparent while the launching clock is low, so it passes the bit half an ``sclk`` period after the launching edge and holds it through the following high phase, which covers any skew between the trees. Its ``Q`` output does not invert.
+In shift all three domains run on ``sclk``, but through three separate trees. In the clock report of run 09, their insertion delays from the ``sclk`` pin in shift at SS range from 213 ps (PCLK) to 276 ps (LCLK). A bit launched from the earlier tree could reach a flop on the later tree before that flop's own edge. Where a chain changes domain, the stitch therefore puts a ``DLLx1_ASAP7_75t_R`` latch between the last flop of one domain and the first of the next. Its ``D`` input takes the launching flop's output, its clock is the launching flop's clock net, and it is placed at the launching flop and then legalized. The latch is transparent while the launching clock is low, so it passes the bit half an ``sclk`` period after the launching edge and holds it through the following high phase, which covers any skew between the trees. Its ``Q`` output does not invert.
 
-Because the domains follow one another in the stitch order, there are at most two changes of domain in the whole scan. Run 06 has two latches, ``scan_lockup_4_1`` (chain 4, ``pclk`` to ``lclk``) and ``scan_lockup_9_1`` (chain 9, ``fclk`` to ``pclk``). Hold within a domain in shift is repaired after global routing with the shift constraints.
+Because the domains follow one another in the stitch order, there are at most two changes of domain in the whole scan. Run 09 has two latches, ``scan_lockup_4_1`` (chain 4, ``pclk`` to ``lclk``) and ``scan_lockup_9_1`` (chain 9, ``fclk`` to ``pclk``). Hold within a domain in shift is repaired after global routing with the shift constraints.
 
 Timing modes
 ------------
@@ -394,12 +394,83 @@ Checks
      - ``tools/test_modes/run.sh``, in ``make unit-tests``
      - RTL of ``weft_tc`` on kit cell models with 50 ps on each flop and latch output
      - The legal entry, shift, exit and joint reset give no short, long, joined or unknown pulse at any switch output, and both lanes carry the SDUs sent afterwards, decrypted and in order. Each broken ordering rule gives the outcome that the interface states for it.
+   * - pulse-count simulation on the routed netlist
+     - ``make pulse-count``, and ``make pulse-count-sdf`` with extracted delays, both in ``make own-checks``
+     - routed netlist
+     - Every clock net of the three domains gets one rising edge for each ``sclk`` pulse in load and unload. In capture the chosen domain gets exactly one or two full-width edges, the other functional domain none and the PCLK domain the one ``sclk`` pulse. No net shows an unknown level. A copy with the two capture selects swapped fails.
 
-The pulse-count simulation and the gating check run in ``make ci``. The chain check and the scan-shift simulation run in ``make backend`` on the routed layout. The scan-shift simulation uses zero-delay cell models with 50 ps on each flop and latch output, so it shows connectivity and polarity, not timing. No simulation of a capture on the routed netlist has been run.
+The pulse-count simulation on the RTL, the test-mode simulation and the gating check on the synthesized netlist run in ``make ci``. The chain check and the scan-shift simulation run in ``make backend`` on the routed layout, and every check on the routed layout runs in ``make own-checks``. The scan-shift simulation uses zero-delay cell models with 50 ps on each flop and latch output, so it shows connectivity and polarity, not timing.
 
 The test-mode simulation checks the entry and exit rules on the whole RTL, and breaks each ordering rule once, from a fresh joint reset, to show the outcome that the interface states for it. Its monitors on the three switch outputs attribute each pulse to the functional clock or to ``sclk`` by the gate that passed it, and flag a pulse that is shorter or longer than half the period of its clock by more than 10 ps, a pulse joined with the other clock, or an unknown level. The models give every flop and latch output 50 ps and every gate none, so pulse widths are model figures, and the bench keeps ``test_mode`` 100 ps from any clock edge to suit them. The two 8-cycle rules are decided in the simulation by where ``scan_en`` falls against the clock, while in silicon a time near one cycle can go either way. Violations of the entry and exit rules were simulated on LCLK and PCLK. The clock testbenches still raise ``test_mode`` at one fixed phase of the clocks.
 
 The test-mode simulation kills the mutant check's survivors 19 and 21, both in the FCLK controller's ``sclk`` enable (``tools/test_modes/run.sh --mutant 19`` and ``--mutant 21``, on a copy of the RTL in which only ``u_fclk_ctrl`` carries the mutant). Mutant 19, which ignores ``test_mode`` at the latch input, fails the case in which ``scan_en`` rises before ``test_mode`` with ``sclk`` pulsing. Mutant 21, whose latch is transparent while ``sclk`` is high, fails five cases, the legal sequence among them, with ``sclk`` pulses of 4,950 ps or 50 ps and unknown levels at the FCLK switch. The sign-off mutant check runs the sign-off testbench only, which never pulses ``sclk`` with ``scan_en`` at 1, so it still counts both as survivors.
+
+Pulse count on the routed netlist
+---------------------------------
+
+The pulse-count simulation on the routed netlist runs the test protocol on ``build/flow/results/final.v`` and counts the rising edges on each net that drives a clock pin. Each net is traced back through buffers and inverters to the OR of ``u_lclk_ctrl``, ``u_fclk_ctrl`` or ``u_pclk_mux``, as in the stitching stage, and the controllers' own cells are left out. In run 09's layout there are 404 such nets with 12,883 clock pins. The LCLK domain has 9,201 flops and 12 SRAM clock pins, the FCLK domain has 1,736 flops, one lock-up latch and 8 SRAM clock pins, and the PCLK domain has 1,924 flops and one lock-up latch.
+
+The block is reset in ``func`` with all clocks running. ``test_mode`` and ``scan_en`` rise together 350 ps after both ``lclk`` and ``fclk`` rose, while ``pclk`` and ``sclk`` are low, so that the last functional pulse has reached every flop at SS. A load of 804 ``sclk`` pulses follows. Five captures come next, each followed by an unload of 804 pulses. ``lclk``, ``fclk`` and ``pclk`` run throughout, so a ``pclk`` pulse passing the test mux would also be counted. The run is divided into 11 windows that meet end to end. In each window every net must have the number of edges given below, end low, show no unknown level, and stay high for at least 80% of the expected half period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - LCLK nets
+     - FCLK nets
+     - PCLK nets
+   * - load, and each unload
+     - 804
+     - 804
+     - 804
+   * - capture with ``test_capture_lclk``
+     - 1
+     - 0
+     - 1
+   * - capture with ``test_capture_lclk`` and ``test_capture_double``
+     - 2
+     - 0
+     - 1
+   * - capture with ``test_capture_fclk``
+     - 0
+     - 1
+     - 1
+   * - capture with ``test_capture_fclk`` and ``test_capture_double``
+     - 0
+     - 2
+     - 1
+   * - capture with no select
+     - 0
+     - 0
+     - 1
+
+The target then runs the same bench on a copy of the netlist with ``test_capture_lclk`` and ``test_capture_fclk`` exchanged at their four loads in the controllers' pulse logic. It passes only if that run fails. ``make pulse-count`` uses the zero-delay cell models of the scan-shift simulation, with 50 ps on each flop and latch output. ``make pulse-count-sdf`` writes the delays of the routed netlist with the extracted parasitics at SS and at FF, using OpenSTA with no constraints, and runs the bench with those delays (the max values) in place of the 50 ps. Timing checks are off in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Windows passed
+     - Narrowest LCLK and FCLK capture pulse
+     - Simulation time
+   * - zero delay
+     - 11 of 11
+     - 401.9 ps and 500.0 ps
+     - 13 s
+   * - zero delay, capture selects swapped
+     - 7 of 11, so the run fails as required
+     - not applicable
+     - 11 s
+   * - SS delays
+     - 11 of 11
+     - 418.7 ps and 522.0 ps
+     - 240 s
+   * - FF delays
+     - 11 of 11
+     - 411.1 ps and 511.7 ps
+     - 226 s
+
+Edges are counted on the nets at their drivers and not at each pin, so interconnect delay between a leaf buffer and its pins is not seen. Test mode is entered at one phase of the clocks only, and ``test_mode`` never falls. Captured values are not predicted, and setup and hold are not checked in the delayed runs.
 
 Clock-gating checks on the routed layout
 ----------------------------------------
