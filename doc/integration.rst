@@ -1,7 +1,7 @@
 Weft-TC integration notes
 =========================
 
-Weft-TC is delivered as one hard block, ``weft_tc``, which serves two PON ports. The line card's MAC carries eight instances for 16 PON ports. Each instance takes payload from the traffic manager on its own AXI4-Stream, drives the FEC encoders of its two ports on ``tx0_`` and ``tx1_``, takes its bandwidth maps on ``bwm_``, and is configured over APB. This document gives what the chip around the block must provide and what it can rely on. The ports, registers and their behaviour are specified in the Weft-TC interface document, and the derivations of the sizes below are in the Weft-TC design plan. Figures are those of run 09, from commit 2d2463a, unless a row says otherwise.
+Weft-TC is delivered as one hard block, ``weft_tc``, which serves two PON ports. The line card's MAC carries eight instances for 16 PON ports. Each instance takes payload from the traffic manager on its own AXI4-Stream, drives the FEC encoders of its two ports on ``tx0_`` and ``tx1_``, takes its bandwidth maps on ``bwm_``, and is configured over APB. This document gives what the chip around the block must provide and what it can rely on. The ports, registers and their behaviour are specified in the Weft-TC interface document, and the derivations of the sizes below are in the Weft-TC design plan. Figures are those of run 09, from commit 2d2463a, which runs 10 and 11 of release 1.0 (commit 6e5401c) repeated exactly, unless a row says otherwise.
 
 Line card
 ---------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run of the flow with the files of the named commit. Runs 01, 02, 07, 08 and 09 started from a clean checkout; the records of the others say how they were built. Timing is setup at SS with 5% OCV; hold is at FF. A record beside this file gives the paths, the diagnosis and what followed for each run that decided something.
+Each row is a run of the flow with the files of the named commit. Runs 01, 02 and 07 to 11 started from a clean checkout; the records of the others say how they were built. Timing is setup at SS with 5% OCV; hold is at FF. A record beside this file gives the paths, the diagnosis and what followed for each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +106,26 @@ Each row is a run of the flow with the files of the named commit. Runs 01, 02, 0
      - 0 router, 0 deck markers (62 of 308 windows); IR 2.01%
      - layout identical to run 08
      - ``09_record.rst``
+   * - 10
+     - 6e5401c, clean checkout, ``make signoff``
+     - routed, GDS, views, whole sign-off run: SIGNOFF PASS with the committed views rebuilt, own checks pass
+     - +35.1 (sign-off, every mode)
+     - 0
+     - +10.4
+     - 0
+     - 0 router, 0 deck markers (62 of 308 windows); IR 2.01%
+     - layout identical to run 08
+     - ``10_release.rst``
+   * - 11
+     - 6e5401c, clean checkout, ``make release``
+     - routed, GDS, views, ``signoff run --release``: SIGNOFF PASS with nothing open
+     - +35.1 (sign-off, every mode)
+     - 0
+     - +10.4
+     - 0
+     - 0 router, 0 deck markers (62 of 308 windows); IR 2.01%
+     - layout identical to run 08
+     - ``10_release.rst``
 
 The RTL is frozen at commit 36604cc, which every run from 03 on used. A later RTL change needs a reason from a report, a review or a failing test, and starts a new run.
 
