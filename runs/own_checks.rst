@@ -51,3 +51,18 @@ Every check that the project writes was run once on a deliberately bad input, in
    * - testbench scoreboard
      - an expected payload byte, the HEC polynomial and a model key changed
      - ``payload byte 37 of sdu 1 ... is 73, expected 72``, ``has a bad hec``, ``is 82, expected 5e``, each ending ``BENCH FAIL``
+   * - routed clock-gating check (``make gating-routed``)
+     - a copy of the constraints with the enable registers' clocks delayed, and a copy of the parasitics without the net into one gate, run in every ``make own-checks``; also a time limit of 20 s and a constraint query that matches nothing
+     - ``the planted fault failed the 20 rows expected and no others`` (setup down to -647.9 ps, ``no parasitics on the net at B``); the short limit and the empty query each ended with exit 1
+   * - pulse count on the routed netlist (``make pulse-count``)
+     - a copy of the netlist with ``test_capture_lclk`` and ``test_capture_fclk`` exchanged at the controllers, run in every ``make own-checks``; also a time limit of 5 s
+     - ``the swapped netlist fails, as it must (4 windows failed, exit 1)``; the short limit left no result line and failed
+   * - test-mode simulation
+     - the wrong key in the bench's decrypt step, an unknown case name, a missing kit model, a mutant table whose text differs, and survivors 19 and 21 of the mutant check
+     - the legal case failed on both encrypted SDUs; the others ``0 passed, 1 failed``; mutant 19 failed ``scan_en_first`` and mutant 21 five cases
+   * - view check (``make views``)
+     - seven spoiled copies, among them a Liberty pin turned round, an abstract 1 um wider than the die and a model written with its date
+     - ``fails as it must`` for each of the seven, in every ``make own-checks``
+   * - model comparison (``make compare-model``)
+     - the SS model with the late ``lclk`` clock-to-output tables of ``tx0_data[0]`` scaled by 1.05, run in every ``make views``; also a truncated model and a missing input
+     - ``DIFF  tx0_data[0] late lclk: netlist 514.41 ps, model 540.49 ps, +26.09 ps``; the truncated model and the missing input each failed the session
