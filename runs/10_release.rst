@@ -120,4 +120,17 @@ The figures of run 10's report equal those that run 09 recorded in ``signoff.csv
      - 52,595
      - 52,595
 
-Not run, or left to the reader of the figures: the DRC deck judged 62 of the die's 308 windows, and no parent design has read the views. The sign-off command's mutant check still counts survivors 19 and 21, which the test-mode simulation kills (``make test-mode-mutants``), and 95 and 102, which ``make mutant-proof`` proves equal to the RTL. Power, IR drop and the paths through the SRAMs rest on typical-only SRAM views and are estimates. Nothing stands in ``signoff/pending``, so release 1.0 is signed off.
+After the release runs, the DRC check alone was run six more times on run 10's build, with ``--seed`` 1 to 6 (``signoff run signoff/weft_tc.toml --only drc --seed N``, about 11 minutes each on 4 cores). Each drew 62 windows anew and passed:
+
+::
+
+    seed 1   PASS  drc  3 of 3 items passed, 606 s   46311 markers lie in 15 rules that stock blocks break too
+    seed 2   PASS  drc  3 of 3 items passed, 687 s   48232 markers lie in 12 rules that stock blocks break too
+    seed 3   PASS  drc  3 of 3 items passed, 629 s   46181 markers lie in 13 rules that stock blocks break too
+    seed 4   PASS  drc  3 of 3 items passed, 623 s   46936 markers lie in 13 rules that stock blocks break too
+    seed 5   PASS  drc  3 of 3 items passed, 646 s   47841 markers lie in 13 rules that stock blocks break too
+    seed 6   PASS  drc  3 of 3 items passed, 651 s   48588 markers lie in 13 rules that stock blocks break too
+
+The command does not list the windows it drew, so the number of distinct windows judged over the seven draws is not known. Seven independent draws of 62 of 308 windows would leave about a fifth of the die undrawn on average, so the deck has still not judged the whole layout.
+
+Not run, or left to the reader of the figures: no parent design has read the views. The sign-off command's mutant check still counts survivors 19 and 21, which the test-mode simulation kills (``make test-mode-mutants``), and 95 and 102, which ``make mutant-proof`` proves equal to the RTL. Power, IR drop and the paths through the SRAMs rest on typical-only SRAM views and are estimates. Nothing stands in ``signoff/pending``, so release 1.0 is signed off.

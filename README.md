@@ -44,7 +44,7 @@ RTL freeze: the RTL is frozen at commit 36604cc, and runs 03 to 11 were built fr
 
 The mutant check of the sign-off command catches 28 of 30 mutants over all modules and 18 of 20 in control logic. Survivors 19 and 21, in the FCLK controller's scan-enable latch, are killed by the test-mode simulation (`make test-mode-mutants`), which the sign-off command does not run, so it still counts them. Survivors 95 (a header-byte compare in port 0's packer) and 102 (the request index of port 0's scheduler) are proved equal to the unmutated RTL at every port of `weft_tc` from reset by the equivalence checker (`make mutant-proof`, `runs/mutant_proofs.rst`), each with a relation that the checker proves along with the ports. The proofs hold for the mutants as the project applies them to the RTL source, and that these are the sign-off check's own mutants rests on the bench, not on a proof.
 
-Weaknesses found and not covered: the DRC deck judges only the windows that the check samples (62 of 308); the RTL proof rests on 20,000 random cycles for 106 of 40,274 compare points; the hand-off views have not been read by a parent design, and the timing models cover the functional mode only; the model comparison uses one point of each table (no driving cell, 4 fF) and leaves TT out; the pulse count on the routed netlist counts edges at the clock nets' drivers, not at each pin, and enters test mode at one clock phase; the test-mode simulation uses model delays (50 ps on flop and latch outputs, none on gates), and violations of the entry and exit rules were simulated on LCLK and PCLK only. Hold at FF keeps 10.4 ps, against the 15 ps that the flow's repair aims at, because detailed routing takes back about 5 ps of the global route's estimate. `doc/design_review.rst` lists each review finding with the test or run that covers it.
+Weaknesses found and not covered: the DRC deck judges only the windows that the check samples (62 of 308 a run; seven draws, the release run's and six more seeds, all passed, which on average leaves about a fifth of the die undrawn); the RTL proof rests on 20,000 random cycles for 106 of 40,274 compare points; the hand-off views have not been read by a parent design, and the timing models cover the functional mode only; the model comparison uses one point of each table (no driving cell, 4 fF) and leaves TT out; the pulse count on the routed netlist counts edges at the clock nets' drivers, not at each pin, and enters test mode at one clock phase; the test-mode simulation uses model delays (50 ps on flop and latch outputs, none on gates), and violations of the entry and exit rules were simulated on LCLK and PCLK only. Hold at FF keeps 10.4 ps, against the 15 ps that the flow's repair aims at, because detailed routing takes back about 5 ps of the global route's estimate. `doc/design_review.rst` lists each review finding with the test or run that covers it.
 
 ## Using the repository
 
