@@ -110,8 +110,8 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def flow/merge_gds.py
 
 # the shift through every chain, then the same on a copy with a chain cut, which must fail
 scan-shift:
-	BUILD_DIR=$(FLOW_DIR)/scan_shift tools/scan_shift/run.sh $(SCAN_NETLIST) $(REPORTS)/scan_chains.txt
-	BUILD_DIR=$(FLOW_DIR)/scan_shift tools/scan_shift/run.sh $(SCAN_NETLIST) $(REPORTS)/scan_chains.txt --broken
+	BUILD_DIR=$(FLOW_DIR)/scan_shift tools/scan_shift/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
+	BUILD_DIR=$(FLOW_DIR)/scan_shift tools/scan_shift/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) --broken
 
 # the clock edges on every clock net through load, capture and unload, then the same on a copy with the
 # two capture selects swapped, which must fail. the layout files are read as they are and never rebuilt
@@ -120,8 +120,8 @@ PULSE_DIR = $(FLOW_DIR)/pulse_count
 STA ?= sta
 
 pulse-count:
-	BUILD_DIR=$(PULSE_DIR) tools/pulse_count/run.sh $(SCAN_NETLIST) $(REPORTS)/scan_chains.txt
-	BUILD_DIR=$(PULSE_DIR) tools/pulse_count/run.sh $(SCAN_NETLIST) $(REPORTS)/scan_chains.txt --swapped
+	BUILD_DIR=$(PULSE_DIR) tools/pulse_count/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
+	BUILD_DIR=$(PULSE_DIR) tools/pulse_count/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) --swapped
 
 # the same with the extracted delays of the slow and the fast corner, about five minutes each
 pulse-count-sdf:
@@ -135,7 +135,7 @@ pulse-count-sdf:
 	done
 	@failed=0; for corner in ss ff; do \
 	  SDF=$(PULSE_DIR)/sdf/$$corner.sdf BUILD_DIR=$(PULSE_DIR) tools/pulse_count/run.sh $(RESULTS)/final.v \
-	    $(REPORTS)/scan_chains.txt > $(PULSE_DIR)/sdf/run_$$corner.log 2>&1 || failed=1; \
+	    $(SCAN_CHAINS) > $(PULSE_DIR)/sdf/run_$$corner.log 2>&1 || failed=1; \
 	  echo "$$corner: $$(tail -n 1 $(PULSE_DIR)/sdf/run_$$corner.log)"; \
 	done; exit $$failed
 
@@ -156,14 +156,19 @@ final-timing: flow/report_final.tcl
 	done; done
 
 # hand-off views of the routed block
-VIEWS_DIR := build/views
+VIEWS_DIR ?= build/views
 VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift capture
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .odb .lef .v _physical.v .spef _scan.txt $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+TEST_MODES := shift capture
+TEST_MODELS := $(foreach mode,$(TEST_MODES),$(VIEW_CORNERS:%=_$(mode)_%.lib))
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .odb .lef .v _physical.v .spef _scan.txt $(VIEW_CORNERS:%=_%.lib) \
+  $(TEST_MODELS) $(VIEW_MODES:%=_%.sdc))
 VIEW_SCRIPTS := flow/views.tcl flow/settings.tcl
 
-.PHONY: compare-model update-views
+COMPARE_MODES := $(VIEW_MODES:%=compare-model-%)
+
+.PHONY: compare-model $(COMPARE_MODES) update-views
 
 # one session of the view script, logged under work
 view_session = mkdir -p $(VIEW_WORK) && VIEWS_DIR=$(VIEWS_DIR) $(1) $(LAYOUT) flow/views.tcl > $(VIEW_WORK)/$(2).log 2>&1 \
@@ -172,26 +177,32 @@ view_session = mkdir -p $(VIEW_WORK) && VIEWS_DIR=$(VIEWS_DIR) $(1) $(LAYOUT) fl
 views: $(VIEWS) $(RESULTS)/final.def
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(RESULTS)/final.def
 	python3 scripts/check_views.py --self-test --views $(VIEWS_DIR) --def $(RESULTS)/final.def
-	$(MAKE) --no-print-directory compare-model
+	$(MAKE) -k -j 3 --no-print-directory compare-model
 
 # the timing models against the routed netlist, port by port at SS and FF, then the same with one
 # arc of the SS model made 5% slower, which must fail. the self-test runs even where the comparison
-# fails, and either failure fails the target
-COMPARE_DIR := build/compare_model
-COMPARE_ARGS = --views $(VIEWS_DIR) --netlist $(RESULTS)/final.v --spef $(RESULTS)/final.spef \
-  --sdc $(VIEW_WORK)/$(TOP)_func_model.sdc --out $(COMPARE_DIR)
+# fails, and either failure fails the target. each mode has a target of its own, and the functional
+# one keeps its results at the top of the folder
+COMPARE_DIR ?= build/compare_model
+COMPARED_MODELS := $(addprefix $(VIEWS_DIR)/$(TOP),_ss.lib _ff.lib $(foreach mode,$(TEST_MODES),_$(mode)_ss.lib _$(mode)_ff.lib))
+compare_args = --views $(VIEWS_DIR) --netlist $(RESULTS)/final.v --spef $(RESULTS)/final.spef --mode $(1) \
+  --sdc $(VIEW_WORK)/$(TOP)_$(1)_model.sdc --out $(COMPARE_DIR)$(if $(filter-out func,$(1)),/$(1))
 
-compare-model: $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib $(VIEW_WORK)/$(TOP)_func_model.sdc \
-  $(RESULTS)/final.v $(RESULTS)/final.spef
-	python3 scripts/compare_model.py $(COMPARE_ARGS); status=$$?; \
-	  python3 scripts/compare_model.py --self-test $(COMPARE_ARGS) && exit $$status
+compare-model: $(COMPARE_MODES)
 
-# the committed abstract and timing models, which the sign-off check holds equal to the built ones
-COMMITTED_VIEWS := $(addprefix $(TOP),.lef $(VIEW_CORNERS:%=_%.lib))
+$(COMPARE_MODES): compare-model-%: $(VIEW_WORK)/$(TOP)_%_model.sdc $(COMPARED_MODELS) $(RESULTS)/final.v \
+  $(RESULTS)/final.spef
+	python3 scripts/compare_model.py $(call compare_args,$*); status=$$?; \
+	  python3 scripts/compare_model.py --self-test $(call compare_args,$*) && exit $$status
+
+# the committed abstract and timing models, which the sign-off check holds equal to the built ones.
+# release 1.0 commits the functional models, later releases the test-mode models too, each in a folder
+COMMITTED_VIEWS ?= $(addprefix $(TOP),.lef $(VIEW_CORNERS:%=_%.lib))
+COMMITTED_VIEWS_DIR ?= views
 
 update-views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(COMMITTED_VIEWS_DIR)
+	cp $^ $(COMMITTED_VIEWS_DIR)/
 
 $(VIEWS_DIR)/$(TOP).gds: $(RESULTS)/final.gds
 	@mkdir -p $(@D)
@@ -219,16 +230,27 @@ $(VIEWS_DIR)/$(TOP)_physical.v: $(RESULTS)/final.odb $(VIEW_SCRIPTS)
 $(VIEWS_DIR)/$(TOP).lef: $(RESULTS)/final.odb $(VIEW_SCRIPTS)
 	$(call view_session,VIEW=lef,lef)
 
-# the timing models' constraints are the functional ones without the driving cell, which the model
+# the timing models' constraints are each mode's own without the driving cell, which the model
 # would otherwise count into every arc
-$(VIEW_WORK)/$(TOP)_func_model.sdc: constraints/$(TOP)_func.sdc $(wildcard constraints/*.tcl)
+$(VIEW_WORK)/$(TOP)_%_model.sdc: constraints/$(TOP)_%.sdc $(wildcard constraints/*.tcl)
 	@mkdir -p $(@D)
 	awk '/^source constraints\//{file = $$2; while ((getline line < file) > 0) if (line !~ /^set_driving_cell/) print line; \
 	  close(file); next} {print}' $< > $@
 	! grep -q set_driving_cell $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(RESULTS)/final.odb $(RESULTS)/final.spef $(VIEW_WORK)/$(TOP)_func_model.sdc $(VIEW_SCRIPTS)
-	$(call view_session,VIEW=liberty CORNER=$* SDC=$(VIEW_WORK)/$(TOP)_func_model.sdc,liberty_$*)
+# the rules name their targets, since a pattern for the functional models would also match the others
+$(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib): $(VIEWS_DIR)/$(TOP)_%.lib: $(RESULTS)/final.odb $(RESULTS)/final.spef \
+  $(VIEW_WORK)/$(TOP)_func_model.sdc $(VIEW_SCRIPTS)
+	$(call view_session,VIEW=liberty MODE=func CORNER=$* SDC=$(VIEW_WORK)/$(TOP)_func_model.sdc,liberty_$*)
+
+# the test modes' models, one session for each mode and corner as for the functional ones
+$(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_shift_%.lib): $(VIEWS_DIR)/$(TOP)_shift_%.lib: $(RESULTS)/final.odb \
+  $(RESULTS)/final.spef $(VIEW_WORK)/$(TOP)_shift_model.sdc $(VIEW_SCRIPTS)
+	$(call view_session,VIEW=liberty MODE=shift CORNER=$* SDC=$(VIEW_WORK)/$(TOP)_shift_model.sdc,liberty_shift_$*)
+
+$(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_capture_%.lib): $(VIEWS_DIR)/$(TOP)_capture_%.lib: $(RESULTS)/final.odb \
+  $(RESULTS)/final.spef $(VIEW_WORK)/$(TOP)_capture_model.sdc $(VIEW_SCRIPTS)
+	$(call view_session,VIEW=liberty MODE=capture CORNER=$* SDC=$(VIEW_WORK)/$(TOP)_capture_model.sdc,liberty_capture_$*)
 
 # each mode written as plain sdc, then read back in a new session, so that the check can compare
 # every clock's worst slack with that from the project's constraints

@@ -19,6 +19,9 @@ fail() {
   exit 1
 }
 
+# design, memory models and reference model from the source root, the bench from this tree
+source_root=$(cd "${SOURCE_ROOT:-$root}" && pwd) || fail "no source root ${SOURCE_ROOT:-}"
+
 mutant=
 only=
 while [ $# -gt 0 ]; do
@@ -40,7 +43,7 @@ case $mutant in
   *) fail "no mutant $mutant, only 19 and 21" ;;
 esac
 
-out=${BUILD_DIR:-$root/build/test_modes${mutant:+_mutant$mutant}}
+out=${BUILD_DIR:-${BUILD_ROOT:-$root/build}/test_modes${mutant:+_mutant$mutant}}
 command -v poppy > /dev/null || fail "poppy is not on the path"
 mkdir -p "$out" || fail "cannot make $out"
 
@@ -65,16 +68,16 @@ done
 design=$out/design.f
 if [ -n "$mutant" ]; then
   [ -f "$table" ] || fail "no mutant table $table"
-  python3 "$bench/mutate.py" "$mutant" "$out/rtl" --root "$root" --table "$table" --files "$design" \
+  python3 "$bench/mutate.py" "$mutant" "$out/rtl" --root "$source_root" --table "$table" --files "$design" \
     || fail "cannot make mutant $mutant"
 else
   python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
-    "$root/design.json" "$root" > "$design" || fail "cannot read the file list of $root/design.json"
+    "$source_root/design.json" "$source_root" > "$design" || fail "cannot read the file list of $source_root/design.json"
 fi
 
 list=$out/files.f
 : > "$list"
-for file in "$models"/*.v "$root"/models/*.sv "$root/tb/weft_model.sv" $(cat "$design") \
+for file in "$models"/*.v "$source_root"/models/*.sv "$source_root/tb/weft_model.sv" $(cat "$design") \
     "$bench/pulse_monitor.sv" "$bench/test_modes_tb.sv"; do
   [ -f "$file" ] || fail "missing source $file"
   echo "$file" >> "$list"

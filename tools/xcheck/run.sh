@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# usage: tools/xcheck/run.sh [source tree]
-# the source tree holds design.json, rtl/ and models/ and is the repository by default
+# usage: tools/xcheck/run.sh
+# SOURCE_ROOT holds design.json, rtl/ and models/ and is the repository by default
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-tree=${1:-$root}
-out=${BUILD_DIR:-$root/build/xcheck}
+source_root=${SOURCE_ROOT:-$root}
+out=${BUILD_DIR:-${BUILD_ROOT:-$root/build}/xcheck}
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 cells=$platform/verilog/stdcell
 seed=${SEED:-1}
@@ -19,8 +19,8 @@ fail() {
 }
 
 command -v poppy > /dev/null || fail "poppy is not on the path"
-[ -f "$tree/design.json" ] || fail "no design.json in $tree"
-tree=$(cd "$tree" && pwd)
+[ -f "$source_root/design.json" ] || fail "no design.json in $source_root"
+source_root=$(cd "$source_root" && pwd)
 mkdir -p "$out" || fail "cannot make $out"
 
 # kit cells behind the clock wrappers, memory models, then the design in its own order
@@ -28,12 +28,12 @@ sources=(
   "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
   "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-  "$tree"/models/*.sv
+  "$source_root"/models/*.sv
 )
 design=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-  "$tree/design.json") || fail "cannot read the file list of $tree/design.json"
+  "$source_root/design.json") || fail "cannot read the file list of $source_root/design.json"
 while read -r file; do
-  sources+=("$tree/$file")
+  sources+=("$source_root/$file")
 done <<< "$design"
 sources+=("$here/xcheck_tb.sv")
 
