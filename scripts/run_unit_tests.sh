@@ -1,15 +1,22 @@
 #!/usr/bin/env bash
 # Runs each unit test script in turn and adds up their closing lines.
 # A script that fails, or closes without an "N passed, N failed" line,
-# counts as one failure.
+# counts as one failure. SOURCE_ROOT (the sources under test) and
+# BUILD_ROOT (where the scripts build) are passed on to every script.
 set -u
-cd "$(dirname "$0")/.."
+root=$(cd "$(dirname "$0")/.." && pwd)
+
+SOURCE_ROOT=$(cd "${SOURCE_ROOT:-$root}" && pwd) || exit 1
+BUILD_ROOT=$(mkdir -p "${BUILD_ROOT:-$root/build}" && cd "${BUILD_ROOT:-$root/build}" && pwd) || exit 1
+export SOURCE_ROOT BUILD_ROOT
+logs=$BUILD_ROOT/unit
+mkdir -p "$logs"
+cd "$root"
 
 passed=0
 failed=0
 for test in "$@"; do
-    log=build/unit/$(basename "$(dirname "$test")").log
-    mkdir -p build/unit
+    log=$logs/$(basename "$(dirname "$test")").log
     start=$SECONDS
     bash "$test" > "$log" 2>&1
     status=$?

@@ -3,7 +3,9 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-out=${BUILD_DIR:-$root/build/infra/clock}
+source_root=$(cd "${SOURCE_ROOT:-$root}" && pwd) || exit 1
+build_root=$(mkdir -p "${BUILD_ROOT:-$root/build}" && cd "${BUILD_ROOT:-$root/build}" && pwd) || exit 1
+out=${BUILD_DIR:-$build_root/infra/clock}
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 seed=${SEED:-1}
 cells=$platform/verilog/stdcell
@@ -13,16 +15,16 @@ sources=(
   "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
   "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-  "$root/rtl/clock_and2.sv"
-  "$root/rtl/clock_or2.sv"
-  "$root/rtl/clock_inverter.sv"
-  "$root/rtl/clock_set_reset_flop.sv"
-  "$root/rtl/clock_latch.sv"
-  "$root/rtl/clock_pulse.sv"
-  "$root/rtl/clock_controller.sv"
-  "$root/rtl/clock_test_mux.sv"
-  "$root/rtl/sync_bit.sv"
-  "$root/rtl/sync_reset.sv"
+  "$source_root/rtl/clock_and2.sv"
+  "$source_root/rtl/clock_or2.sv"
+  "$source_root/rtl/clock_inverter.sv"
+  "$source_root/rtl/clock_set_reset_flop.sv"
+  "$source_root/rtl/clock_latch.sv"
+  "$source_root/rtl/clock_pulse.sv"
+  "$source_root/rtl/clock_controller.sv"
+  "$source_root/rtl/clock_test_mux.sv"
+  "$source_root/rtl/sync_bit.sv"
+  "$source_root/rtl/sync_reset.sv"
 )
 
 benches=("$@")

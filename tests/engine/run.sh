@@ -1,8 +1,11 @@
 #!/usr/bin/env bash
 set -u
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/engine/sim
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+source_root=$(cd "${SOURCE_ROOT:-$root}" && pwd) || exit 1
+build_root=$(mkdir -p "${BUILD_ROOT:-$root/build}" && cd "${BUILD_ROOT:-$root/build}" && pwd) || exit 1
+out=$build_root/engine/sim
 seed=${SEED:-1}
 mkdir -p "$out"
 
@@ -19,9 +22,9 @@ fail() {
   echo "FAIL: $1"
 }
 
-cd "$root"
+cd "$source_root"
 if verilator --binary --timing --assert -j 4 --top-module engine_tb -Mdir "$out/obj" \
-    rtl/aes_sbox.sv rtl/aes_round_unit.sv rtl/keystream_engine.sv tests/engine/engine_tb.sv \
+    rtl/aes_sbox.sv rtl/aes_round_unit.sv rtl/keystream_engine.sv "$here/engine_tb.sv" \
     > "$out/build.log" 2>&1; then
 
   # random blocks through every slot

@@ -4,8 +4,10 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-out=${BUILD_DIR:-$root/build/ingress/sim}
-rtl=${RTL_DIR:-$root/rtl}
+source_root=$(cd "${SOURCE_ROOT:-$root}" && pwd) || exit 1
+build_root=$(mkdir -p "${BUILD_ROOT:-$root/build}" && cd "${BUILD_ROOT:-$root/build}" && pwd) || exit 1
+out=${BUILD_DIR:-$build_root/ingress/sim}
+rtl=$source_root/rtl
 
 seeds=("$@")
 if [ ${#seeds[@]} -eq 0 ]; then
@@ -13,7 +15,7 @@ if [ ${#seeds[@]} -eq 0 ]; then
 fi
 
 sources=(
-  "$root/models/fakeregfile_128x64.sv"
+  "$source_root/models/fakeregfile_128x64.sv"
   "$rtl/sram_regfile_128x64.sv"
   "$rtl/sync_bit.sv"
   "$rtl/ingress_write.sv"

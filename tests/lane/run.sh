@@ -4,25 +4,27 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-out=${BUILD_DIR:-$root/build/lane/sim}
+source_root=$(cd "${SOURCE_ROOT:-$root}" && pwd) || exit 1
+build_root=$(mkdir -p "${BUILD_ROOT:-$root/build}" && cd "${BUILD_ROOT:-$root/build}" && pwd) || exit 1
+out=${BUILD_DIR:-$build_root/lane/sim}
 seed=${SEED:-1}
 mkdir -p "$out"
 
 sources=(
-  "$root/rtl/weft_pkg.sv"
-  "$root/rtl/hec13.sv"
-  "$root/rtl/sync_bit.sv"
-  "$root/rtl/sram_256x64.sv"
-  "$root/rtl/sram_256x128.sv"
-  "$root/models/fakeram_256x64.sv"
-  "$root/models/fakeram_256x128.sv"
-  "$root/rtl/aes_sbox.sv"
-  "$root/rtl/aes_round_unit.sv"
-  "$root/rtl/keystream_engine.sv"
-  "$root/rtl/key_store.sv"
-  "$root/rtl/placement_scheduler.sv"
-  "$root/rtl/frame_packer.sv"
-  "$root/rtl/keystream_aligner.sv"
+  "$source_root/rtl/weft_pkg.sv"
+  "$source_root/rtl/hec13.sv"
+  "$source_root/rtl/sync_bit.sv"
+  "$source_root/rtl/sram_256x64.sv"
+  "$source_root/rtl/sram_256x128.sv"
+  "$source_root/models/fakeram_256x64.sv"
+  "$source_root/models/fakeram_256x128.sv"
+  "$source_root/rtl/aes_sbox.sv"
+  "$source_root/rtl/aes_round_unit.sv"
+  "$source_root/rtl/keystream_engine.sv"
+  "$source_root/rtl/key_store.sv"
+  "$source_root/rtl/placement_scheduler.sv"
+  "$source_root/rtl/frame_packer.sv"
+  "$source_root/rtl/keystream_aligner.sv"
   "$here/lane_reference_pkg.sv"
   "$here/lane_tb.sv"
 )

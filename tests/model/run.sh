@@ -1,13 +1,16 @@
 #!/usr/bin/env bash
 set -u
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/tb/model
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+source_root=$(cd "${SOURCE_ROOT:-$root}" && pwd) || exit 1
+build_root=$(mkdir -p "${BUILD_ROOT:-$root/build}" && cd "${BUILD_ROOT:-$root/build}" && pwd) || exit 1
+out=$build_root/tb/model
 mkdir -p "$out"
-cd "$root"
+cd "$source_root"
 
 if ! verilator --binary -j 4 -Wno-fatal --top-module model_test -Mdir "$out/obj" \
-    tb/weft_model.sv tests/model/model_test.sv > "$out/build.log" 2>&1; then
+    tb/weft_model.sv "$here/model_test.sv" > "$out/build.log" 2>&1; then
   tail -n 20 "$out/build.log"
   echo "FAIL: Verilator build (see $out/build.log)"
   echo "0 passed, 1 failed"

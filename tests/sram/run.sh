@@ -3,16 +3,18 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-out=${BUILD_DIR:-$root/build/infra/sram}
+source_root=$(cd "${SOURCE_ROOT:-$root}" && pwd) || exit 1
+build_root=$(mkdir -p "${BUILD_ROOT:-$root/build}" && cd "${BUILD_ROOT:-$root/build}" && pwd) || exit 1
+out=${BUILD_DIR:-$build_root/infra/sram}
 seed=${SEED:-1}
 
 sources=(
-  "$root/models/fakeregfile_128x64.sv"
-  "$root/models/fakeram_256x128.sv"
-  "$root/models/fakeram_256x64.sv"
-  "$root/rtl/sram_regfile_128x64.sv"
-  "$root/rtl/sram_256x128.sv"
-  "$root/rtl/sram_256x64.sv"
+  "$source_root/models/fakeregfile_128x64.sv"
+  "$source_root/models/fakeram_256x128.sv"
+  "$source_root/models/fakeram_256x64.sv"
+  "$source_root/rtl/sram_regfile_128x64.sv"
+  "$source_root/rtl/sram_256x128.sv"
+  "$source_root/rtl/sram_256x64.sv"
 )
 
 benches=("$@")

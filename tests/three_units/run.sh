@@ -1,12 +1,15 @@
 #!/usr/bin/env bash
 set -u
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/tb/three_units
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+source_root=$(cd "${SOURCE_ROOT:-$root}" && pwd) || exit 1
+build_root=$(mkdir -p "${BUILD_ROOT:-$root/build}" && cd "${BUILD_ROOT:-$root/build}" && pwd) || exit 1
+out=$build_root/tb/three_units
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 cells=$platform/verilog/stdcell
 mkdir -p "$out"
-cd "$root"
+cd "$source_root"
 
 passed=0
 failed=0

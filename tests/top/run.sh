@@ -4,7 +4,9 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-out=${BUILD_DIR:-$root/build/top}
+source_root=$(cd "${SOURCE_ROOT:-$root}" && pwd) || exit 1
+build_root=$(mkdir -p "${BUILD_ROOT:-$root/build}" && cd "${BUILD_ROOT:-$root/build}" && pwd) || exit 1
+out=${BUILD_DIR:-$build_root/top}
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 seed=${SEED:-1}
 cells=$platform/verilog/stdcell
@@ -15,10 +17,10 @@ sources=(
   "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
   "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-  "$root"/models/*.sv
-  "$root"/rtl/*_pkg.sv
+  "$source_root"/models/*.sv
+  "$source_root"/rtl/*_pkg.sv
 )
-for file in "$root"/rtl/*.sv; do
+for file in "$source_root"/rtl/*.sv; do
   case $file in
     *_pkg.sv) ;;
     *) sources+=("$file") ;;
