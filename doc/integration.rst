@@ -246,6 +246,9 @@ Hand-off views
    * - Timing models
      - ``weft_tc_ss.lib``, ``weft_tc_tt.lib``, ``weft_tc_ff.lib``
      - One cell, ``weft_tc``, for each corner in the functional mode.
+   * - Test-mode timing models
+     - ``weft_tc_shift_ss.lib`` to ``weft_tc_shift_ff.lib``, ``weft_tc_capture_ss.lib`` to ``weft_tc_capture_ff.lib``
+     - One cell, ``weft_tc``, for each corner in shift and in capture. Each library is named after its file (``weft_tc_shift_ss``).
    * - Database
      - ``weft_tc.odb``
      - The routed database of the finishing stage.
@@ -265,19 +268,74 @@ Hand-off views
      - ``weft_tc_func.sdc``, ``weft_tc_shift.sdc``, ``weft_tc_capture.sdc``
      - Plain SDC for each mode, as the timer writes it from the block's constraints.
 
-The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and each timing model carries its corner's operating conditions. Each model is written in a session of its own from the routed parasitics and the functional constraints without the input driving cell, which would otherwise be counted into every arc. Setup and hold arcs count from the block's clock pin, so they contain the insertion delay. They include the block's derates (5% on cells and 10% on the SRAMs) and no clock uncertainty. Clock-to-output and clock tree arcs carry no derate, so the chip derates them as it does its own cells. The early clock-to-output arcs are the timing groups that carry an ``sdf_cond``. Exceptions that name an endpoint or a point on the way are left out of the models, so a model can be tighter than the block's own timing.
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and each timing model carries its corner's operating conditions. Each model is written in a session of its own from the routed parasitics and its mode's constraints without the input driving cell, which would otherwise be counted into every arc. Setup and hold arcs count from the block's clock pin, so they contain the insertion delay. They include the block's derates (5% on cells and 10% on the SRAMs) and no clock uncertainty. Clock-to-output and clock tree arcs carry no derate, so the chip derates them as it does its own cells. The early clock-to-output arcs are the timing groups that carry an ``sdf_cond``. Exceptions that name an endpoint or a point on the way are left out of the models, so a model can be tighter than the block's own timing.
 
 The constraint files name the register clock pin that each port budget is referenced to, and need no Tcl helper. Read back on the routed block, each gives the same worst slack for every clock, corner and check as the block's own constraints.
+
+Test-mode models
+~~~~~~~~~~~~~~~~
+
+The shift and capture models let the chip time the block's scan and test ports in its own test modes. Each is written from its mode's constraints, in which ``test_mode`` and the three capture selects are 1, the PCLK domain runs on ``sclk`` and ``pclk`` is no clock. The arcs are the same at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Related pin
+     - Arcs
+   * - ``scan_in[15:0]``
+     - ``sclk``
+     - setup and hold
+   * - ``scan_in``, the 11 chains that start in the LCLK domain and the 3 that start in the FCLK domain
+     - ``lclk``, ``fclk``
+     - setup and hold, from the one-period bound of the port budgets
+   * - ``scan_out[15:0]``
+     - ``sclk``
+     - clock to output, late and early
+   * - ``scan_out``, the 12 chains that end in the LCLK domain and the 2 that end in the FCLK domain
+     - ``lclk``, ``fclk``
+     - clock to output, late and early, from the same bound
+   * - APB inputs, APB outputs
+     - ``sclk``
+     - setup and hold, clock to output
+   * - AXI4-Stream inputs, ``s_axis_tready``
+     - ``fclk`` and ``sclk``
+     - setup and hold, clock to output
+   * - bandwidth map inputs, ``bwm_open``, ``tx0_`` and ``tx1_`` outputs
+     - ``lclk`` and ``sclk``
+     - setup and hold, clock to output
+   * - ``lrst_n``, ``frst_n``
+     - own clock and ``sclk``
+     - setup (the reset bound)
+   * - ``prst_n``
+     - ``sclk``
+     - setup (the reset bound)
+   * - ``lclk``, ``fclk``, ``sclk``
+     -
+     - clock tree late and early, minimum period, minimum pulse width
+   * - ``test_mode``, ``scan_en``, ``test_capture_lclk``, ``test_capture_fclk``, ``test_capture_double``, ``pclk``
+     -
+     - none
+
+In its shift and capture modes the chip reads the matching model at each corner in place of the functional one, with ``sclk`` as the block's scan clock, and times ``scan_in`` and ``scan_out`` against the tester or the compressor. The early ``sclk`` clock tree arc (24 ps at SS, against 278 ps late) is that of the scan-enable latches in the two clock controllers, which ``sclk`` reaches ahead of its clock tree. The flops are clocked close to the late figure.
+
+The shift and capture models are equal apart from their names, but for the last digit (0.01 ps) of a few hold tables of ``scan_in[0]``, ``scan_in[4]`` and ``scan_in[5]`` at FF. The two modes differ only in the value of ``scan_en``, and that value changes no port path in the timer. The kit's scan flop has setup and hold arcs on D and SI that do not depend on SE, so both data inputs of every flop are checked whatever ``scan_en`` holds, and ``sclk_lane`` and ``sclk_ingress`` are defined at the scan input of each clock switch's OR, behind the gate that ``scan_en`` controls. Each model therefore also holds arcs that its mode does not use, such as the functional inputs against ``sclk`` in shift and ``scan_in`` in capture. Such an arc can only add a check at the chip.
+
+The model relates the arcs of ``sclk_lane`` and ``sclk_ingress`` to ``sclk`` and cannot carry the clock groups that make each of them exclusive with the functional clock of its switch. The functional ports of the lane and ingress domains therefore have setup and clock-to-output arcs against ``sclk`` that the block's own timing leaves out. At the chip they add checks between the functional clocks and ``sclk``, which can be cut by false paths on these ports in the test modes or kept as a pessimism.
+
+``test_mode``, ``scan_en`` and the capture selects have no arcs, because every mode holds them constant by case analysis, and neither the models nor the block's own timing check them against a clock. The chip must hold them by case analysis in its test modes as well, and keep to the rules of Test access for them by the order of its test sequence, which no timing model can show.
 
 Committed views
 ~~~~~~~~~~~~~~~
 
-The abstract and the three timing models are also kept in ``views/``, so that the chip can take them without running the flow. The build writes a note at the top of each file, which says that it is generated by ``make views`` from the routed layout and is not to be edited by hand, and removes the writer's own header, which holds its version and build. The files therefore hold no date, machine path or revision, and the view check fails a file that does. ``make update-views`` copies them from ``build/views``. The sign-off command's rebuilt check requires each committed file to equal the one just built, with Liberty figures allowed to differ by 1% or 0.5 ps. The GDS, netlists, SPEF and database are build products only.
+The abstract and the three timing models are also kept in ``views/``, so that the chip can take them without running the flow. The build writes a note at the top of each file, which says that it is generated by ``make views`` from the routed layout and is not to be edited by hand, and removes the writer's own header, which holds its version and build. The files therefore hold no date, machine path or revision, and the view check fails a file that does. ``make update-views`` copies them from ``build/views``. The sign-off command's rebuilt check requires each committed file to equal the one just built, with Liberty figures allowed to differ by 1% or 0.5 ps. The test-mode models, GDS, netlists, SPEF and database are build products only.
 
 Model against netlist
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make compare-model``, part of ``make views``, times every port path at SS and at FF, one corner to a session, once with the timing model instantiated as a black box in a wrapper with the block's ports, and once with the routed netlist and its parasitics. Both read the functional constraints that the models are written from, and clock uncertainty is cleared in both, since the models carry none. For an input, setup is the data path plus the register's setup time less its clock latency, and hold is the register's hold time plus its clock latency less the data path. For an output, clock to output is the time from the clock pin to the port, late and early. A set_max_delay with ``-ignore_clock_latency`` takes the launch latency off the netlist path's arrival (the functional clocks to ``scan_out``), while the model's arc keeps it, so that latency is added back from the path's own clock points. A figure differs when model and netlist are further apart than 1% of the netlist's figure or 1 ps, whichever is larger, and a path timed on one side only also differs. The target fails on any difference. Its self-test scales the late ``lclk`` clock-to-output tables of ``tx0_data[0]`` by 1.05 in a copy of the SS model, and passes only if the comparison then reports that port (26.1 ps, 5.1%).
+``make compare-model``, part of ``make views``, times every port path of each mode's model at SS and at FF, one corner to a session, once with the timing model instantiated as a black box in a wrapper with the block's ports, and once with the routed netlist and its parasitics. Both read the constraints that the model is written from, and clock uncertainty is cleared in both, since the models carry none. For an input, setup is the data path plus the register's setup time less its clock latency, and hold is the register's hold time plus its clock latency less the data path. For an output, clock to output is the time from the clock pin to the port, late and early. A set_max_delay with ``-ignore_clock_latency`` takes the launch latency off the netlist path's arrival (the functional clocks to ``scan_out``), while the model's arc keeps it, so that latency is added back from the path's own clock points. A figure differs when model and netlist are further apart than 1% of the netlist's figure or 1 ps, whichever is larger, and a path timed on one side only also differs. The target fails on any difference. Each mode's self-test scales the late clock-to-output tables of one port by 1.05 in a copy of its SS model, and passes only if the comparison then reports that port. The port is ``tx0_data[0]`` against ``lclk`` in func (26.1 ps, 5.1%), ``scan_out[0]`` against ``sclk`` in shift (38.2 ps, 5.2%) and ``apb_prdata[0]`` against ``sclk`` in capture (23.2 ps, 4.9%).
+
+In the test modes the netlist has ``sclk_lane`` and ``sclk_ingress``, for which the model has no pin. The model side reads them as virtual clocks of the ``sclk`` period, and the netlist side reports their paths under ``sclk``, the port they are generated from. Both sides take each logically exclusive clock group as the asynchronous crossings are taken, bounded by the capturing clock's period and without hold checks, so that the setup and clock-to-output arcs behind the group are compared. A bound from an input without a clock (the resets) gives a flop that both a functional clock and ``sclk`` reach the same slack against each, so such an input is also reported against each clock alone.
 
 Results on the routed layout of run 09, with 615 figures at each corner, none of which differs:
 
@@ -305,7 +363,35 @@ Results on the routed layout of run 09, with 615 figures at each corner, none of
      - 0.17 ps (``tx0_data[4]``, ``lclk``)
      - 0.11 ps (``tx0_data[2]``, ``lclk``)
 
-Hold has fewer figures than setup because the ``scan_in`` and reset inputs have no hold check in ``func``, and early fewer than late for the same reason on ``scan_out``. Inputs have no driving cell and outputs carry 4 fF, so one point of each model table is compared. TT is not compared, and the test modes have no timing model.
+Hold has fewer figures than setup because the ``scan_in`` and reset inputs have no hold check in ``func``, and early fewer than late for the same reason on ``scan_out``. Inputs have no driving cell and outputs carry 4 fF, so one point of each model table is compared. TT is not compared.
+
+Results of the shift and capture models, run on the release 1.0 layout (built from commit ad92f69), with 882 figures at each corner, none of which differs. The two modes gave the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figures
+     - Largest difference at SS
+     - Largest difference at FF
+   * - setup
+     - 450
+     - 0.15 ps (``scan_in[9]``, ``fclk``)
+     - 0.11 ps (``scan_in[8]``, ``sclk``)
+   * - hold
+     - 249
+     - 0.58 ps (``apb_pwdata[2]``, ``sclk``)
+     - 0.30 ps (``scan_in[8]``, ``sclk``)
+   * - clock to output, late
+     - 110
+     - 1.23 ps, 0.17% (``scan_out[0]``, ``lclk``)
+     - 0.58 ps, 0.16% (``scan_out[4]``, ``lclk``)
+   * - clock to output, early
+     - 73
+     - 0.36 ps (``scan_out[9]``, ``sclk``)
+     - 0.24 ps (``scan_out[0]``, ``sclk``)
+
+Setup has more figures than in func because the functional inputs are also timed against ``sclk``, and hold has fewer than setup because the crossings between the functional clocks and ``sclk`` have no hold check.
 
 Typical-only SRAM views
 -----------------------

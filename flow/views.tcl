@@ -60,8 +60,10 @@ set_propagated_clock [all_clocks]
 
 # timing model
 if {$view eq "liberty"} {
-  set model $views_dir/${top}_$corner.lib
-  write_timing_model -library_name ${top}_$corner $model
+  set mode $::env(MODE)
+  set name [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
+  set model $views_dir/$name.lib
+  write_timing_model -library_name $name $model
 
   # the model carries no operating conditions, so those of the corner's first cell library are put in
   set kit [open [lindex $::env([dict get $corner_libs $corner]) 0]]
@@ -86,7 +88,8 @@ if {$view eq "liberty"} {
   set file [open $model w]
   puts -nonewline $file [join [linsert $lines [expr {$at + 1}] {*}$conditions] \n]
   close $file
-  set note [list "/* Timing model of $top at [string toupper $corner] in the functional mode, $origin." \
+  set mode_names {func "the functional mode" shift "the shift mode" capture "the capture mode"}
+  set note [list "/* Timing model of $top at [string toupper $corner] in [dict get $mode_names $mode], $origin." \
     "   $hands" "   The early clock-to-output arcs are the timing groups that carry an sdf_cond. */"]
   mark_generated $model {^[ \t]*/\*.*\*/[ \t]*\n} "[join $note \n]\n"
   exit

@@ -13,8 +13,11 @@ MODES = ("func", "shift", "capture")
 # voltage and temperature of the kit's corners
 CORNERS = {"ss": (0.63, 100.0), "tt": (0.70, 25.0), "ff": (0.77, 0.0)}
 SUPPLIES = {"VDD": ("POWER", "primary_power"), "VSS": ("GROUND", "primary_ground")}
-# clocks that time data in the functional mode, where sclk only clocks the scan-enable latches
-DATA_CLOCKS = ("lclk", "fclk", "pclk")
+# clocks that time data in each mode. in func sclk only clocks the scan-enable latches, and in the
+# test modes the apb domain runs on sclk
+DATA_CLOCKS = {"func": ("lclk", "fclk", "pclk"), "shift": ("lclk", "fclk", "sclk"), "capture": ("lclk", "fclk", "sclk")}
+TEST_MODES = ("shift", "capture")
+SCAN_PORTS = 16
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 SIZE_TOLERANCE = 0.001
 SLACK_TOLERANCE = 0.01
@@ -29,6 +32,8 @@ TRANSITION = 20.0
 LOAD = 4.0
 INPUT_FIGURES = (("bwm_data[14]", "lclk"), ("s_axis_tdata[0]", "fclk"), ("apb_pwdata[0]", "pclk"))
 OUTPUT_FIGURES = (("tx0_data[0]", "lclk"), ("s_axis_tready", "fclk"), ("apb_prdata[0]", "pclk"))
+TEST_INPUT_FIGURES = (("scan_in[0]", "sclk"), ("bwm_data[14]", "lclk"), ("apb_pwdata[0]", "sclk"))
+TEST_OUTPUT_FIGURES = (("scan_out[0]", "sclk"), ("tx0_data[0]", "lclk"), ("apb_prdata[0]", "sclk"))
 
 
 class Group:
@@ -285,20 +290,28 @@ def differences(name, reference, other):
     return notes
 
 
-def check_liberty(corner, library, lef_pins, clocks, checker):
+def model_key(mode, corner):
+    return f"_{corner}.lib" if mode == "func" else f"_{mode}_{corner}.lib"
+
+
+def check_liberty(mode, corner, library, lef_pins, clocks, checker):
+    view = corner if mode == "func" else f"{mode}_{corner}"
+    wanted_name = f"{TOP}{model_key(mode, corner)[:-4]}"
+    checker.result(f"{view} library name", library.args == [wanted_name],
+                   f"{' '.join(library.args)}, expected {wanted_name}")
     cells = library.find("cell")
     if len(cells) != 1 or cells[0].args[0] != TOP:
-        checker.result(f"{corner} cell", False, f"cells {[cell.args[0] for cell in cells]}, not {TOP} alone")
+        checker.result(f"{view} cell", False, f"cells {[cell.args[0] for cell in cells]}, not {TOP} alone")
         return None
     cell = cells[0]
     pins = liberty_pins(cell)
     directions = {name: pin.attributes.get("direction", "").upper() for name, pin in pins.items()}
-    notes = differences(f"{corner} Liberty", lef_pins, directions)
-    checker.result(f"{corner} pins", not notes, f"{len(directions)} pins as in the LEF" if not notes else "; ".join(notes))
+    notes = differences(f"{view} Liberty", lef_pins, directions)
+    checker.result(f"{view} pins", not notes, f"{len(directions)} pins as in the LEF" if not notes else "; ".join(notes))
 
     supplies = {group.args[0]: group.attributes.get("pg_type") for group in cell.find("pg_pin")}
     wanted = {name: kinds[1] for name, kinds in SUPPLIES.items()}
-    checker.result(f"{corner} supply pins", supplies == wanted, f"{supplies}")
+    checker.result(f"{view} supply pins", supplies == wanted, f"{supplies}")
 
     voltage, temperature = CORNERS[corner]
     conditions = {group.args[0]: group for group in library.find("operating_conditions")}
@@ -313,7 +326,7 @@ def check_liberty(corner, library, lef_pins, clocks, checker):
         supply = [float(args[1]) for args in library.attributes.get("voltage_map", []) if args[0] == "VDD"]
         good = good and values == (voltage, temperature) and nominal == values and supply == [voltage]
         detail += f", {values[0]} V at {values[1]} C, nominal {nominal[0]} V at {nominal[1]} C, VDD map {supply}"
-    checker.result(f"{corner} operating conditions", good, f"{detail}; the corner is {voltage} V at {temperature} C")
+    checker.result(f"{view} operating conditions", good, f"{detail}; the corner is {voltage} V at {temperature} C")
 
     faults = []
     for clock, port in clocks.items():
@@ -324,19 +337,35 @@ def check_liberty(corner, library, lef_pins, clocks, checker):
         kinds = {timing.attributes.get("timing_type") for other in pins.values()
                  for timing in arcs(other, related=port)}
         tree = {timing.attributes.get("timing_type") for timing in arcs(pin) if "related_pin" not in timing.attributes}
-        if clock in DATA_CLOCKS:
+        if clock in DATA_CLOCKS[mode]:
             lacking = {"setup_rising", "hold_rising", "rising_edge"} - kinds
             lacking |= {"max_clock_tree_path", "min_clock_tree_path"} - tree
             if lacking:
                 faults.append(f"{port} lacks {', '.join(sorted(lacking))}")
         elif not kinds:
             faults.append(f"{port} has no arc")
-    checker.result(f"{corner} clock arcs", not faults and clocks,
+    checker.result(f"{view} clock arcs", not faults and clocks,
                    f"{', '.join(clocks.values())} clock pins with their arcs" if not faults else "; ".join(faults))
+
+    # every chain's ends against the scan clock, with a late and an early clock-to-output arc
+    if mode in TEST_MODES:
+        faults = []
+        for bit in range(SCAN_PORTS):
+            scan_in = pins.get(f"scan_in[{bit}]")
+            scan_out = pins.get(f"scan_out[{bit}]")
+            kinds = {timing.attributes.get("timing_type") for timing in arcs(scan_in, related="sclk")} if scan_in else set()
+            lacking = {"setup_rising", "hold_rising"} - kinds
+            if lacking:
+                faults.append(f"scan_in[{bit}] lacks {', '.join(sorted(lacking))}")
+            delays = arcs(scan_out, related="sclk", kind="rising_edge") if scan_out else []
+            if {"sdf_cond" in timing.attributes for timing in delays} != {True, False}:
+                faults.append(f"scan_out[{bit}] lacks a late or an early arc")
+        checker.result(f"{view} scan arcs", not faults, f"scan_in and scan_out [{SCAN_PORTS - 1}:0] timed on sclk"
+                       if not faults else f"{len(faults)} ports, first {faults[0]}")
     return cell
 
 
-def figures(library, cell):
+def figures(library, cell, mode):
     pins = liberty_pins(cell)
     found = {}
 
@@ -359,13 +388,14 @@ def figures(library, cell):
         tables = [table for group in groups for table in group.groups if table.kind == "cell_rise"]
         return table_value(library, tables[0], TRANSITION) if tables else None
 
-    for port, clock in INPUT_FIGURES:
+    inputs, outputs = (INPUT_FIGURES, OUTPUT_FIGURES) if mode == "func" else (TEST_INPUT_FIGURES, TEST_OUTPUT_FIGURES)
+    for port, clock in inputs:
         found[f"setup {port}"] = (clock, constraint(port, clock, "setup_rising"))
         found[f"hold {port}"] = (clock, constraint(port, clock, "hold_rising"))
-    for port, clock in OUTPUT_FIGURES:
+    for port, clock in outputs:
         found[f"clock to {port}, late"] = (clock, delay(port, clock, False))
         found[f"clock to {port}, early"] = (clock, delay(port, clock, True))
-    for clock in DATA_CLOCKS:
+    for clock in DATA_CLOCKS[mode]:
         found[f"insertion {clock}, late"] = (clock, tree(clock, "max_clock_tree_path"))
         found[f"insertion {clock}, early"] = (clock, tree(clock, "min_clock_tree_path"))
         periods = [table for group in arcs(pins[clock], related=clock, kind="minimum_period")
@@ -377,8 +407,9 @@ def figures(library, cell):
 def run(args):
     checker = Checker()
     views = args.views
+    models = [model_key(mode, corner) for mode in MODES for corner in CORNERS]
     paths = {key: os.path.join(views, f"{TOP}{key}") for key in
-             [".gds", ".lef", ".v", ".spef"] + [f"_{corner}.lib" for corner in CORNERS] + [f"_{mode}.sdc" for mode in MODES]}
+             [".gds", ".lef", ".v", ".spef"] + models + [f"_{mode}.sdc" for mode in MODES]}
     missing = [path for path in paths.values() if not os.path.exists(path)]
     checker.result("files", not missing, f"{len(paths)} views" if not missing else f"missing {', '.join(missing)}")
     if missing:
@@ -417,7 +448,7 @@ def run(args):
                    else f"holds {', '.join(physical[:3])}")
 
     # notes of origin
-    for key in [".lef"] + [f"_{corner}.lib" for corner in CORNERS]:
+    for key in [".lef"] + models:
         notes = provenance(paths[key])
         checker.result(f"{TOP}{key} origin", not notes, "generated note, no date or machine path" if not notes
                        else "; ".join(notes))
@@ -438,8 +469,7 @@ def run(args):
         helpers = re.findall(r"^\s*(source|proc)\b|at_mean_arrival|mean_clock_arrival", text, flags=re.M)
         found = sdc_clocks(path)
         generated = len(re.findall(r"^create_generated_clock ", text, flags=re.M))
-        if mode == "func":
-            clocks = found
+        clocks[mode] = found
         project = read_slacks(os.path.join(views, "work", f"slack_{mode}_project.txt"))
         written = read_slacks(os.path.join(views, "work", f"slack_{mode}_written.txt"))
         changed = [f"{' '.join(key)} {project[key]} to {written.get(key)}" for key in project
@@ -453,37 +483,47 @@ def run(args):
                        + (f", first {changed[0]}" if changed else ""))
 
     # timing models
-    table = {}
-    for corner in CORNERS:
-        try:
-            library = parse_liberty(paths[f"_{corner}.lib"])
-        except (ValueError, IndexError, KeyError) as error:
-            checker.result(f"{corner} Liberty", False, f"unreadable: {error}")
-            continue
-        cell = check_liberty(corner, library, signal, clocks, checker)
-        if cell is not None:
+    names = {}
+    for mode in MODES:
+        table = {}
+        for corner in CORNERS:
+            view = corner if mode == "func" else f"{mode}_{corner}"
             try:
-                table[corner] = figures(library, cell)
-            except (KeyError, IndexError, ValueError) as error:
-                checker.result(f"{corner} figures", False, f"not found: {error}")
+                library = parse_liberty(paths[model_key(mode, corner)])
+            except (ValueError, IndexError, KeyError) as error:
+                checker.result(f"{view} Liberty", False, f"unreadable: {error}")
+                continue
+            names.setdefault(" ".join(library.args), []).append(view)
+            cell = check_liberty(mode, corner, library, signal, clocks[mode], checker)
+            if cell is not None:
+                try:
+                    table[corner] = figures(library, cell, mode)
+                except (KeyError, IndexError, ValueError) as error:
+                    checker.result(f"{view} figures", False, f"not found: {error}")
 
-    # the slow corner is the slowest, so no view took another corner's delays
-    if len(table) == len(CORNERS):
+        # the slow corner is the slowest, so no view took another corner's delays
+        if len(table) < len(CORNERS):
+            continue
         order = []
-        for key in ("clock to tx0_data[0], late", "clock to tx0_data[0], early", "insertion lclk, late"):
+        watched = ("tx0_data[0]", "lclk") if mode == "func" else ("scan_out[0]", "sclk")
+        for key in (f"clock to {watched[0]}, late", f"clock to {watched[0]}, early", f"insertion {watched[1]}, late"):
             values = [table[corner][key][1] for corner in CORNERS]
             if None in values or not values[0] > values[1] > values[2]:
                 order.append(f"{key} " + ", ".join("-" if value is None else f"{value:.1f}" for value in values))
-        checker.result("corner order", not order, "clock-to-output and insertion fall from ss to tt to ff"
+        label = "corner order" if mode == "func" else f"{mode} corner order"
+        checker.result(label, not order, "clock-to-output and insertion fall from ss to tt to ff"
                        if not order else "; ".join(order))
         print()
-        print(f"Liberty figures in ps, at {TRANSITION:.0f} ps transitions and {LOAD:.0f} fF")
+        print(f"Liberty figures in ps of the {mode} models, at {TRANSITION:.0f} ps transitions and {LOAD:.0f} fF")
         print(f"{'figure':36} {'clock':6} " + " ".join(f"{corner:>8}" for corner in CORNERS))
         for key, (clock, _) in table["ss"].items():
             values = [table[corner][key][1] for corner in CORNERS]
             print(f"{key:36} {clock:6} " + " ".join(f"{value:8.1f}" if value is not None else f"{'-':>8}"
                                                     for value in values))
         print()
+    shared = [f"{name} in {' and '.join(holders)}" for name, holders in names.items() if len(holders) > 1]
+    checker.result("library names", not shared and len(names) == len(models),
+                   f"{len(names)} distinct" if not shared else "; ".join(shared))
     print(f"views: {checker.passed} passed, {checker.failed} failed")
     return 1 if checker.failed else 0
 
@@ -496,6 +536,14 @@ def spoil(source, target, edit):
         raise ValueError(f"the fault changed nothing in {source}")
     with open(target, "w") as file:
         file.write(spoiled)
+
+
+def without_hold(text):
+    start = text.index('pin("scan_in[3]")')
+    end = text.index("\n    pin(", start)
+    pin = re.sub(r'\n      timing\(\) \{\n        related_pin : "sclk";\n        timing_type : hold_rising;.*?\n      \}(?=\n)',
+                 "", text[start:end], flags=re.S)
+    return text[:start] + pin + text[end:]
 
 
 def self_test(args):
@@ -516,6 +564,10 @@ def self_test(args):
          lambda text: "source /opt/signoff/sdc.tcl\n" + text),
         ("a model written with its date", f"{TOP}_ff.lib", f"FAIL  {TOP}_ff.lib origin",
          lambda text: text.replace("library (", "/* written 2026-12-20 09:14:03 */\nlibrary (", 1)),
+        ("the shift model without the sclk hold arcs of scan_in[3]", f"{TOP}_shift_ss.lib", "FAIL  shift_ss scan arcs",
+         without_hold),
+        ("a capture model under the functional model's name", f"{TOP}_capture_tt.lib", "FAIL  capture_tt library name",
+         lambda text: text.replace(f"library ({TOP}_capture_tt)", f"library ({TOP}_tt)", 1)),
     ]
     caught_all = True
     for label, name, symptom, edit in faults:

@@ -21,10 +21,12 @@ WORKERS = 2
 THREADS = 2
 
 # the self-test's fault: the late clock-to-output arc of one port, 5% slower
-SPOILED_PIN = "tx0_data[0]"
-SPOILED_CLOCK = "lclk"
-SPOILED_KEY = ("tx0_data[0]", "late", "lclk")
+SPOILED = {"func": ("tx0_data[0]", "lclk"), "shift": ("scan_out[0]", "sclk"), "capture": ("apb_prdata[0]", "sclk")}
 SCALE = 1.05
+
+
+def model_name(mode, corner):
+    return f"{TOP}_{corner}.lib" if mode == "func" else f"{TOP}_{mode}_{corner}.lib"
 
 
 def session(side, corner, args, model, out_dir):
@@ -69,20 +71,27 @@ def rounded(first, second, value):
     return abs(value) <= max(0.2, 0.001 * max(abs(first), abs(second)))
 
 
+def on_port(point):
+    return point.get("instance") == ""
+
+
 def figure(check, path, exact):
     arrival, start, margin, latency = exact
     data = arrival - start
     if check in ("setup", "hold"):
         source = path["source_path"][0]["arrival"] * 1e12
-        clock = [point["arrival"] * 1e12 for point in path.get("target_clock_path") or []]
+        points = path.get("target_clock_path") or []
+        clock = [point["arrival"] * 1e12 for point in points]
         if not rounded(arrival, source, data - (path["data_arrival_time"] * 1e12 - source)):
             raise ValueError(f"data path of {path['startpoint']}: {data:.2f} ps against the json's")
-        if clock and not rounded(clock[0], clock[-1], latency - (clock[-1] - clock[0])):
+        # a clock generated inside the block starts at its own pin, whose arrival is already latency
+        edge = clock[0] if points and on_port(points[0]) else 0.0
+        if clock and not rounded(edge, clock[-1], latency - (clock[-1] - edge)):
             raise ValueError(f"clock latency at {path['endpoint']}: {latency:.2f} ps against the json's")
         return data + margin - latency if check == "setup" else margin + latency - data
-    edge = (path.get("source_clock_path") or path["source_path"])[0]["arrival"]
-    if edge != 0.0:
-        raise ValueError(f"{path['endpoint']} launches at {edge} s, not at the clock's first edge")
+    first = (path.get("source_clock_path") or path["source_path"])[0]
+    if on_port(first) and first["arrival"] != 0.0:
+        raise ValueError(f"{path['endpoint']} launches at {first['arrival']} s, not at the clock's first edge")
     # a set_max_delay with -ignore_clock_latency takes the launch latency off the path's arrival, while
     # the model's arc keeps it, so it is given back from the path's own clock points
     if path["type"] == "path_delay":
@@ -112,9 +121,10 @@ def read_paths(path):
             words = lines.pop(0).split()
             if words[1] in exact:
                 raise ValueError(f"{path}: two {words[1]} path ends for '{head}'")
-            exact[words[1]] = [float(word) for word in words[2:6]]
-            if len(exact[words[1]]) != 4:
+            times = [float(word) for word in words[3:7]]
+            if len(times) != 4:
                 raise ValueError(f"{path}: short line of exact times for '{head}'")
+            exact[words[1]] = (words[2], times)
         body = "\n".join(lines).strip()
         if not body.startswith("{"):
             raise ValueError(f"{path}: no json report for '{head}': {body[:60]}")
@@ -125,10 +135,11 @@ def read_paths(path):
             target = end.get("target_clock") or "none"
             if target not in exact:
                 raise ValueError(f"{path}: no exact times of the {target} path end for '{head}'")
-            clock = target if check in ("setup", "hold") else rest[1]
+            port_clock, times = exact[target]
+            clock = port_clock if check in ("setup", "hold") else rest[1]
             key = (port, check, clock)
             point = end["endpoint"] if check in ("setup", "hold") else end["startpoint"]
-            entry = {"figure": figure(check, end, exact[target]), "slack": end["slack"] * 1e12, "type": end["type"],
+            entry = {"figure": figure(check, end, times), "slack": end["slack"] * 1e12, "type": end["type"],
                      "point": point}
             if key not in found or entry["slack"] < found[key]["slack"]:
                 found[key] = entry
@@ -178,7 +189,7 @@ def run(args):
         for side in ("netlist", "model"):
             for corner in args.corners:
                 out_dir = os.path.join(args.out, corner)
-                model = os.path.join(args.views, f"{TOP}_{corner}.lib")
+                model = os.path.join(args.views, model_name(args.mode, corner))
                 jobs[(corner, side)] = pool.submit(session, side, corner, args, model, out_dir)
     failures = [job.result() for job in jobs.values() if job.result()]
     for failure in failures:
@@ -202,12 +213,12 @@ def run(args):
     return 1 if differing else 0
 
 
-def spoil(source, target):
+def spoil(source, target, pin_name, clock):
     with open(source) as file:
         text = file.read()
-    at = text.find(f'pin("{SPOILED_PIN}")')
+    at = text.find(f'pin("{pin_name}")')
     if at < 0:
-        raise ValueError(f"{source} has no pin {SPOILED_PIN}")
+        raise ValueError(f"{source} has no pin {pin_name}")
     position = text.index("{", at)
     depth = 0
     end = position
@@ -224,7 +235,7 @@ def spoil(source, target):
             depth += {"{": 1, "}": -1}.get(pin[cursor], 0)
             cursor += 1
         group = pin[match.start():cursor]
-        if (f'related_pin : "{SPOILED_CLOCK}"' in group and "timing_type : rising_edge" in group
+        if (f'related_pin : "{clock}"' in group and "timing_type : rising_edge" in group
                 and "sdf_cond" not in group):
             def scale(table):
                 return re.sub(r"-?\d+\.?\d*(?:e-?\d+)?", lambda number: f"{float(number.group(0)) * SCALE:.4f}",
@@ -237,7 +248,7 @@ def spoil(source, target):
             with open(target, "w") as file:
                 file.write(text[:start] + spoiled + text[start + len(group):])
             return
-    raise ValueError(f"no late {SPOILED_CLOCK} clock-to-output arc of {SPOILED_PIN} to spoil in {source}")
+    raise ValueError(f"no late {clock} clock-to-output arc of {pin_name} to spoil in {source}")
 
 
 def self_test(args):
@@ -246,13 +257,15 @@ def self_test(args):
     os.makedirs(out_dir, exist_ok=True)
     netlist = os.path.join(args.out, corner, "paths_netlist.txt")
     clean = os.path.join(args.out, corner, "paths_model.txt")
-    model = os.path.join(out_dir, f"{TOP}_{corner}.lib")
+    model = os.path.join(out_dir, model_name(args.mode, corner))
+    pin_name, clock = SPOILED[args.mode]
+    spoiled_key = (pin_name, "late", clock)
     for path in (netlist, clean):
         if not os.path.exists(path):
             print(f"self-test: {path} is missing; run the comparison first")
             return 1
     try:
-        spoil(os.path.join(args.views, f"{TOP}_{corner}.lib"), model)
+        spoil(os.path.join(args.views, model_name(args.mode, corner)), model, pin_name, clock)
     except (OSError, ValueError) as error:
         print(f"self-test: the fault could not be made: {error}")
         return 1
@@ -267,12 +280,12 @@ def self_test(args):
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"self-test: the reports could not be read: {error}")
         return 1
-    was = any(entry[0] == SPOILED_KEY for entry in before)
-    caught = not was and any(entry[0] == SPOILED_KEY for entry in after)
-    name = f"{SPOILED_KEY[0]} {SPOILED_KEY[1]} {SPOILED_KEY[2]}"
+    was = any(entry[0] == spoiled_key for entry in before)
+    caught = not was and any(entry[0] == spoiled_key for entry in after)
+    name = " ".join(spoiled_key)
     if was:
         print(f"self-test: {name} differs already in the clean model, so the fault cannot be told apart")
-    print(f"self-test: the model with its {name} arc scaled by {SCALE} "
+    print(f"self-test: the {args.mode} model with its {name} arc scaled by {SCALE} "
           f"{'fails as it must' if caught else 'was not caught'}")
     return 0 if caught else 1
 
@@ -282,13 +295,15 @@ def main():
     parser.add_argument("--views", default="build/views")
     parser.add_argument("--netlist", default="build/flow/results/final.v")
     parser.add_argument("--spef", default="build/flow/results/final.spef")
-    parser.add_argument("--sdc", default="build/views/work/weft_tc_func_model.sdc")
+    parser.add_argument("--mode", default="func", choices=list(SPOILED))
+    parser.add_argument("--sdc", help="default: the mode's model constraints in build/views/work")
     parser.add_argument("--out", default="build/compare_model")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--self-test", action="store_true", help="a model with one arc 5% slower must fail")
     args = parser.parse_args()
-    needed = [args.netlist, args.spef, args.sdc] + [os.path.join(args.views, f"{TOP}_{corner}.lib")
+    args.sdc = args.sdc or f"build/views/work/{TOP}_{args.mode}_model.sdc"
+    needed = [args.netlist, args.spef, args.sdc] + [os.path.join(args.views, model_name(args.mode, corner))
                                                     for corner in args.corners]
     missing = [path for path in needed if not os.path.exists(path)]
     if missing:
