@@ -69,7 +69,7 @@ Ingress stream
 
 An SDU of length 0, or longer than ``MAX_SDU`` (at most 4,096 bytes), is accepted and discarded up to its last beat, and counted in ``LENGTH_DROP``. It never blocks the stream.
 
-Key index 0 sends the SDU in clear. Key indices 1 and 2 select one of the ONU's two keys. An SDU with key index 3, or whose key has not been loaded since the last LCLK reset, is discarded when it reaches the scheduler and counted in ``NOKEY_DROP``.
+Key index 0 sends the SDU in clear. Key indices 1 and 2 select one of the ONU's two keys. An SDU with key index 3, or whose key has not been loaded since the last LCLK reset, is discarded when it reaches the scheduler and counted in ``NOKEY_DROP`` or ``KEY3_DROP`` as `Revisions`_ describes.
 
 Egress lanes
 ------------
@@ -309,8 +309,8 @@ Registers
      - ``ID``
      - PCLK
      - RO
-     - 0x57540001
-     - Block identifier and version
+     - 0x57540000 + r
+     - Block identifier and revision r (see `Revisions`_)
    * - 0x004
      - ``STATUS``
      - PCLK
@@ -364,13 +364,25 @@ Registers
      - LCLK
      - RO
      - 0
-     - Port 0 counters: SDUs whose last byte left the lane, SDUs discarded for their key, ignored map writes and commits
+     - Port 0 counters: SDUs whose last byte left the lane, SDUs discarded for a key not loaded, ignored map writes and commits
+   * - 0x14C
+     - ``KEY3_DROP0``
+     - LCLK
+     - RO
+     - 0
+     - Revision 2 only. Port 0 counter of SDUs discarded for key index 3
    * - 0x150, 0x154, 0x158
      - ``SDU_SENT1``, ``NOKEY_DROP1``, ``MAP_IGNORED1``
      - LCLK
      - RO
      - 0
      - Port 1 counters
+   * - 0x15C
+     - ``KEY3_DROP1``
+     - LCLK
+     - RO
+     - 0
+     - Revision 2 only. Port 1 counter of SDUs discarded for key index 3
    * - 0x200 + 0x80p + 0x40s + 4w
      - ``PLOAM_p_s``
      - PCLK
@@ -396,7 +408,30 @@ Registers
      - 0
      - SDUs discarded for their length
 
-Counters are 32 bits and wrap.
+Counters are 32 bits, wrap from 0xFFFFFFFF to 0, and are cleared by a reset of their domain (see `Resets`_).
+
+Revisions
+~~~~~~~~~
+
+Two revisions of the block exist, and software tells them apart by ``ID``. They differ only in how SDUs discarded for their key are counted. Ports, clocks, resets, memories, timing and test modes are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - ``NOKEY_DROP0``, ``NOKEY_DROP1``
+     - ``KEY3_DROP0``, ``KEY3_DROP1``
+   * - 1
+     - 0x57540001
+     - SDUs with key index 3, and SDUs with key index 1 or 2 whose key has not been loaded since the last LCLK reset
+     - Not present. 0x14C and 0x15C are unmapped and complete with ``apb_pslverr``.
+   * - 2
+     - 0x57540002
+     - SDUs with key index 1 or 2 whose key has not been loaded since the last LCLK reset
+     - SDUs with key index 3
+
+In revision 2 the key index 3 counters behave as the other LCLK counters. A write to them, and any access while the LCLK domain is in reset, completes with ``apb_pslverr`` and no effect.
 
 The key load and the key memory
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,8 +465,8 @@ Where requests meet
      - Taken by the next frame whose header is not yet frozen. The order is free within the window given in `Framing header`_.
    * - APB access during another domain's reset
      - ``apb_pslverr`` and no effect for that domain's registers. PCLK registers are unaffected.
-   * - SDU with a key never loaded, or key index 3
-     - Discarded at the scheduler and counted in ``NOKEY_DROP``.
+   * - SDU with a key not loaded since the last LCLK reset, or key index 3
+     - Discarded at the scheduler and counted as `Revisions`_ describes.
    * - Register write from APB against a lane's own use of it
      - ``FRAME_PHASE`` and ``PON_ID`` are read by the lane at its start and at each frame start. A change takes effect at the next frame start.
 
