@@ -36,12 +36,12 @@ CONSTRAINT_FILES := $(FUNC_SDC) $(CAPTURE_SDC) $(wildcard constraints/*.tcl)
 
 export TOP ROUND_UNITS FLOW_DIR PLATFORM_DIR FUNC_SDC CAPTURE_SDC LIB_FILES RTL_FILES SYNTH_NETLIST MACROS
 
-# runs a stage with its log and its time
+# runs a stage with its log and its time, the log in the third argument's folder if given
 define run_stage
-	@mkdir -p $(LOGS) $(REPORTS)
-	@start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1; rc=$$?; \
-	  echo "$(1) $$(( $$(date +%s) - start )) s, exit $$rc" | tee $(LOGS)/$(1).time; \
-	  if [ $$rc -ne 0 ]; then tail -25 $(LOGS)/$(1).log; exit $$rc; fi
+	@mkdir -p $(or $(3),$(LOGS)) $(REPORTS)
+	@start=$$(date +%s); $(2) > $(or $(3),$(LOGS))/$(1).log 2>&1; rc=$$?; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s, exit $$rc" | tee $(or $(3),$(LOGS))/$(1).time; \
+	  if [ $$rc -ne 0 ]; then tail -25 $(or $(3),$(LOGS))/$(1).log; exit $$rc; fi
 endef
 
 .DELETE_ON_ERROR:
@@ -112,12 +112,12 @@ xcheck:
 	tools/xcheck/run.sh
 
 gating: $(SYNTH_NETLIST)
-	scripts/check_gating.sh $(SYNTH_NETLIST)
+	BUILD_DIR=$(FLOW_DIR)/gating scripts/check_gating.sh $(SYNTH_NETLIST)
 
 # the same checks on the routed layout at each corner, then the check's own planted fault
 gating-routed: $(RESULTS)/final.def $(RESULTS)/final.spef
-	BUILD_DIR=build/gating_routed scripts/check_gating.sh $(RESULTS)/final.def $(RESULTS)/final.spef
-	BUILD_DIR=build/gating_routed_fault scripts/check_gating.sh --self-test $(RESULTS)/final.def $(RESULTS)/final.spef
+	BUILD_DIR=$(FLOW_DIR)/gating_routed scripts/check_gating.sh $(RESULTS)/final.def $(RESULTS)/final.spef
+	BUILD_DIR=$(FLOW_DIR)/gating_routed_fault scripts/check_gating.sh --self-test $(RESULTS)/final.def $(RESULTS)/final.spef
 
 # back end: scan chains, clock trees, routing and the final layout
 # the clock trees take SLVT buffers, and setup and hold are repaired at the slow and fast corners together
@@ -132,6 +132,8 @@ export SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES
 
 SHIFT_SDC ?= constraints/weft_tc_shift.sdc
 SCAN_NETLIST ?= $(RESULTS)/final.v
+# the stitching report, or for the ECO the chain check's report, which gives the lengths in the same columns
+SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
 CLOCK_STAGE ?= final
 BACKEND_MODES := func shift capture
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -149,7 +151,7 @@ gds: $(RESULTS)/final.gds
 
 backend: route finish gds check-scan scan-shift clock-report final-timing
 
-scan-shift: $(SCAN_NETLIST) $(REPORTS)/scan_chains.txt
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 clock-report: $(RESULTS)/$(CLOCK_STAGE).odb
 final-timing: $(RESULTS)/final.spef
 
@@ -187,11 +189,12 @@ check-final-floorplan: $(RESULTS)/final.def $(SYNTH_NETLIST)
 # the project's own checks of what the sign-off command does not measure; every one runs, and any failure fails
 OWN_CHECKS := check-final-floorplan check-vt check-scan scan-shift pulse-count pulse-count-sdf clock-report gating \
   gating-routed check-feed-points check-taps check-route views xcheck unit-tests
+OWN_CHECK_LOGS ?= build/own_checks
 own-checks:
-	@mkdir -p build/own_checks
+	@mkdir -p $(OWN_CHECK_LOGS)
 	@failed=0; for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > build/own_checks/$$check.log 2>&1; status=$$?; \
-	  tail -n 3 build/own_checks/$$check.log; \
+	  $(MAKE) --no-print-directory $$check > $(OWN_CHECK_LOGS)/$$check.log 2>&1; status=$$?; \
+	  tail -n 3 $(OWN_CHECK_LOGS)/$$check.log; \
 	  if [ $$status -eq 0 ]; then echo "PASS $$check"; else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
 	done; echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
 
@@ -218,3 +221,181 @@ release:
 test-mode-mutants: build/mutant_proof/signoff/mutants/mutants.csv
 	tools/test_modes/run.sh --mutant 19
 	tools/test_modes/run.sh --mutant 21
+
+# release 1.1: the key-drop counters, made as an ECO on release 1.0's routed database
+# the rtl, constraints and flow above stay those of release 1.0. the patches in eco/ are applied in name order
+# to a copy of the sources, which the ECO's synthesis, its sign-off configuration and the own tests read
+ECO_DIR := build/eco
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb tests models tools/test_modes tools/xcheck
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ECO_SIGNOFF_CONFIG := signoff/weft_tc_eco.toml
+
+.PHONY: eco-source eco-synth eco-unit-tests eco-unit-tests-frozen eco-xcheck signoff-ci-eco
+
+eco-source: $(ECO_SOURCE)/.patched
+
+# the copy is patched apart and then brought over by content, so that a file whose content is the same
+# keeps its date and nothing that reads it is redone
+ECO_STAGING := $(ECO_DIR)/staging
+
+$(ECO_SOURCE)/.patched: $(ECO_PATCHES) design.json $(shell find $(ECO_COPIED) -type f 2>/dev/null)
+	rm -rf $(ECO_STAGING)
+	mkdir -p $(ECO_STAGING)/tools $(ECO_SOURCE)
+	cp -r rtl tb tests models design.json $(ECO_STAGING)/
+	cp -r tools/test_modes tools/xcheck $(ECO_STAGING)/tools/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "patch $$patch"; patch -d $(ECO_STAGING) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	rsync -rc --delete --exclude .patched $(ECO_STAGING)/ $(ECO_SOURCE)/
+	touch $@
+
+# the patched rtl's netlist, by the synthesis script of release 1.0
+eco-synth: $(ECO_DIR)/flow/synth/$(TOP).v
+
+signoff-ci-eco: $(ECO_SOURCE)/.patched
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out build/signoff/eco_function
+
+# the ECO's layout: release 1.0's routed database with its fill removed, the patch of the new and changed
+# registers' cones, the new cells placed with every other cell locked, the new flops in the chains and on
+# the clock tree, repair in func and shift, the touched nets routed again, antennas, then fill
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_RESULTS := $(ECO_FLOW)/results
+ECO_REPORTS := $(ECO_FLOW)/reports
+ECO_START ?= $(RESULTS)/final.odb
+ECO_NETLIST := $(ECO_FLOW)/synth/$(TOP).v
+ECO_LAYOUT = FLOW_DIR=$(ECO_FLOW) $(LAYOUT)
+# differences that simulation from random states may not reach: a new address decoded, and the ID
+# constant, read only at address 0. the equivalence checks of the result decide
+ECO_CHANGED := u_lregs.u_target.acknowledge_* u_sched?.nokey_drop u_apb.apb_prdata[[][01][]]
+ECO_FILES := final.odb final.def final.v final.spef final.gds
+
+# the rules below are left out of the makes that the ECO runs on its own folder
+ifneq ($(FLOW_DIR),$(ECO_FLOW))
+.PHONY: eco eco-layout
+eco: eco-layout $(ECO_RESULTS)/final.gds
+
+eco-layout: $(ECO_RESULTS)/final.odb
+
+# synthesis decides for itself whether it is out of date, in a make of its own whose synthesis rule
+# is the one above
+$(ECO_NETLIST): $(ECO_SOURCE)/.patched FORCE
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)" $@
+
+.PHONY: FORCE
+FORCE:
+
+$(ECO_RESULTS)/9_eco_start.odb: $(ECO_START) flow/eco_start.tcl flow/eco_common.tcl
+	@mkdir -p $(ECO_RESULTS)
+	$(call run_stage,eco_start,ECO_START=$(ECO_START) $(ECO_LAYOUT) flow/eco_start.tcl,$(ECO_FLOW)/logs)
+
+$(ECO_RESULTS)/eco_patch.tcl: $(ECO_RESULTS)/9_eco_start.odb $(ECO_NETLIST) scripts/eco_patch.py
+	$(call run_stage,eco_patch,python3 scripts/eco_patch.py --dump $(ECO_RESULTS)/eco_start_netlist.txt \
+	  --new $(ECO_NETLIST) $(addprefix --lib ,$(SLOW_LIB_FILES)) --hold scan_en=0 --hold test_mode=0 \
+	  --ignore-output 'scan_out\[\d+\]' $(addprefix --changed ,$(ECO_CHANGED)) \
+	  --tcl $@ --report $(ECO_REPORTS)/eco_patch.txt,$(ECO_FLOW)/logs)
+
+$(ECO_RESULTS)/10_eco_edit.odb: $(ECO_RESULTS)/eco_patch.tcl flow/eco_edit.tcl
+	$(call run_stage,eco_edit,$(ECO_LAYOUT) flow/eco_edit.tcl,$(ECO_FLOW)/logs)
+
+$(ECO_RESULTS)/11_eco_repair.odb: $(ECO_RESULTS)/10_eco_edit.odb flow/eco_repair.tcl flow/eco_common.tcl | $(CORNER_LIBS)
+	$(call run_stage,eco_repair_func,MODE=func ECO_FROM=10_eco_edit ECO_TO=11_eco_func $(ECO_LAYOUT) flow/eco_repair.tcl,$(ECO_FLOW)/logs)
+	$(call run_stage,eco_repair_shift,MODE=shift ECO_FROM=11_eco_func ECO_TO=11_eco_repair $(ECO_LAYOUT) flow/eco_repair.tcl,$(ECO_FLOW)/logs)
+
+$(ECO_RESULTS)/12_eco_route.odb: $(ECO_RESULTS)/11_eco_repair.odb flow/eco_route.tcl
+	$(call run_stage,eco_route,FLOW_DIR=$(ECO_FLOW) $(ROUTE_LAYOUT) flow/eco_route.tcl,$(ECO_FLOW)/logs)
+
+$(ECO_RESULTS)/13_eco_timing.odb: $(ECO_RESULTS)/12_eco_route.odb flow/eco_timing.tcl flow/eco_common.tcl
+	$(call run_stage,eco_timing,FLOW_DIR=$(ECO_FLOW) $(ROUTE_LAYOUT) flow/eco_timing.tcl,$(ECO_FLOW)/logs)
+
+$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/13_eco_timing.odb flow/eco_finish.tcl
+	$(call run_stage,eco_finish,$(ECO_LAYOUT) flow/eco_finish.tcl,$(ECO_FLOW)/logs)
+
+$(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v $(ECO_RESULTS)/final.spef: $(ECO_RESULTS)/final.odb
+
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def flow/merge_gds.py
+	$(call run_stage,eco_gds,$(KLAYOUT) -zz -rd def=$(ECO_RESULTS)/final.def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LAYOUT_LEFS)" -rd gds="$(KIT_GDS)" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -r flow/merge_gds.py,$(ECO_FLOW)/logs)
+
+# unit tests on the patched sources, built under their own folder
+ECO_UNIT := $(ECO_DIR)/unit
+
+eco-unit-tests: $(ECO_SOURCE)/.patched
+	SOURCE_ROOT=$(ECO_SOURCE) BUILD_ROOT=$(ECO_UNIT)/patched scripts/run_unit_tests.sh $(addprefix $(ECO_SOURCE)/,$(UNIT_TESTS))
+
+# release 1.0's tests on the patched sources. a runner whose bench the test patch changes must run and fail some of
+# its checks, and every other runner must pass
+eco-unit-tests-frozen: $(ECO_SOURCE)/.patched
+	@mkdir -p $(ECO_UNIT)/frozen
+	-SOURCE_ROOT=$(ECO_SOURCE) BUILD_ROOT=$(ECO_UNIT)/frozen scripts/run_unit_tests.sh $(UNIT_TESTS) \
+	  > $(ECO_UNIT)/frozen/summary.txt 2>&1
+	@cat $(ECO_UNIT)/frozen/summary.txt
+	@changed=" $$(sed -n 's|^+++ b/tests/\([^/]*\)/.*|\1|p' eco/tests.patch | sort -u | tr '\n' ' ')"; \
+	[ "$$changed" != " " ] || { echo "eco/tests.patch changes no runner"; exit 1; }; \
+	bad=0; expected=""; \
+	for test in $(UNIT_TESTS); do \
+	  name=$$(basename $$(dirname $$test)); \
+	  line=$$(grep "^$$test: " $(ECO_UNIT)/frozen/summary.txt); \
+	  good=$$(echo "$$line" | sed -n 's/^[^:]*: \([0-9]*\) passed, [0-9]* failed.*/\1/p'); \
+	  failures=$$(echo "$$line" | sed -n 's/^[^:]*: [0-9]* passed, \([0-9]*\) failed.*/\1/p'); \
+	  case "$$changed" in *" $$name "*) patched=1 ;; *) patched=0 ;; esac; \
+	  if [ -z "$$good" ] || [ -z "$$failures" ]; then \
+	    echo "did not run: $$test"; bad=$$((bad + 1)); \
+	  elif [ $$patched -eq 1 ] && [ "$$failures" -gt 0 ] && [ "$$good" -gt 0 ]; then \
+	    expected="$$expected $$test"; \
+	  elif [ $$patched -eq 1 ]; then \
+	    echo "release 1.0's expectations do not fail as they should: $$test"; bad=$$((bad + 1)); \
+	  elif [ "$$failures" -gt 0 ]; then \
+	    echo "fails, although the test patch leaves it alone: $$test"; bad=$$((bad + 1)); \
+	  fi; \
+	done; \
+	echo "failed on the patched sources, as expected:$$expected"; \
+	[ $$bad -eq 0 ] && [ -n "$$expected" ]
+
+# four-state reset simulation of the patched rtl
+eco-xcheck: $(ECO_SOURCE)/.patched
+	SOURCE_ROOT=$(ECO_SOURCE) BUILD_ROOT=$(ECO_UNIT) $(ECO_SOURCE)/tools/xcheck/run.sh
+
+# the own checks on the ECO's layout: the release's targets in a make of the ECO's folder, which may read
+# the ECO's layout and netlist but never rebuild them
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+ECO_COMMITTED_VIEWS := $(addprefix $(TOP),.lef $(foreach corner,ss tt ff,_$(corner).lib _shift_$(corner).lib _capture_$(corner).lib))
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) LIB_DIR=$(LIB_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+  VIEWS_DIR=$(ECO_VIEWS_DIR) COMPARE_DIR=$(ECO_DIR)/compare_model SCAN_CHAINS=$(ECO_REPORTS)/scan_check.txt \
+  COMMITTED_VIEWS="$(ECO_COMMITTED_VIEWS)" COMMITTED_VIEWS_DIR=views/release_1_1 \
+  $(addprefix -o ,$(addprefix $(ECO_RESULTS)/,$(ECO_FILES)) $(ECO_NETLIST))
+ECO_OWN_CHECKS := check-final-floorplan check-vt check-scan scan-shift pulse-count pulse-count-sdf clock-report gating \
+  gating-routed check-feed-points check-taps check-route final-timing views
+ECO_SOURCE_CHECKS := eco-xcheck eco-unit-tests eco-unit-tests-frozen
+ECO_SIGNOFF_OUT ?= build/signoff/weft_tc_eco
+
+.PHONY: eco-own-checks eco-views eco-update-views eco-signoff eco-release
+
+eco-views: eco
+	$(ECO_CHECK_MAKE) $(addprefix $(ECO_VIEWS_DIR)/,$(ECO_COMMITTED_VIEWS))
+
+eco-update-views: eco
+	$(ECO_CHECK_MAKE) update-views
+
+eco-own-checks: eco
+	@mkdir -p $(ECO_DIR)/own_checks
+	@failed=0; for check in $(ECO_OWN_CHECKS); do \
+	  $(ECO_CHECK_MAKE) $$check > $(ECO_DIR)/own_checks/$$check.log 2>&1; status=$$?; \
+	  tail -n 3 $(ECO_DIR)/own_checks/$$check.log; \
+	  if [ $$status -eq 0 ]; then echo "PASS eco $$check"; else echo "FAIL eco $$check"; failed=$$((failed + 1)); fi; \
+	done; \
+	for check in $(ECO_SOURCE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(ECO_DIR)/own_checks/$$check.log 2>&1; status=$$?; \
+	  tail -n 3 $(ECO_DIR)/own_checks/$$check.log; \
+	  if [ $$status -eq 0 ]; then echo "PASS $$check"; else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
+	done; echo "ECO own checks: $$failed failed"; [ $$failed -eq 0 ]
+
+# the ECO's sign-off configuration on its layout and views
+eco-signoff: eco eco-views
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)
+
+eco-release: eco eco-views
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 --release --out build/signoff/eco_release
+endif

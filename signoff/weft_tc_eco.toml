@@ -1,0 +1,80 @@
+include = ["signoff/weft_tc.limits.toml", "signoff/feed_points.toml", "signoff/weft_tc.setup.toml"]
+name = "weft_tc_eco"
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/flow/synth/weft_tc.v"
+def = "build/eco/flow/results/final.def"
+gds = "build/eco/flow/results/final.gds"
+
+# release 1.0's routed layout is the start; the ECO changes cells and wires inside the same outline
+# and keeps every port, pin shape and pin place
+[frozen]
+start = "build/flow/results/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "revision 2 is an ECO on the routed database of release 1.0, so the block's abstract, and with it the chip's floorplan, must not change"
+
+# bounds estimated from the ECO stage's own counts before the sign-off run: 688 gates and 68 flops of
+# the patch, about 200 repair buffers, 298 cells removed, about 250 cells resized and 2,200 nets routed
+# again, each with a quarter or so in hand
+[[goal]]
+figure = "cells_added"
+max = 1200
+
+[[goal]]
+figure = "cells_removed"
+max = 400
+
+[[goal]]
+figure = "cells_resized"
+max = 350
+
+[[goal]]
+figure = "cells_moved"
+max = 350
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
+
+# hand-off views of release 1.1, copied in by make eco-update-views
+
+[[rebuilt]]
+committed = "views/release_1_1/weft_tc.lef"
+built = "build/eco/views/weft_tc.lef"
+
+[[rebuilt]]
+committed = "views/release_1_1/weft_tc_ss.lib"
+built = "build/eco/views/weft_tc_ss.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/weft_tc_shift_ss.lib"
+built = "build/eco/views/weft_tc_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/weft_tc_capture_ss.lib"
+built = "build/eco/views/weft_tc_capture_ss.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/weft_tc_tt.lib"
+built = "build/eco/views/weft_tc_tt.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/weft_tc_shift_tt.lib"
+built = "build/eco/views/weft_tc_shift_tt.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/weft_tc_capture_tt.lib"
+built = "build/eco/views/weft_tc_capture_tt.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/weft_tc_ff.lib"
+built = "build/eco/views/weft_tc_ff.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/weft_tc_shift_ff.lib"
+built = "build/eco/views/weft_tc_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/weft_tc_capture_ff.lib"
+built = "build/eco/views/weft_tc_capture_ff.lib"
