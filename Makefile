@@ -182,9 +182,10 @@ check-vt: $(RESULTS)/final.def
 	python3 scripts/check_vt.py --self-test --def $< $(addprefix --lef ,$(LAYOUT_LEFS))
 
 # the final layout against the floorplan, pin and layer targets
+FLOORPLAN_ARGS ?=
 check-final-floorplan: $(RESULTS)/final.def $(SYNTH_NETLIST)
-	python3 scripts/check_floorplan.py --routed --def $(RESULTS)/final.def --netlist $(SYNTH_NETLIST)
-	python3 scripts/check_floorplan.py --routed --self-test --def $(RESULTS)/final.def --netlist $(SYNTH_NETLIST)
+	python3 scripts/check_floorplan.py --routed $(FLOORPLAN_ARGS) --def $(RESULTS)/final.def --netlist $(SYNTH_NETLIST)
+	python3 scripts/check_floorplan.py --routed $(FLOORPLAN_ARGS) --self-test --def $(RESULTS)/final.def --netlist $(SYNTH_NETLIST)
 
 # the project's own checks of what the sign-off command does not measure; every one runs, and any failure fails
 OWN_CHECKS := check-final-floorplan check-vt check-scan scan-shift pulse-count pulse-count-sdf clock-report gating \
@@ -198,24 +199,45 @@ own-checks:
 	  if [ $$status -eq 0 ]; then echo "PASS $$check"; else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
 	done; echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
 
-# everything from a clean checkout: the layout to GDS, the hand-off views, which the sign-off command holds equal to
-# the committed ones, the sign-off command, then the own checks
-# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv, for later runs to be held to
+# everything from a clean checkout: release 1.0's layout to GDS and its hand-off views, which the sign-off command
+# holds equal to the committed ones, then the ECO of release 1.1 and its views; the two sign-off runs side by side,
+# then the own checks of both layouts side by side
+# SIGNOFF_ARGS=--record (release 1.0) and ECO_SIGNOFF_ARGS=--record (release 1.1) write a run's main figures to
+# runs/signoff.csv, for later runs to be held to; give it to one of them at a time, since both write that file
 SIGNOFF_OUT ?= build/signoff/weft_tc
 SIGNOFF_ARGS ?=
+ECO_SIGNOFF_ARGS ?=
+STATUS := build/signoff_status.txt
 signoff:
 	$(MAKE) backend
-	$(MAKE) $(VIEWS)
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); echo "sign-off exit $$?" > build/signoff_status.txt
-	$(MAKE) own-checks
-	@cat build/signoff_status.txt; grep -q "exit 0" build/signoff_status.txt
+	$(MAKE) -j 3 $(VIEWS)
+	$(MAKE) eco
+	$(MAKE) -j 3 eco-views
+	@rm -f $(STATUS)
+	@{ signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > build/signoff_1_0.log 2>&1; \
+	  echo "release 1.0 sign-off: exit $$?" >> $(STATUS); } & \
+	{ signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) > build/signoff_1_1.log 2>&1; \
+	  echo "release 1.1 sign-off: exit $$?" >> $(STATUS); } & wait
+	@tail -n 4 build/signoff_1_0.log build/signoff_1_1.log
+	@{ $(MAKE) own-checks > build/own_checks_1_0.log 2>&1; echo "release 1.0 own checks: exit $$?" >> $(STATUS); } & \
+	{ $(MAKE) eco-own-checks > build/own_checks_1_1.log 2>&1; echo "release 1.1 own checks: exit $$?" >> $(STATUS); } & wait
+	@grep -E "^(PASS|FAIL)|own checks:" build/own_checks_1_0.log build/own_checks_1_1.log
+	@cat $(STATUS); [ $$(grep -c "exit 0$$" $(STATUS)) -eq 4 ]
 
-# the release bars of the sign-off command on the same build, with nothing open
+# the release bars of the sign-off command on both releases' builds, with nothing open
 .PHONY: release test-mode-mutants
 release:
 	$(MAKE) backend
-	$(MAKE) $(VIEWS)
-	signoff run $(SIGNOFF_CONFIG) -j 4 --release --out build/signoff/release
+	$(MAKE) -j 3 $(VIEWS)
+	$(MAKE) eco
+	$(MAKE) -j 3 eco-views
+	@rm -f build/release_status.txt
+	@{ signoff run $(SIGNOFF_CONFIG) -j 4 --release --out build/signoff/release > build/release_1_0.log 2>&1; \
+	  echo "release 1.0: exit $$?" >> build/release_status.txt; } & \
+	{ signoff run $(ECO_SIGNOFF_CONFIG) -j 4 --release --out build/signoff/eco_release > build/release_1_1.log 2>&1; \
+	  echo "release 1.1: exit $$?" >> build/release_status.txt; } & wait
+	@tail -n 4 build/release_1_0.log build/release_1_1.log
+	@cat build/release_status.txt; [ $$(grep -c "exit 0$$" build/release_status.txt) -eq 2 ]
 
 # the test-mode simulation on the two mutant check survivors that only the test-mode rules can show
 test-mode-mutants: build/mutant_proof/signoff/mutants/mutants.csv
@@ -231,6 +253,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb tests models tools/test_modes tools/xcheck
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 ECO_SIGNOFF_CONFIG := signoff/weft_tc_eco.toml
+ECO_SIGNOFF_OUT ?= build/signoff/weft_tc_eco
 
 .PHONY: eco-source eco-synth eco-unit-tests eco-unit-tests-frozen eco-xcheck signoff-ci-eco
 
@@ -269,7 +292,6 @@ ECO_LAYOUT = FLOW_DIR=$(ECO_FLOW) $(LAYOUT)
 # differences that simulation from random states may not reach: a new address decoded, and the ID
 # constant, read only at address 0. the equivalence checks of the result decide
 ECO_CHANGED := u_lregs.u_target.acknowledge_* u_sched?.nokey_drop u_apb.apb_prdata[[][01][]]
-ECO_FILES := final.odb final.def final.v final.spef final.gds
 
 # the rules below are left out of the makes that the ECO runs on its own folder
 ifneq ($(FLOW_DIR),$(ECO_FLOW))
@@ -307,7 +329,10 @@ $(ECO_RESULTS)/12_eco_route.odb: $(ECO_RESULTS)/11_eco_repair.odb flow/eco_route
 	$(call run_stage,eco_route,FLOW_DIR=$(ECO_FLOW) $(ROUTE_LAYOUT) flow/eco_route.tcl,$(ECO_FLOW)/logs)
 
 $(ECO_RESULTS)/13_eco_timing.odb: $(ECO_RESULTS)/12_eco_route.odb flow/eco_timing.tcl flow/eco_common.tcl
-	$(call run_stage,eco_timing,FLOW_DIR=$(ECO_FLOW) $(ROUTE_LAYOUT) flow/eco_timing.tcl,$(ECO_FLOW)/logs)
+	$(call run_stage,eco_timing_slow,CORNER=slow ECO_FROM=12_eco_route ECO_TO=13_eco_setup FLOW_DIR=$(ECO_FLOW) \
+	  $(ROUTE_LAYOUT) flow/eco_timing.tcl,$(ECO_FLOW)/logs)
+	$(call run_stage,eco_timing_fast,CORNER=fast ECO_FROM=13_eco_setup ECO_TO=13_eco_timing FLOW_DIR=$(ECO_FLOW) \
+	  $(ROUTE_LAYOUT) flow/eco_timing.tcl,$(ECO_FLOW)/logs)
 
 $(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/13_eco_timing.odb flow/eco_finish.tcl
 	$(call run_stage,eco_finish,$(ECO_LAYOUT) flow/eco_finish.tcl,$(ECO_FLOW)/logs)
@@ -358,18 +383,18 @@ eco-unit-tests-frozen: $(ECO_SOURCE)/.patched
 eco-xcheck: $(ECO_SOURCE)/.patched
 	SOURCE_ROOT=$(ECO_SOURCE) BUILD_ROOT=$(ECO_UNIT) $(ECO_SOURCE)/tools/xcheck/run.sh
 
-# the own checks on the ECO's layout: the release's targets in a make of the ECO's folder, which may read
-# the ECO's layout and netlist but never rebuild them
+# the own checks on the ECO's layout: the release's targets in a make of the ECO's folder. the stage
+# before the release's finishing and its script count as old there, so that this make rebuilds what
+# depends on the ECO's layout but never the layout itself
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_COMMITTED_VIEWS := $(addprefix $(TOP),.lef $(foreach corner,ss tt ff,_$(corner).lib _shift_$(corner).lib _capture_$(corner).lib))
 ECO_CHECK_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) LIB_DIR=$(LIB_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
   VIEWS_DIR=$(ECO_VIEWS_DIR) COMPARE_DIR=$(ECO_DIR)/compare_model SCAN_CHAINS=$(ECO_REPORTS)/scan_check.txt \
-  COMMITTED_VIEWS="$(ECO_COMMITTED_VIEWS)" COMMITTED_VIEWS_DIR=views/release_1_1 \
-  $(addprefix -o ,$(addprefix $(ECO_RESULTS)/,$(ECO_FILES)) $(ECO_NETLIST))
+  COMMITTED_VIEWS="$(ECO_COMMITTED_VIEWS)" COMMITTED_VIEWS_DIR=views/release_1_1 FLOORPLAN_ARGS="--chain-spread 10" \
+  -o $(ECO_RESULTS)/8_route.odb -o flow/finish.tcl
 ECO_OWN_CHECKS := check-final-floorplan check-vt check-scan scan-shift pulse-count pulse-count-sdf clock-report gating \
   gating-routed check-feed-points check-taps check-route final-timing views
 ECO_SOURCE_CHECKS := eco-xcheck eco-unit-tests eco-unit-tests-frozen
-ECO_SIGNOFF_OUT ?= build/signoff/weft_tc_eco
 
 .PHONY: eco-own-checks eco-views eco-update-views eco-signoff eco-release
 
@@ -394,7 +419,7 @@ eco-own-checks: eco
 
 # the ECO's sign-off configuration on its layout and views
 eco-signoff: eco eco-views
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)
 
 eco-release: eco eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 --release --out build/signoff/eco_release

@@ -53,3 +53,21 @@ proc pin_lists {} {
   }
   return $lists
 }
+
+# repair may size and buffer only what the ECO brought in: every cell of release 1.0 is held, or the
+# repair sizes the whole block anew (8,800 cells in a first trial)
+proc hold_release_cells {} {
+  set masters [start_masters]
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $masters [$inst getName]]} {
+      lappend held [$inst getName]
+    }
+  }
+  set ::held_cells [get_cells $held]
+  set_dont_touch $::held_cells
+}
+
+proc free_release_cells {} {
+  unset_dont_touch $::held_cells
+}

@@ -124,7 +124,7 @@ proc chain_successor {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI" || ([string match scan_lockup_* [$inst getName]] && $pin eq "D")} {
         lappend found [list pin $iterm]
-      } elseif {[string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         lappend queue [[$inst findITerm Y] getNet]
       }
     }
@@ -145,6 +145,44 @@ proc chain_successor {net} {
   return NULL
 }
 
+# the chains as they stand, traced from the scan inputs
+proc element_output {inst} {
+  foreach pin {QN Q} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+set chain_of {}
+set chain_length {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] all chain]} {
+    continue
+  }
+  set length 0
+  set net [$bterm getNet]
+  for {set step 0} {$step < 100000} {incr step} {
+    set successor [chain_successor $net]
+    if {$successor eq "NULL" || [[$successor getMTerm] getName] ni {SI D}} {
+      break
+    }
+    set inst [$successor getInst]
+    if {[[$successor getMTerm] getName] eq "SI"} {
+      incr length
+    }
+    dict set chain_of [$inst getName] $chain
+    set net [element_output $inst]
+  }
+  dict set chain_length $chain $length
+}
+puts "chains before the ECO: [join [lmap {chain length} [lsort -integer -stride 2 -index 0 $chain_length] {set length}] { }]"
+
+# each new flop goes after a flop on its clock in the shortest chain that has one within reach, so
+# that the chains stay even, or else after the nearest flop on its clock
+set reach [expr {round(25.0 * $dbu)}]
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] ne "NULL" && ![dict exists $is_new [$inst getName]]} {
@@ -156,36 +194,61 @@ foreach flop [lsort -index 0 [lmap item $eco_flops {list [[lindex $item 0] getNa
   lassign $flop name clock_nets
   set inst [$block findInst $name]
   lassign [centre $inst] x y
-  set best NULL
-  set best_distance 0
+  set nearest {}
   foreach other $scan_flops {
     set clock [[$other findITerm CLK] getNet]
-    if {$clock eq "NULL" || [$clock getName] ni $clock_nets} {
+    if {$clock eq "NULL" || [$clock getName] ni $clock_nets || ![dict exists $chain_of [$other getName]]} {
       continue
     }
     lassign [centre $other] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set successor [chain_successor [[$other findITerm QN] getNet]]
-      if {$successor eq "NULL"} {
-        continue
+    set chain [dict get $chain_of [$other getName]]
+    if {![dict exists $nearest $chain] || $distance < [lindex [dict get $nearest $chain] 1]} {
+      dict set nearest $chain [list $other $distance]
+    }
+  }
+  if {[dict size $nearest] == 0} {
+    fail "no flop on the clock of $name to follow in a chain"
+  }
+  set ranked {}
+  dict for {chain entry} $nearest {
+    lassign $entry other distance
+    set far [expr {$distance > $reach}]
+    lappend ranked [list $far [expr {$far ? 0 : [dict get $chain_length $chain]}] $distance $chain $other]
+  }
+  set best NULL
+  set ranked [lsort -command {apply {{a b} {
+    foreach index {0 1 2} {
+      set order [expr {[lindex $a $index] - [lindex $b $index]}]
+      if {$order != 0} {
+        return [expr {$order < 0 ? -1 : 1}]
       }
+    }
+    return 0
+  }}} $ranked]
+  foreach entry $ranked {
+    lassign $entry far length distance chain other
+    set successor [chain_successor [[$other findITerm QN] getNet]]
+    if {$successor ne "NULL"} {
       set best $other
       set best_distance $distance
       set best_successor $successor
+      break
     }
   }
   if {$best eq "NULL"} {
-    fail "no flop on the clock of $name to follow in a chain"
+    fail "no flop on the clock of $name has a scan successor"
   }
   [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
   [$inst findITerm SI] connect [[$best findITerm QN] getNet]
+  dict set chain_of $name $chain
+  dict incr chain_length $chain
+  lappend stitched "$name after [$best getName] in chain $chain ([format %.1f [expr {double($best_distance) / $dbu}]] um) on [[[$best findITerm CLK] getNet] getName]"
+  lappend scan_flops $inst
   set old_net [$best_successor getNet]
   $best_successor disconnect
   $best_successor connect [[$inst findITerm QN] getNet]
-  lappend stitched "$name after [$best getName] ([format %.1f [expr {double($best_distance) / $dbu}]] um) on [[[$best findITerm CLK] getNet] getName]"
-  lappend scan_flops $inst
   # hold buffers of the old hop that now drive nothing
   while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
     set driver [driver_of $old_net]
@@ -221,6 +284,7 @@ connect_supplies
 check_placement -verbose
 
 set file [open $reports/eco_edit.txt w]
+puts $file "chains after the ECO: [join [lmap {chain length} [lsort -integer -stride 2 -index 0 $chain_length] {set length}] { }]"
 puts $file "gates added [llength $eco_cells], flops added [llength $eco_flops], cells removed [llength $eco_removed], nets emptied $emptied"
 foreach line $stitched {
   puts $file "stitched $line"
@@ -229,6 +293,7 @@ foreach name $eco_removed {
   puts $file "removed $name"
 }
 close $file
+puts "chains after the ECO: [join [lmap {chain length} [lsort -integer -stride 2 -index 0 $chain_length] {set length}] { }]"
 puts "stitched [llength $stitched] flops; removed [llength $eco_removed] cells; $emptied nets emptied"
 
 write_db $results/10_eco_edit.odb

@@ -17,17 +17,18 @@ set overflow [route_globally]
 estimate_parasitics -global_routing
 lassign [worst_slacks] setup_before hold_before
 
-# setup and hold in func, hold in shift, with the margins of release 1.0. the repair changes only
-# the cells of failing paths and moves no cell, since by default it sizes the whole block anew
+# setup and hold in func, hold in shift, with the margins of release 1.0, on the new cells alone
+hold_release_cells
 if {$mode eq "func"} {
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -few_cells -skip_cell_moves
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
   repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 } else {
   set outside [at_mean_arrival sclk]
   set_input_delay {*}$outside -min -15 [get_ports {scan_in[*]}]
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -skip_cell_moves
 }
+free_release_cells
 legalise_changed
 check_placement -verbose
 set overflow [route_globally]

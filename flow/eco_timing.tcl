@@ -1,7 +1,11 @@
 source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
-load_corners 12_eco_route
+set corner $::env(CORNER)
+set check [dict get {slow setup fast hold} $corner]
+read_db $results/$::env(ECO_FROM).odb
+foreach lib $::env([dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]) {
+  read_liberty $lib
+}
 
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -11,42 +15,63 @@ read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use [concat $layout_dont_use *_ASAP7_75t_SL]
 
-# the last misses, timed on the extracted wires. with both corners loaded this session reads setup
-# about 10 ps better than a session of the slow corner alone, hence the setup margin. paths of
-# release 1.0 meet setup by 25 ps and hold by 13 ps there, so these margins leave them as they are
-set eco_setup_margin 20
-set eco_hold_margin 5
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-lassign [worst_slacks] setup_before hold_before
-set cells_before [llength [[ord::get_db_block] getInsts]]
-
-global_route -start_incremental -allow_congestion
-repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_cell_moves
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
-legalise_changed
-check_placement -verbose
-global_route -end_incremental
-file delete $reports/eco_drc_timing.rpt
-detailed_route -output_drc $reports/eco_drc_timing.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set antennas [check_antennas -report_file $reports/eco_antenna_timing.rpt]
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-lassign [worst_slacks] setup_after hold_after
-set markers 0
-if {[file exists $reports/eco_drc_timing.rpt]} {
-  set file [open $reports/eco_drc_timing.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
+# the last misses, on extracted wires and with one corner loaded, setup at SS and hold at FF, as the
+# sign-off command times them. the global routes guessed up to 90 ps too well for the new cones
+set margin [dict get {setup 10 hold 5} $check]
+# the timer reads the extracted wires from a written SPEF, as the final reports do; read straight from
+# the extraction they gave 100 ps more setup slack on the new cones
+proc extract {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::results/eco_timing.spef
+  read_spef $::results/eco_timing.spef
 }
-set line [format "extracted, func, both corners in one session: setup wns %s to %s ps, hold wns %s to %s ps; %d cells added; %d violations, %d antenna violations" \
-  $setup_before $setup_after $hold_before $hold_after \
+
+proc worst {check} {
+  with_output_to_variable text {report_worst_slack -[dict get {setup max hold min} $check] -digits 1}
+  return [lindex $text end]
+}
+
+set cells_before [llength [[ord::get_db_block] getInsts]]
+extract
+set before [worst $check]
+set rounds 0
+set markers 0
+set antennas 0
+while {[worst $check] < $margin && $rounds < 3} {
+  incr rounds
+  global_route -start_incremental -allow_congestion
+  hold_release_cells
+  if {$check eq "setup"} {
+    repair_design
+    repair_timing -setup -setup_margin $margin -skip_cell_moves
+  } else {
+    repair_timing -hold -hold_margin $margin -skip_cell_moves
+  }
+  free_release_cells
+  legalise_changed
+  check_placement -verbose
+  global_route -end_incremental
+  file delete $reports/eco_drc_timing.rpt
+  detailed_route -output_drc $reports/eco_drc_timing.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  set antennas [check_antennas -report_file $reports/eco_antenna_timing_$corner.rpt]
+  set markers 0
+  if {[file exists $reports/eco_drc_timing.rpt]} {
+    set file [open $reports/eco_drc_timing.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  extract
+}
+
+set line [format "extracted, func, %s at %s: worst %s ps before, %s ps after %d rounds; %d cells added; %d violations, %d antenna violations" \
+  $check [string toupper [dict get {slow ss fast ff} $corner]] $before [worst $check] $rounds \
   [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] $markers $antennas]
 puts $line
-set file [open $reports/eco_timing.txt w]
+set file [open $reports/eco_timing_$corner.txt w]
 puts $file $line
 close $file
 if {$markers > 0 || $antennas > 0} {
   puts "error: the routes of the timing repair are not clean"
   exit 1
 }
-write_db $results/13_eco_timing.odb
+write_db $results/$::env(ECO_TO).odb

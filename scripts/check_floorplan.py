@@ -156,7 +156,7 @@ def macro_box(component, sizes):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def check(design, settings, sizes, netlist_counts, checker, routed=False):
+def check(design, settings, sizes, netlist_counts, checker, routed=False, chain_spread=None):
     die = design["die"]
     die_width = die[2] - die[0]
     die_height = die[3] - die[1]
@@ -331,9 +331,17 @@ def check(design, settings, sizes, netlist_counts, checker, routed=False):
     if not lengths:
         checker.skip("scan chains", f"not stitched yet: no scan_in port reaches any of the {len(scan_flops)} scan flops")
     else:
-        balanced = max(lengths) - min(lengths) <= 1
+        # the stitching deals the flops out evenly; an ECO that adds flops is held to the specification's
+        # bound of 10% about the mean
+        mean = sum(lengths) / len(lengths)
+        if chain_spread is None:
+            balanced = max(lengths) - min(lengths) <= 1
+            bound = "within 1 flop of each other"
+        else:
+            balanced = all(abs(length - mean) <= mean * chain_spread / 100 for length in lengths)
+            bound = f"within {chain_spread:g}% of the mean {mean:.1f}"
         checker.result("scan chains", len(lengths) == SCAN_CHAINS and balanced and sum(lengths) == len(scan_flops),
-                       f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, "
+                       f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops ({bound}), "
                        f"{sum(lengths)} of {len(scan_flops)} scan flops")
 
 
@@ -347,7 +355,7 @@ def run(args):
     design = read_def(args.def_file)
     netlist_counts = read_netlist_masters(args.netlist)
     checker = Checker()
-    check(design, settings, sizes, netlist_counts, checker, args.routed)
+    check(design, settings, sizes, netlist_counts, checker, args.routed, args.chain_spread)
     print(f"floorplan: {checker.passed} passed, {checker.failed} failed")
     return 1 if checker.failed else 0
 
@@ -403,7 +411,8 @@ def self_test(args):
         else:
             broken_copy(args.def_file, broken, name, edit)
         command = [sys.executable, __file__, "--def", broken, "--netlist", args.netlist,
-                   "--settings", args.settings, "--platform", args.platform] + (["--routed"] if args.routed else [])
+                   "--settings", args.settings, "--platform", args.platform] + (["--routed"] if args.routed else []) \
+            + (["--chain-spread", str(args.chain_spread)] if args.chain_spread is not None else [])
         result = subprocess.run(command, capture_output=True, text=True)
         caught = result.returncode != 0 and symptom in result.stdout
         caught_all = caught_all and caught
@@ -423,6 +432,7 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--routed", action="store_true", help="hold the utilization within a point of the goal")
+    parser.add_argument("--chain-spread", type=float, help="percent about the mean that chains may differ by")
     args = parser.parse_args()
     for path in (args.def_file, args.netlist, args.settings):
         if not os.path.exists(path):

@@ -14,28 +14,28 @@ start = "build/flow/results/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "revision 2 is an ECO on the routed database of release 1.0, so the block's abstract, and with it the chip's floorplan, must not change"
 
-# bounds estimated from the ECO stage's own counts before the sign-off run: 688 gates and 68 flops of
-# the patch, about 200 repair buffers, 298 cells removed, about 250 cells resized and 2,200 nets routed
-# again, each with a quarter or so in hand
+# bounds set before the sign-off run from the ECO stage's own counts (1,158 cells added, of which 688
+# gates and 68 flops of the patch and 402 repair buffers, 298 removed, none resized, 35 moved by a site
+# to make room for hold buffers, 2,222 nets routed again), each with about a fifth in hand
 [[goal]]
 figure = "cells_added"
-max = 1200
+max = 1400
 
 [[goal]]
 figure = "cells_removed"
-max = 400
+max = 360
 
 [[goal]]
 figure = "cells_resized"
-max = 350
+max = 50
 
 [[goal]]
 figure = "cells_moved"
-max = 350
+max = 50
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3000
+max = 2700
 
 # hand-off views of release 1.1, copied in by make eco-update-views
 
