@@ -288,6 +288,8 @@ ECO_RESULTS := $(ECO_FLOW)/results
 ECO_REPORTS := $(ECO_FLOW)/reports
 ECO_START ?= $(RESULTS)/final.odb
 ECO_NETLIST := $(ECO_FLOW)/synth/$(TOP).v
+# the same netlist with the registers named as in the database, which the sign-off command compares with
+ECO_NAMED_NETLIST := $(ECO_FLOW)/synth/$(TOP)_named.v
 ECO_LAYOUT = FLOW_DIR=$(ECO_FLOW) $(LAYOUT)
 # differences that simulation from random states may not reach: a new address decoded, and the ID
 # constant, read only at address 0. the equivalence checks of the result decide
@@ -296,7 +298,7 @@ ECO_CHANGED := u_lregs.u_target.acknowledge_* u_sched?.nokey_drop u_apb.apb_prda
 # the rules below are left out of the makes that the ECO runs on its own folder
 ifneq ($(FLOW_DIR),$(ECO_FLOW))
 .PHONY: eco eco-layout
-eco: eco-layout $(ECO_RESULTS)/final.gds
+eco: eco-layout $(ECO_RESULTS)/final.gds $(ECO_NAMED_NETLIST)
 
 eco-layout: $(ECO_RESULTS)/final.odb
 
@@ -316,7 +318,9 @@ $(ECO_RESULTS)/eco_patch.tcl: $(ECO_RESULTS)/9_eco_start.odb $(ECO_NETLIST) scri
 	$(call run_stage,eco_patch,python3 scripts/eco_patch.py --dump $(ECO_RESULTS)/eco_start_netlist.txt \
 	  --new $(ECO_NETLIST) $(addprefix --lib ,$(SLOW_LIB_FILES)) --hold scan_en=0 --hold test_mode=0 \
 	  --ignore-output 'scan_out\[\d+\]' $(addprefix --changed ,$(ECO_CHANGED)) \
-	  --tcl $@ --report $(ECO_REPORTS)/eco_patch.txt,$(ECO_FLOW)/logs)
+	  --named $(ECO_NAMED_NETLIST) --tcl $@ --report $(ECO_REPORTS)/eco_patch.txt,$(ECO_FLOW)/logs)
+
+$(ECO_NAMED_NETLIST): $(ECO_RESULTS)/eco_patch.tcl
 
 $(ECO_RESULTS)/10_eco_edit.odb: $(ECO_RESULTS)/eco_patch.tcl flow/eco_edit.tcl
 	$(call run_stage,eco_edit,$(ECO_LAYOUT) flow/eco_edit.tcl,$(ECO_FLOW)/logs)

@@ -272,6 +272,54 @@ foreach flop [lsort -index 0 [lmap item $eco_flops {list [[lindex $item 0] getNa
   }
 }
 
+# where many new flops joined one leaf of the tree, they get a leaf of their own: a copy of that leaf's
+# buffer on the same branch, placed among them, so that the old leaf keeps its load and sink slew
+set leaf_limit 8
+set groups {}
+foreach item $eco_flops {
+  set inst [lindex $item 0]
+  dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set leaves {}
+dict for {leaf_name members} $groups {
+  if {[llength $members] < $leaf_limit} {
+    continue
+  }
+  set leaf [$block findNet $leaf_name]
+  set leaf_driver [[driver_of $leaf] getInst]
+  set branch NULL
+  foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set branch [$iterm getNet]
+    }
+  }
+  set index [llength $leaves]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] eco_clkbuf_$index]
+  set net [odb::dbNet_create $block eco_clknet_$index]
+  $net setSigType CLOCK
+  if {[$leaf getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule [$leaf getNonDefaultRule]
+  }
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    [$member findITerm CLK] disconnect
+    [$member findITerm CLK] connect $net
+    lassign [centre $member] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  $buffer setPlacementStatus PLACED
+  dict set is_new [$buffer getName] 1
+  lappend leaves "eco_clkbuf_$index ([[$leaf_driver getMaster] getName]) drives [llength $members] new flops, beside $leaf_name"
+}
+if {[llength $leaves] > 0} {
+  legalise
+}
+
 # nets that the patch left without pins
 set emptied 0
 foreach net [$block getNets] {
@@ -288,6 +336,9 @@ puts $file "chains after the ECO: [join [lmap {chain length} [lsort -integer -st
 puts $file "gates added [llength $eco_cells], flops added [llength $eco_flops], cells removed [llength $eco_removed], nets emptied $emptied"
 foreach line $stitched {
   puts $file "stitched $line"
+}
+foreach line $leaves {
+  puts $file "clock leaf $line"
 }
 foreach name $eco_removed {
   puts $file "removed $name"

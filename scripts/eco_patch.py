@@ -281,6 +281,7 @@ def main():
     parser.add_argument("--changed", action="append", default=[],
                         help="registers known to change (pattern), whose difference may be too rare to simulate")
     parser.add_argument("--ignore-output", action="append", default=[], help="output ports left out (pattern)")
+    parser.add_argument("--named", required=True, help="the new netlist with its registers named as in the database")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -546,6 +547,19 @@ def main():
                 loads[source].discard((name, pin))
                 queue.append(source)
 
+    # synthesis of the changed rtl gave some registers another suffix ($_SDFFE_PP0P_ for $_DFFE_PP_), and the
+    # equivalence check pairs registers by their full names, so the new netlist takes the database's names
+    renamed = 0
+    text = open(args.new).read()
+    for key, name in new_registers.items():
+        if key in old_registers and plain(old_registers[key]) != name:
+            pattern = "\\" + name + " "
+            if text.count(pattern) != 1:
+                fail(f"register {name} is not named once in {args.new}")
+            text = text.replace(pattern, "\\" + plain(old_registers[key]) + " ")
+            renamed += 1
+    open(args.named, "w").write(text)
+
     write_tcl(args.tcl, old, copies, new_nets, new_flops, endpoints, changed_outputs, old_port_net, mapped,
               old_registers, removed)
     with open(args.report, "w") as report:
@@ -557,6 +571,7 @@ def main():
         for key in added_registers:
             report.write(f"  added {key}\n")
         report.write(f"outputs changed: {len(changed_outputs)} {' '.join(changed_outputs)}\n")
+        report.write(f"registers of the new netlist renamed to their database names: {renamed}\n")
         report.write(f"gates copied: {len(copies)}\n")
         report.write(f"nets taken from the database: {reused}\n")
         report.write(f"gates removed: {len(removed)}\n")
