@@ -97,3 +97,39 @@ The plan was reviewed by reading, before any design work, by passes that were gi
      - high
      - A commit closes the page until the swap. Later writes and commits are ignored and counted, and ``bwm_open`` shows when the page is open.
      - ``test=control``
+
+Revision 2
+----------
+
+The first change after release 1.0, revision 2 with its key-drop counters, was reviewed in one pass by reading its section of the plan against the requirements and the released project. The budgets were recomputed and none failed: at most about 114 um2 is added, so the routed utilization stays under 57% on the same die, and the longest chain with every new flop on it would be 872 flops against the 888 that 10% about the mean allows. The four findings were each fixed in the plan before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Shift hold repair adds about 0.14 buffers per chain hop, so the new flops bring hold buffers at FF, more with the new functional paths. Repaired after the reroute and the fill, they find no site and stay unrouted, so the routing check fails, or shift hold fails without them.
+     - medium
+     - The ECO's order is fill removed, place, stitch, join the tree, repair setup and hold in func and shift at SS and FF, reroute, repair antennas, and fill last.
+     - the ECO's stages and their before-and-after table in run 12, and the ECO's sign-off run (routing, hold at FF in shift)
+   * - E2
+     - With the release's design description and synthesis netlist, the ECO's sign-off configuration compares the ECO netlist with release 1.0's RTL and runs the old bench, so the RTL and equivalence checks fail on the new counters and the scheduler's drop event, and mutants and coverage judge the old RTL.
+     - medium
+     - The ECO has its own design description, which names the patched copy's RTL and testbench, ``files.synth`` set to the patched RTL's netlist, and its figures recorded under its own name (``weft_tc_eco``).
+     - the ECO's sign-off run in run 12, whose RTL, equivalence, bench, mutant and coverage checks read the patched copy
+   * - E3
+     - The unit tests read the frozen ``rtl/`` and the test-mode simulation reads ``design.json``, so run for the ECO they retest release 1.0. On the patched RTL the lane test expects 25 drop pulses where 15 now come, and five benches expect ID 0x57540001.
+     - medium
+     - Every runner takes its sources from ``SOURCE_ROOT``, and the test patch changes the expectations.
+     - ``make eco-unit-tests`` (in CI) on the patched copy, and ``make eco-unit-tests-frozen``, in which release 1.0's expectations must fail there (lane, top and test-mode runners)
+   * - E4
+     - ``ID`` is a constant of ``apb_regs``, read in the PCLK domain. An ECO that takes in only the cones of the scheduler and the LCLK register file leaves ``ID`` at 0x57540001, so software cannot tell the revisions apart.
+     - low
+     - The ``ID`` read path (``apb_prdata[1:0]``) is among the changed registers that the ECO takes in, named in the ECO's settings because a read of address 0 is too rare for the random simulation to see.
+     - the equivalence check of the ECO's sign-off run against the patched RTL, and the ``ID`` reads of ``test=lrst,key_drop`` and of the patched unit tests
+

@@ -254,6 +254,29 @@ The table is the chain report of run 09, which the stitching stage writes to ``b
      - ``u_aligner0.blocks\[2\]\[87\]$_DFFE_PP_``
      - ``u_engine.g_unit\[1\].u_round_unit.key\[52\]$_DFF_P_``
 
+Chains of release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO of release 1.1 (run 12) adds 68 LCLK flops, the 64 bits of ``KEY3_DROP0`` and ``KEY3_DROP1``, the two scheduler flags ``key3_drop`` and the two event flops before the counters. Each is swapped for its scan twin when it is created, joined to the clock and scan-enable nets of a flop on the same clock, and put into a chain right after that flop. Of the chains that have such a flop within 25 um, the shortest is taken, so that the new flops are shared out. Four chains had one within reach and took 17 flops each. The other chains, their lock-up latches and their order are those of run 09. The report is that of the chain check (``build/eco/flow/reports/scan_check.txt``), and the ECO keeps to the specification's bound of 10% about the mean (808.1 flops, so 728 to 888), not to the spread of one flop that the first stitching gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Change from run 09
+   * - 0, 5, 6, 7
+     - 821
+     - 17 new LCLK flops each, after the flops of ``u_lregs`` nearest to them
+   * - 2, 3, 12
+     - 803
+     - none
+   * - 1, 4, 8, 9, 10, 11, 13, 14, 15
+     - 804
+     - none
+
+Chains 0, 5, 6 and 7 now have an odd length, so they invert a bit on its way through (see Chain polarity), as chains 2, 3 and 12 already did. The scan-shift simulation and the routed pulse count passed on the ECO's netlist with these lengths.
+
 Lock-up latches
 ~~~~~~~~~~~~~~~
 
