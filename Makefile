@@ -286,14 +286,24 @@ signoff-ci-eco: $(ECO_SOURCE)/.patched
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_RESULTS := $(ECO_FLOW)/results
 ECO_REPORTS := $(ECO_FLOW)/reports
-ECO_START ?= $(RESULTS)/final.odb
 ECO_NETLIST := $(ECO_FLOW)/synth/$(TOP).v
 # the same netlist with the registers named as in the database, which the sign-off command compares with
 ECO_NAMED_NETLIST := $(ECO_FLOW)/synth/$(TOP)_named.v
 ECO_LAYOUT = FLOW_DIR=$(ECO_FLOW) $(LAYOUT)
-# differences that simulation from random states may not reach: a new address decoded, and the ID
-# constant, read only at address 0. the equivalence checks of the result decide
-ECO_CHANGED := u_lregs.u_target.acknowledge_* u_sched?.nokey_drop u_apb.apb_prdata[[][01][]]
+ECO_START ?= $(RESULTS)/final.odb
+# registers whose cones are copied although simulation sees no change: a new address decoded and the ID
+# constant, read only at address 0, are too rare for random states. ready_hec_high[0] of each packer
+# is unchanged, but its cone in release 1.0 and in the new netlist are built so differently that the
+# equivalence check left them undecided even at four times its time-outs, so the new netlist's cone
+# is taken in whole: spliced with release 1.0's XOR chains it was 17 gates deep and missed by 8 ps
+ECO_WHOLE := u_packer?.ready_hec_high[[]0[]]
+ECO_CHANGED := u_lregs.u_target.acknowledge_* u_sched?.nokey_drop u_apb.apb_prdata[[][01][]] $(ECO_WHOLE)
+# the patch's settings, kept in a file that changes only with them
+ECO_CONFIG := $(ECO_FLOW)/eco_config.txt
+ECO_CONFIG_TEXT := ECO_CHANGED=$(ECO_CHANGED) ECO_WHOLE=$(ECO_WHOLE) ECO_START=$(ECO_START)
+ifneq ($(FLOW_DIR),$(ECO_FLOW))
+$(shell mkdir -p $(ECO_FLOW) && echo '$(ECO_CONFIG_TEXT)' | cmp -s - $(ECO_CONFIG) || echo '$(ECO_CONFIG_TEXT)' > $(ECO_CONFIG))
+endif
 
 # the rules below are left out of the makes that the ECO runs on its own folder
 ifneq ($(FLOW_DIR),$(ECO_FLOW))
@@ -314,10 +324,10 @@ $(ECO_RESULTS)/9_eco_start.odb: $(ECO_START) flow/eco_start.tcl flow/eco_common.
 	@mkdir -p $(ECO_RESULTS)
 	$(call run_stage,eco_start,ECO_START=$(ECO_START) $(ECO_LAYOUT) flow/eco_start.tcl,$(ECO_FLOW)/logs)
 
-$(ECO_RESULTS)/eco_patch.tcl: $(ECO_RESULTS)/9_eco_start.odb $(ECO_NETLIST) scripts/eco_patch.py
+$(ECO_RESULTS)/eco_patch.tcl: $(ECO_RESULTS)/9_eco_start.odb $(ECO_NETLIST) scripts/eco_patch.py $(ECO_CONFIG)
 	$(call run_stage,eco_patch,python3 scripts/eco_patch.py --dump $(ECO_RESULTS)/eco_start_netlist.txt \
 	  --new $(ECO_NETLIST) $(addprefix --lib ,$(SLOW_LIB_FILES)) --hold scan_en=0 --hold test_mode=0 \
-	  --ignore-output 'scan_out\[\d+\]' $(addprefix --changed ,$(ECO_CHANGED)) \
+	  --ignore-output 'scan_out\[\d+\]' $(addprefix --changed ,$(ECO_CHANGED)) $(addprefix --whole ,$(ECO_WHOLE)) \
 	  --named $(ECO_NAMED_NETLIST) --tcl $@ --report $(ECO_REPORTS)/eco_patch.txt,$(ECO_FLOW)/logs)
 
 $(ECO_NAMED_NETLIST): $(ECO_RESULTS)/eco_patch.tcl

@@ -17,11 +17,15 @@ set overflow [route_globally]
 estimate_parasitics -global_routing
 lassign [worst_slacks] setup_before hold_before
 
-# setup and hold in func, hold in shift, with the margins of release 1.0, on the new cells alone
+# setup and hold in func, hold in shift, on the new cells alone. hold keeps the margin of release 1.0,
+# and setup aims at 20 ps, since the new cones, placed where the locked layout left room, lost up to
+# 45 ps between these global routes and the extracted wires. only new cells can change, so the larger
+# margin leaves release 1.0's paths as they are. of 5, 10, 15, 20 and 30 ps tried, 20 ended best
+set eco_setup_margin 20
 hold_release_cells
 if {$mode eq "func"} {
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
   repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 } else {
   set outside [at_mean_arrival sclk]

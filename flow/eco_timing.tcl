@@ -17,7 +17,7 @@ set_dont_use [concat $layout_dont_use *_ASAP7_75t_SL]
 
 # the last misses, on extracted wires and with one corner loaded, setup at SS and hold at FF, as the
 # sign-off command times them. the global routes guessed up to 90 ps too well for the new cones
-set margin [dict get {setup 10 hold 5} $check]
+set margin [dict get {setup 20 hold 5} $check]
 # the timer reads the extracted wires from a written SPEF, as the final reports do; read straight from
 # the extraction they gave 100 ps more setup slack on the new cones
 proc extract {} {
@@ -63,8 +63,30 @@ while {[worst $check] < $margin && $rounds < 3} {
   extract
 }
 
-set line [format "extracted, func, %s at %s: worst %s ps before, %s ps after %d rounds; %d cells added; %d violations, %d antenna violations" \
-  $check [string toupper [dict get {slow ss fast ff} $corner]] $before [worst $check] $rounds \
+# a miss that the new cells alone cannot mend goes to the cells of the failing paths, release 1.0's too
+set touched_rounds 0
+while {$check eq "setup" && [worst $check] < 0 && $touched_rounds < 2} {
+  incr touched_rounds
+  incr rounds
+  global_route -start_incremental -allow_congestion
+  repair_timing -setup -setup_margin $margin -few_cells -skip_cell_moves
+  legalise_changed
+  check_placement -verbose
+  global_route -end_incremental
+  file delete $reports/eco_drc_timing.rpt
+  detailed_route -output_drc $reports/eco_drc_timing.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  set antennas [check_antennas -report_file $reports/eco_antenna_timing_$corner.rpt]
+  set markers 0
+  if {[file exists $reports/eco_drc_timing.rpt]} {
+    set file [open $reports/eco_drc_timing.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  extract
+}
+
+set line [format "extracted, func, %s at %s: worst %s ps before, %s ps after %d rounds (%d on failing paths' own cells); %d cells added; %d violations, %d antenna violations" \
+  $check [string toupper [dict get {slow ss fast ff} $corner]] $before [worst $check] $rounds $touched_rounds \
   [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] $markers $antennas]
 puts $line
 set file [open $reports/eco_timing_$corner.txt w]

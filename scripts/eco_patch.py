@@ -280,6 +280,8 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in both netlists")
     parser.add_argument("--changed", action="append", default=[],
                         help="registers known to change (pattern), whose difference may be too rare to simulate")
+    parser.add_argument("--whole", action="append", default=[],
+                        help="changed registers whose cones are copied whole, without nets from the database (pattern)")
     parser.add_argument("--ignore-output", action="append", default=[], help="output ports left out (pattern)")
     parser.add_argument("--named", required=True, help="the new netlist with its registers named as in the database")
     parser.add_argument("--tcl", required=True)
@@ -437,7 +439,7 @@ def main():
             stack.pop()
         return cleanliness[start]
 
-    def map_net(start):
+    def map_net(start, reuse=True):
         nonlocal reused
         stack = [start]
         while stack:
@@ -467,7 +469,7 @@ def main():
                     fail(f"net {net} of the new netlist cannot be mapped")
                 stack.pop()
                 continue
-            if clean(net):
+            if reuse and clean(net):
                 mapped[net] = usable[new_signature[net]][1]
                 reused += 1
                 stack.pop()
@@ -496,9 +498,11 @@ def main():
             stack.pop()
 
     endpoints = []
+    # a cone copied whole keeps the new netlist's structure, where taking nets from the database would
+    # splice its own chains into it and make the cone deeper than either
     for key in changed + added_registers:
         data = new.pins[new_registers[key]]["D"]
-        map_net(data)
+        map_net(data, not any(fnmatch.fnmatchcase(key, pattern) for pattern in args.whole))
         endpoints.append((key, mapped[data]))
     for port in changed_outputs:
         map_net(port)

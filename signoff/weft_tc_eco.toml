@@ -16,18 +16,19 @@ start = "build/flow/results/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "revision 2 is an ECO on the routed database of release 1.0, so the block's abstract, and with it the chip's floorplan, must not change"
 
-# bounds from the ECO stage's own counts, set before its sign-off runs: 1,144 cells added (688 gates
-# and 68 flops of the patch, 3 clock leaf buffers, 385 repair buffers), 298 removed, none resized,
-# 47 moved by a site to make room for hold buffers, and 2,160 nets routed again, each with some in hand.
-# the frozen check counts every net whose wires changed, the neighbours that the router moved
-# included: 2,703 in its first run against a bound of 2,700, so that bound was raised to 3,200
+# bounds from the ECO stage's own counts, set before the sign-off run: 1,486 cells added (990 gates and
+# 68 flops of the patch, 3 clock leaf buffers, the rest repair buffers), 334 removed, none resized and
+# 39 moved by a site to make room for hold buffers. a first bound of 2,700 rerouted nets, from the 2,160
+# nets that the stage routed again, was missed at 2,703 in a partial run, since the frozen check also
+# counts the neighbours that the router moved; the cones of ready_hec_high[0] taken in since then
+# add to it, so that bound is now 4,000
 [[goal]]
 figure = "cells_added"
-max = 1400
+max = 1700
 
 [[goal]]
 figure = "cells_removed"
-max = 360
+max = 400
 
 [[goal]]
 figure = "cells_resized"
@@ -39,7 +40,7 @@ max = 60
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3200
+max = 4000
 
 # hand-off views of release 1.1, copied in by make eco-update-views
 
