@@ -66,3 +66,12 @@ Every check that the project writes was run once on a deliberately bad input, in
    * - model comparison (``make compare-model``)
      - the SS model with the late ``lclk`` clock-to-output tables of ``tx0_data[0]`` scaled by 1.05, run in every ``make views``; also a truncated model and a missing input
      - ``DIFF  tx0_data[0] late lclk: netlist 514.41 ps, model 540.49 ps, +26.09 ps``; the truncated model and the missing input each failed the session
+   * - release 1.0's expectations on the patched copy (``make eco-unit-tests-frozen``)
+     - run on a copy of release 1.0's own sources in place of the patched copy, so that the runners whose expectations the test patch changes pass
+     - ``release 1.0's expectations do not fail as they should: tests/top/run.sh``, exit 2
+   * - floorplan check of the ECO's layout (``--chain-spread 10``)
+     - the self-test's stitched chain of one flop, held to 10% about the mean in place of one flop's spread
+     - ``FAIL  scan chains``, the self-test copy failing as it must in the ECO's own checks
+   * - model comparison in shift and capture (``make compare-model``)
+     - the late ``sclk`` clock-to-output tables of ``scan_out[0]`` (shift) and of ``apb_prdata[0]`` (capture) scaled by 1.05 in a copy of the SS model
+     - ``DIFF scan_out[0] late sclk: netlist 741.19 ps, model 779.42 ps, +38.23 ps`` and ``DIFF apb_prdata[0] late sclk: netlist 471.81 ps, model 495.03 ps, +23.22 ps``
