@@ -304,7 +304,13 @@ def check(design, settings, sizes, netlist_counts, checker, routed=False, chain_
             loads.setdefault(net, []).append((inst, pin))
     net_of = {(inst, pin): net for net, pins in design["nets"].items() for inst, pin in pins}
 
-    def next_flop(net, current=None, depth=0):
+    # each net is searched once, since a search that came back to a net it had seen grew exponentially
+    # on the ECO's layout
+    def next_flop(net, current=None, depth=0, seen=None):
+        seen = set() if seen is None else seen
+        if net in seen:
+            return None
+        seen.add(net)
         for inst, pin in loads.get(net, []):
             if pin == "SI" and inst in scan_flops and inst != current:
                 return inst
@@ -312,7 +318,8 @@ def check(design, settings, sizes, netlist_counts, checker, routed=False, chain_
             master = components.get(inst, {}).get("master", "")
             if depth < 40 and master.startswith(("BUF", "INV", "HB", "DLL")):
                 # buffers, and the lock-up latches of the stitched layout
-                found = next_flop(net_of.get((inst, "Q" if master.startswith("DLL") else "Y")), current, depth + 1)
+                found = next_flop(net_of.get((inst, "Q" if master.startswith("DLL") else "Y")), current, depth + 1,
+                                  seen)
                 if found:
                     return found
         return None
