@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run of the flow with the files of the named commit. Runs 01, 02 and 07 to 11 started from a clean checkout; the records of the others say how they were built. Timing is setup at SS with 5% OCV; hold is at FF. A record beside this file gives the paths, the diagnosis and what followed for each run that decided something.
+Each row is a run of the flow with the files of the named commit. Runs 01, 02 and 07 to 12 started from a clean checkout; the records of the others say how they were built. Timing is setup at SS with 5% OCV; hold is at FF. A record beside this file gives the paths, the diagnosis and what followed for each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,17 @@ Each row is a run of the flow with the files of the named commit. Runs 01, 02 an
      - 0 router, 0 deck markers (62 of 308 windows); IR 2.01%
      - layout identical to run 08
      - ``10_release.rst``
+   * - 12
+     - 7e66f5a, clean checkout, ``make signoff`` (release 1.0 and the ECO of release 1.1)
+     - release 1.0 as in run 10, SIGNOFF PASS; the ECO to GDS and views, SIGNOFF PASS (``weft_tc_eco``), figures recorded
+     - +20.9 (ECO, sign-off, every mode)
+     - 0
+     - +10.6 (ECO)
+     - 0
+     - 0 router, 0 deck markers; IR 2.04%
+     - ECO: 1,486 cells added, 334 removed, 56.96% routed; release 1.0 identical to run 08
+     - ``12_eco.rst``
 
-The RTL is frozen at commit 36604cc, which every run from 03 on used. A later RTL change needs a reason from a report, a review or a failing test, and starts a new run.
+The RTL is frozen at commit 36604cc, which every run from 03 on used; run 12's ECO applied ``eco/rtl.patch`` to a copy of it. A later RTL change needs a reason from a report, a review or a failing test, and starts a new run.
 
 The checks of the project's own scripts on bad inputs are in ``own_checks.rst``.

@@ -13,3 +13,17 @@ weft_tc,setup_slack_ns,0.035098
 weft_tc,synth_cells,52595
 weft_tc,timed_endpoints,80525
 weft_tc,wire_length_um,447333
+weft_tc_eco,bench_lane_bytes_per_cycle,1
+weft_tc_eco,cell_area_um2,9699.51
+weft_tc_eco,core_area_um2,28240.4
+weft_tc_eco,die_area_um2,29753.5
+weft_tc_eco,excepted_endpoints,52482
+weft_tc_eco,exceptions,18
+weft_tc_eco,hold_slack_ns,0.010577
+weft_tc_eco,max_delays_ns,11.8038
+weft_tc_eco,period_ns,0.80375
+weft_tc_eco,power_mw,105.886
+weft_tc_eco,setup_slack_ns,0.020853
+weft_tc_eco,synth_cells,52005
+weft_tc_eco,timed_endpoints,80933
+weft_tc_eco,wire_length_um,455735
