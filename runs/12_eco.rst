@@ -112,16 +112,16 @@ The own checks of both layouts ran side by side after the sign-off runs. At the 
 ::
 
     release 1.0   PASS check-final-floorplan, check-vt, check-scan, scan-shift, pulse-count, pulse-count-sdf,
-                  clock-report, gating, gating-routed, check-feed-points, check-taps, check-route, views, xcheck
-                  (unit-tests still running)
+                  clock-report, gating, gating-routed, check-feed-points, check-taps, check-route, views, xcheck,
+                  unit-tests; own checks: 0 failed
     release 1.1   FAIL check-final-floorplan (stopped after six minutes, see below)
                   PASS check-vt, check-scan, scan-shift, pulse-count, pulse-count-sdf, clock-report, gating,
-                  gating-routed, check-feed-points, check-taps, check-route, final-timing
-                  (views running; eco-xcheck, eco-unit-tests, eco-unit-tests-frozen to come)
+                  gating-routed, check-feed-points, check-taps, check-route, final-timing, views, eco-xcheck
+                  (eco-unit-tests and eco-unit-tests-frozen still running)
 
 The ECO's floorplan check traced chains 1 and 5 without end: its search through buffers and inverters came back to nets it had already seen, and grew exponentially once the ECO had changed the order of some nets' pins (10 million calls in one hop). Each net is now searched once (commit b63619b). Rerun on run 12's layouts, the check passes on both (``16 chains of 803 to 821 flops (within 10% of the mean 808.1)`` and ``floorplan: 12 passed, 0 failed`` for the ECO), in 11 s, and its four planted faults still fail.
 
-The routed gating check of the ECO's layout gave 54 rows passing, least slack 62.1 ps setup and 23.4 ps hold, and its planted fault failed 20 rows. On the working build, whose ECO layout is byte-identical to run 12's (the same checksum of ``final.def``), the view check passed (78 items, every planted fault failing); the model comparison of the ECO's views was not run to its end there. The unit tests on the patched copy passed in CI on the same commit, and the four-state run and the frozen-expectation check on the patched copy passed on the same patches before run 12.
+The routed gating check of the ECO's layout gave 54 rows passing, least slack 62.1 ps setup and 23.4 ps hold, and its planted fault failed 20 rows. The unit tests on the patched copy passed in CI on the same commit, and the frozen-expectation check on the patched copy passed on the same patches before run 12; neither had ended in run 12 when this record was written.
 
 Before and after
 ----------------

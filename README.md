@@ -15,7 +15,7 @@ The routed layout of release 1.1 from run 12, with the supply grid hidden: the i
 
 Each release is named by the commit that its figures come from. Later commits change documents and run records, and one own check, whose chain trace the ECO's layout made endless (b63619b, see below). Release 1.0 stays buildable and signed off: `make signoff` rebuilds it first, unchanged, and then builds the ECO of release 1.1 from its routed database.
 
-Release 1.1 passed the sign-off command, but is not yet signed off in full, since its own checks had not all ended in one run (below). Run 12 (`runs/12_eco.rst`), `make signoff` of commit 7e66f5a from a clean checkout with an empty build folder and an empty home folder, built both releases and ended with **SIGNOFF PASS** for each: release 1.0 with 30 checks passed and the same figures as run 10, and release 1.1 (`weft_tc_eco`) with 30 checks passed, its figures recorded under its own name. Run 12's own checks were still running when these figures were written down (08:45): on release 1.0 every check that had ended passed (floorplan, SLVT share, chains, scan shift, both pulse counts, trees, gating on the synthesized and the routed design, feed points, taps, routing, views with the model comparison in all three modes, four-state reset), and the unit tests were running; on release 1.1's layout every check that had ended passed (SLVT share, chains, scan shift, both pulse counts, trees, gating on the synthesized and the routed design, feed points, taps, routing, timing reports), and the views with their model comparison, the four-state run, the unit tests on the patched copy and the check that release 1.0's expectations fail there were still to come. The ECO's floorplan check was stopped in run 12 because its chain trace never ended; the check was fixed (b63619b) and passes on run 12's layout. On the working build, whose ECO layout is byte-identical to run 12's, the view check passed with every planted fault failing; CI on 7e66f5a passed the unit tests on the patched copy. The release run of the command (`make release`, `--release` on both configurations) was not run for release 1.1.
+Release 1.1 passed the sign-off command, but is not yet signed off in full, since its own checks had not all ended in one run (below). Run 12 (`runs/12_eco.rst`), `make signoff` of commit 7e66f5a from a clean checkout with an empty build folder and an empty home folder, built both releases and ended with **SIGNOFF PASS** for each: release 1.0 with 30 checks passed and the same figures as run 10, and release 1.1 (`weft_tc_eco`) with 30 checks passed, its figures recorded under its own name. Run 12's own checks: on release 1.0 every one passed (`own checks: 0 failed`); on release 1.1's layout every one that had ended at landing passed (SLVT share, chains, scan shift, both pulse counts, trees, gating on the synthesized and the routed design, feed points, taps, routing, timing reports, views with the model comparison in all three modes, and the four-state run on the patched copy), and the unit tests on the patched copy and the check that release 1.0's expectations fail there were still running (both passed on the same sources before run 12, the first in CI on 7e66f5a). The ECO's floorplan check was stopped in run 12 because its chain trace never ended; the check was fixed (b63619b) and passes on run 12's layout. The release run of the command (`make release`, `--release` on both configurations) was not run for release 1.1.
 
 ## Targets
 
@@ -44,9 +44,9 @@ ECO of release 1.1, from the frozen check of its sign-off run: 1,486 cells added
 
 ## What is closed and what is open
 
-Closed, release 1.0: the specification, the reference model and the self-checking testbench, whose twelve runs pass on the RTL, on the synthesized netlist and on the routed netlist; coverage of 98.0% of lines and 97.2% of branches; the RTL at full size; constraints for all three modes; scan insertion with 16 balanced chains and lock-up latches; clock trees within their insertion and skew limits in every mode; clock-gating checks on every controller switch in every mode at SS and FF on the routed layout; the pulse count on the RTL and on the routed netlist with extracted delays; the test-mode entry and exit rules, with each ordering rule broken once to show the outcome that the interface states; routing to GDS with a power grid fed at the core ring's edges; the outline at 56% of the core in a 1.6:1 die of 29,753 um2; the hand-off views (GDS, routed database, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, SDC for each mode and the scan description), of which the LEF and the Liberty models are committed in `views/` and held equal to the built ones by the sign-off command, and whose models agree with the routed netlist within 1% at every port at SS and FF. Closed, release 1.1: revision 2 specified in the interface document beside revision 1, told apart by `ID`; the RTL, testbench and unit-test changes as patches in `eco/`, applied by make to a copy, with release 1.0's files unchanged; the unit tests and the test-mode simulation passing on the patched copy and failing there with release 1.0's expectations (`make eco-unit-tests`, `make eco-unit-tests-frozen`); the ECO stage on release 1.0's routed database in the order that the review fixed (`flow/eco_*.tcl`, `scripts/eco_patch.py`); its own sign-off configuration (`signoff/weft_tc_eco.toml`) with the patched design description and netlist, a frozen table on release 1.0's layout and goals on the ECO's size; the own checks on the ECO's layout (`make eco-own-checks`), of which those named below as still running had not ended in run 12; the views of release 1.1, with timing models for shift and capture, committed in `views/release_1_1/`.
+Closed, release 1.0: the specification, the reference model and the self-checking testbench, whose twelve runs pass on the RTL, on the synthesized netlist and on the routed netlist; coverage of 98.0% of lines and 97.2% of branches; the RTL at full size; constraints for all three modes; scan insertion with 16 balanced chains and lock-up latches; clock trees within their insertion and skew limits in every mode; clock-gating checks on every controller switch in every mode at SS and FF on the routed layout; the pulse count on the RTL and on the routed netlist with extracted delays; the test-mode entry and exit rules, with each ordering rule broken once to show the outcome that the interface states; routing to GDS with a power grid fed at the core ring's edges; the outline at 56% of the core in a 1.6:1 die of 29,753 um2; the hand-off views (GDS, routed database, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, SDC for each mode and the scan description), of which the LEF and the Liberty models are committed in `views/` and held equal to the built ones by the sign-off command, and whose models agree with the routed netlist within 1% at every port at SS and FF. Closed, release 1.1: revision 2 specified in the interface document beside revision 1, told apart by `ID`; the RTL, testbench and unit-test changes as patches in `eco/`, applied by make to a copy, with release 1.0's files unchanged; the unit tests and the test-mode simulation passing on the patched copy and failing there with release 1.0's expectations (`make eco-unit-tests`, `make eco-unit-tests-frozen`); the ECO stage on release 1.0's routed database in the order that the review fixed (`flow/eco_*.tcl`, `scripts/eco_patch.py`); its own sign-off configuration (`signoff/weft_tc_eco.toml`) with the patched design description and netlist, a frozen table on release 1.0's layout and goals on the ECO's size; the own checks on the ECO's layout (`make eco-own-checks`), of which the unit tests on the patched copy had not ended in run 12; the views of release 1.1, with timing models for shift and capture, committed in `views/release_1_1/`.
 
-Open: nothing stands in `signoff/pending`. Not yet run to the end on release 1.1 at the time of writing: the model comparison of its views, and in run 12 the four-state run, the unit tests and the frozen-expectation check on the patched copy (each passed in earlier runs of the same sources). The release run of the sign-off command (`make release`) was not run on release 1.1.
+Open: nothing stands in `signoff/pending`. Not run to the end in run 12 on release 1.1: the unit tests and the frozen-expectation check on the patched copy (each passed in earlier runs of the same sources), and the floorplan check (stopped, fixed after). The release run of the sign-off command (`make release`) was not run on release 1.1.
 
 RTL freeze: release 1.0's RTL is frozen at commit 36604cc, and runs 03 to 12 built release 1.0 from it. Release 1.1's RTL is that RTL with `eco/rtl.patch` applied.
 
