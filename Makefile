@@ -36,8 +36,12 @@ CONSTRAINT_FILES := $(FUNC_SDC) $(CAPTURE_SDC) $(wildcard constraints/*.tcl)
 
 export TOP ROUND_UNITS FLOW_DIR PLATFORM_DIR FUNC_SDC CAPTURE_SDC LIB_FILES RTL_FILES SYNTH_NETLIST MACROS
 
-# runs a stage with its log and its time, the log in the third argument's folder if given
+# runs a stage with its log and its time, the log in the third argument's folder if given. a make of the
+# ECO's folder judges the ECO's layout, so the release's layout stages stop there rather than build another
+ECO_BARRED_STAGES := floorplan pdn scan place scan_stitch cts global_route shift_hold detail_route finish
 define run_stage
+	@if [ "$(FLOW_DIR)" = "$(ECO_FLOW)" ] && [ -n "$(filter $(1),$(ECO_BARRED_STAGES))" ]; then \
+	  echo "the release's stage $(1) may not run in the ECO's folder $(FLOW_DIR)"; exit 1; fi
 	@mkdir -p $(or $(3),$(LOGS)) $(REPORTS)
 	@start=$$(date +%s); $(2) > $(or $(3),$(LOGS))/$(1).log 2>&1; rc=$$?; \
 	  echo "$(1) $$(( $$(date +%s) - start )) s, exit $$rc" | tee $(or $(3),$(LOGS))/$(1).time; \
@@ -402,10 +406,12 @@ eco-xcheck: $(ECO_SOURCE)/.patched
 # depends on the ECO's layout but never the layout itself
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_COMMITTED_VIEWS := $(addprefix $(TOP),.lef $(foreach corner,ss tt ff,_$(corner).lib _shift_$(corner).lib _capture_$(corner).lib))
+# make passes no -o to the makes below it, so KEEP_OLD names the same files for the targets that call make again
+ECO_KEEP_OLD := $(ECO_RESULTS)/8_route.odb flow/finish.tcl
 ECO_CHECK_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) LIB_DIR=$(LIB_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
   VIEWS_DIR=$(ECO_VIEWS_DIR) COMPARE_DIR=$(ECO_DIR)/compare_model SCAN_CHAINS=$(ECO_REPORTS)/scan_check.txt \
   COMMITTED_VIEWS="$(ECO_COMMITTED_VIEWS)" COMMITTED_VIEWS_DIR=views/release_1_1 FLOORPLAN_ARGS="--chain-spread 10" \
-  -o $(ECO_RESULTS)/8_route.odb -o flow/finish.tcl
+  KEEP_OLD="$(ECO_KEEP_OLD)" $(addprefix -o ,$(ECO_KEEP_OLD))
 ECO_OWN_CHECKS := check-final-floorplan check-vt check-scan scan-shift pulse-count pulse-count-sdf clock-report gating \
   gating-routed check-feed-points check-taps check-route final-timing views
 ECO_SOURCE_CHECKS := eco-xcheck eco-unit-tests eco-unit-tests-frozen

@@ -75,3 +75,6 @@ Every check that the project writes was run once on a deliberately bad input, in
    * - model comparison in shift and capture (``make compare-model``)
      - the late ``sclk`` clock-to-output tables of ``scan_out[0]`` (shift) and of ``apb_prdata[0]`` (capture) scaled by 1.05 in a copy of the SS model
      - ``DIFF scan_out[0] late sclk: netlist 741.19 ps, model 779.42 ps, +38.23 ps`` and ``DIFF apb_prdata[0] late sclk: netlist 471.81 ps, model 495.03 ps, +23.22 ps``
+   * - the ECO folder's guard on the release's layout stages (``run_stage``)
+     - a make of the ECO's folder with its routed stage kept old and the finishing script marked new (``-W flow/finish.tcl``), as the model comparison's own make did in run 12 before ``KEEP_OLD``
+     - ``the release's stage finish may not run in the ECO's folder build/eco/flow``, exit 2, the ECO's ``final.odb`` unchanged (same checksum)
