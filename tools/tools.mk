@@ -174,10 +174,12 @@ COMPARE_MODES := $(VIEW_MODES:%=compare-model-%)
 view_session = mkdir -p $(VIEW_WORK) && VIEWS_DIR=$(VIEWS_DIR) $(1) $(LAYOUT) flow/views.tcl > $(VIEW_WORK)/$(2).log 2>&1 \
   || { tail -n 20 $(VIEW_WORK)/$(2).log; exit 1; }
 
+# the comparison runs in a make of its own, which gets the files that the calling make was told to keep old
+KEEP_OLD ?=
 views: $(VIEWS) $(RESULTS)/final.def
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(RESULTS)/final.def
 	python3 scripts/check_views.py --self-test --views $(VIEWS_DIR) --def $(RESULTS)/final.def
-	$(MAKE) -k -j 3 --no-print-directory compare-model
+	$(MAKE) -k -j 3 --no-print-directory $(addprefix -o ,$(KEEP_OLD)) compare-model
 
 # the timing models against the routed netlist, port by port at SS and FF, then the same with one
 # arc of the SS model made 5% slower, which must fail. the self-test runs even where the comparison
