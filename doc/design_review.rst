@@ -116,12 +116,12 @@ The first change after release 1.0, revision 2 with its key-drop counters, was r
      - Shift hold repair adds about 0.14 buffers per chain hop, so the new flops bring hold buffers at FF, more with the new functional paths. Repaired after the reroute and the fill, they find no site and stay unrouted, so the routing check fails, or shift hold fails without them.
      - medium
      - The ECO's order is fill removed, place, stitch, join the tree, repair setup and hold in func and shift at SS and FF, reroute, repair antennas, and fill last.
-     - the ECO's stages and their before-and-after table in run 12, and the ECO's sign-off runs in runs 12 and 14 (routing, hold at FF in shift)
+     - the ECO's stages and their before-and-after table in run 12, and the ECO's sign-off runs in runs 12, 14 and 15 (routing, hold at FF in shift)
    * - E2
      - With the release's design description and synthesis netlist, the ECO's sign-off configuration compares the ECO netlist with release 1.0's RTL and runs the old bench, so the RTL and equivalence checks fail on the new counters and the scheduler's drop event, and mutants and coverage judge the old RTL.
      - medium
      - The ECO has its own design description, which names the patched copy's RTL and testbench, ``files.synth`` set to the patched RTL's netlist, and its figures recorded under its own name (``weft_tc_eco``).
-     - the ECO's sign-off runs in runs 12 and 14, whose RTL, equivalence, bench, mutant and coverage checks read the patched copy
+     - the ECO's sign-off runs in runs 12, 14 and 15, whose RTL, equivalence, bench, mutant and coverage checks read the patched copy
    * - E3
      - The unit tests read the frozen ``rtl/`` and the test-mode simulation reads ``design.json``, so run for the ECO they retest release 1.0. On the patched RTL the lane test expects 25 drop pulses where 15 now come, and five benches expect ID 0x57540001.
      - medium

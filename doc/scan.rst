@@ -257,7 +257,7 @@ The table is the chain report of run 09, which the stitching stage writes to ``b
 Chains of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ECO of release 1.1 (runs 12 and 14) adds 68 LCLK flops, the 64 bits of ``KEY3_DROP0`` and ``KEY3_DROP1``, the two scheduler flags ``key3_drop`` and the two event flops before the counters. Each is swapped for its scan twin when it is created, joined to the clock and scan-enable nets of a flop on the same clock, and put into a chain right after that flop. Of the chains that have such a flop within 25 um, the shortest is taken, so that the new flops are shared out. Four chains had one within reach and took 17 flops each. The other chains, their lock-up latches and their order are those of run 09. The report is that of the chain check (``build/eco/flow/reports/scan_check.txt``), and the ECO keeps to the specification's bound of 10% about the mean (808.1 flops, so 728 to 888), not to the spread of one flop that the first stitching gives.
+The ECO of release 1.1 (runs 12, 14 and 15) adds 68 LCLK flops, the 64 bits of ``KEY3_DROP0`` and ``KEY3_DROP1``, the two scheduler flags ``key3_drop`` and the two event flops before the counters. Each is swapped for its scan twin when it is created, joined to the clock and scan-enable nets of a flop on the same clock, and put into a chain right after that flop. Of the chains that have such a flop within 25 um, the shortest is taken, so that the new flops are shared out. Four chains had one within reach and took 17 flops each. The other chains, their lock-up latches and their order are those of run 09. The report is that of the chain check (``build/eco/flow/reports/scan_check.txt``), and the ECO keeps to the specification's bound of 10% about the mean (808.1 flops, so 728 to 888), not to the spread of one flop that the first stitching gives.
 
 .. list-table::
    :header-rows: 1

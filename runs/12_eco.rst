@@ -121,7 +121,7 @@ The own checks of both layouts ran side by side after the sign-off runs. At the 
 
 The ECO's floorplan check traced chains 1 and 5 without end: its search through buffers and inverters came back to nets it had already seen, and grew exponentially once the ECO had changed the order of some nets' pins (10 million calls in one hop). Each net is now searched once (commit b63619b). Rerun on run 12's layouts, the check passes on both (``16 chains of 803 to 821 flops (within 10% of the mean 808.1)`` and ``floorplan: 12 passed, 0 failed`` for the ECO), in 11 s, and its four planted faults still fail.
 
-Found after this record: the ECO's view check does not count in run 12. Its model comparison runs in a make of its own, and make passes the own checks' ``-o`` (which keep the ECO's routed stage and the finishing script old) to no make below it, so that make rebuilt release 1.0's flow from floorplan to finishing on the ECO's netlist in ``build/eco/flow`` (its logs there show the stages between 08:40 and 08:42, a die 0.32 um wider) and compared the ECO's models with that netlist and its parasitics. The view files themselves were built from the ECO's layout before the sign-off runs, which held them equal to the committed ones. The release's layout stages now stop in the ECO's folder, and the kept-old files reach the comparison's make (commits 4d42696 and 88cf0e4); run 14 repeats the ECO's own checks.
+Found after this record: the ECO's view check does not count in run 12. Its model comparison runs in a make of its own, and make passes the own checks' ``-o`` (which keep the ECO's routed stage and the finishing script old) to no make below it, so that make rebuilt release 1.0's flow from floorplan to finishing on the ECO's netlist in ``build/eco/flow`` (its logs there show the stages between 08:40 and 08:42, a die 0.32 um wider) and compared the ECO's models with that netlist and its parasitics. The view files themselves were built from the ECO's layout before the sign-off runs, which held them equal to the committed ones. The release's layout stages now stop in the ECO's folder, and the kept-old files reach the comparison's make (commits 4d42696 and 88cf0e4); runs 14 and 15 repeat the ECO's own checks (``14_release_1_1.rst``).
 
 The routed gating check of the ECO's layout gave 54 rows passing, least slack 62.1 ps setup and 23.4 ps hold, and its planted fault failed 20 rows. The unit tests on the patched copy passed in CI on the same commit, and the frozen-expectation check on the patched copy passed on the same patches before run 12; neither had ended in run 12 when this record was written.
 

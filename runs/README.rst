@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run of the flow with the files of the named commit. Runs 01, 02 and 07 to 12 started from a clean checkout; the records of the others say how they were built. Timing is setup at SS with 5% OCV; hold is at FF. A record beside this file gives the paths, the diagnosis and what followed for each run that decided something.
+Each row is a run of the flow with the files of the named commit. Runs 01, 02 and 07 to 15 started from a clean checkout; the records of the others say how they were built. Timing is setup at SS with 5% OCV; hold is at FF. A record beside this file gives the paths, the diagnosis and what followed for each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,37 @@ Each row is a run of the flow with the files of the named commit. Runs 01, 02 an
      - 0 router, 0 deck markers; IR 2.04%
      - ECO: 1,486 cells added, 334 removed, 56.96% routed; release 1.0 identical to run 08
      - ``12_eco.rst``
+   * - 13
+     - f92e3ad, clean checkouts, ``make release`` beside ``make signoff``
+     - release 1.0 ``--release``: SIGNOFF PASS; release 1.1 ``--release`` killed for want of memory (four sign-off runs at once), run again alone and cut off by the machine's shutdown; ``make signoff`` stopped before its own checks
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``14_release_1_1.rst``
+   * - 14
+     - 88cf0e4, clean checkout, ``make signoff``
+     - both releases to GDS and views, SIGNOFF PASS on both, every own check of both layouts passes; its ``make release`` cut off by the shutdown; logs lost with the machine
+     - +20.9 (ECO, every mode)
+     - 0
+     - +10.6 (ECO)
+     - 0
+     - 0 router, 0 deck markers
+     - both layouts identical to run 12
+     - ``14_release_1_1.rst``
+   * - 15
+     - e5cf23d, clean checkout, ``make signoff`` then ``make release``
+     - both releases to GDS and views; ``make signoff``: SIGNOFF PASS on both (the lock check not applicable, no locked limits beside the checkout), every own check of both layouts passes; ``make release``: ``--release`` SIGNOFF PASS on both, lock check passing
+     - +20.9 (ECO, every mode); +35.1 (release 1.0)
+     - 0
+     - +10.6 (ECO); +10.4 (release 1.0)
+     - 0
+     - 0 router, 0 deck markers; IR 2.04%
+     - both layouts identical to run 12
+     - ``14_release_1_1.rst``
 
-The RTL is frozen at commit 36604cc, which every run from 03 on used; run 12's ECO applied ``eco/rtl.patch`` to a copy of it. A later RTL change needs a reason from a report, a review or a failing test, and starts a new run.
+The RTL is frozen at commit 36604cc, which every run from 03 on used; the ECO of runs 12 to 15 applied ``eco/rtl.patch`` to a copy of it. A later RTL change needs a reason from a report, a review or a failing test, and starts a new run.
 
 The checks of the project's own scripts on bad inputs are in ``own_checks.rst``.

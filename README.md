@@ -4,22 +4,28 @@ Weft-TC is a two-port XGS-PON OLT downstream framer with AES-128 counter-mode pa
 
 <img src="doc/figures/layout_run12.png" width="480" alt="Routed layout of release 1.1, run 12">
 
-The routed layout of release 1.1 from run 12, with the supply grid hidden: the ingress register files in pairs at the north and south of the west third, the two key SRAMs on either side of the keystream engine's column, and the bandwidth-map SRAMs at the east corners. Release 1.0's layout (`doc/figures/layout_run08.png`, runs 08 to 12) differs from it only by the 1,486 cells that the ECO added and the 334 it removed.
+The routed layout of release 1.1 from run 12 (run 15's layout has the same content), with the supply grid hidden: the ingress register files in pairs at the north and south of the west third, the two key SRAMs on either side of the keystream engine's column, and the bandwidth-map SRAMs at the east corners. Release 1.0's layout (`doc/figures/layout_run08.png`, runs 08 to 12) differs from it only by the 1,486 cells that the ECO added and the 334 it removed.
 
 ## Releases
 
 | Release | Date | Commit of the figures | Runs | What changed |
 |---|---|---|---|---|
 | 1.0 | 2026-12-20 | 6e5401c | 10 (`make signoff`), 11 (`make release`) | First release: the whole design signed off at its targets in func, shift and capture (`runs/10_release.rst`) |
-| 1.1 | 2026-12-21 | 7e66f5a | 12 (`make signoff`) | Revision 2: `KEY3_DROP0` and `KEY3_DROP1` count key-index-3 SDUs apart from unloaded keys, and `ID` reads 0x57540002, made as an ECO on release 1.0's routed database; timing models for shift and capture (`runs/12_eco.rst`) |
+| 1.1 | 2026-12-21 | e5cf23d (run 15; layout and figures equal to run 12's on 7e66f5a) | 12 and 15 (`make signoff`), 15 (`make release`) | Revision 2: `KEY3_DROP0` and `KEY3_DROP1` count key-index-3 SDUs apart from unloaded keys, and `ID` reads 0x57540002, made as an ECO on release 1.0's routed database; timing models for shift and capture (`runs/12_eco.rst`, `runs/14_release_1_1.rst`) |
 
-Each release is named by the commit that its figures come from. Later commits change documents and run records, and one own check, whose chain trace the ECO's layout made endless (b63619b, see below). Release 1.0 stays buildable and signed off: `make signoff` rebuilds it first, unchanged, and then builds the ECO of release 1.1 from its routed database.
+Each release is named by the commit that its figures come from. Between release 1.1's runs 12 and 15 the commits changed documents and run records, one own check, whose chain trace the ECO's layout made endless (b63619b), and the make rules that run the own checks on the ECO's layout (4d42696 and 88cf0e4); the RTL, constraints, flow and ECO are those of run 12, and the layouts are byte-identical. Release 1.0 stays buildable and signed off: `make signoff` rebuilds it first, unchanged, and then builds the ECO of release 1.1 from its routed database.
 
-Release 1.1 passed the sign-off command, but is not yet signed off in full, since its own checks had not all ended in one run (below). Run 12 (`runs/12_eco.rst`), `make signoff` of commit 7e66f5a from a clean checkout with an empty build folder and an empty home folder, built both releases and ended with **SIGNOFF PASS** for each: release 1.0 with 30 checks passed and the same figures as run 10, and release 1.1 (`weft_tc_eco`) with 30 checks passed, its figures recorded under its own name. Run 12's own checks: on release 1.0 every one passed (`own checks: 0 failed`); on release 1.1's layout every one that had ended at landing passed (SLVT share, chains, scan shift, both pulse counts, trees, gating on the synthesized and the routed design, feed points, taps, routing, timing reports, views with the model comparison in all three modes, and the four-state run on the patched copy), and the unit tests on the patched copy and the check that release 1.0's expectations fail there were still running (both passed on the same sources before run 12, the first in CI on 7e66f5a). The ECO's floorplan check was stopped in run 12 because its chain trace never ended; the check was fixed (b63619b) and passes on run 12's layout. The release run of the command (`make release`, `--release` on both configurations) was not run for release 1.1.
+Release 1.1 is signed off in full. Run 15 (`runs/14_release_1_1.rst`) built commit e5cf23d from a clean checkout, with an empty build folder and an empty home folder, using `make signoff` and then `make release`:
+
+- **`make signoff`:** built both releases and ended in **SIGNOFF PASS** on each configuration: release 1.0 with 29 checks passed, and release 1.1 (`weft_tc_eco`) with 30, its record check passing 16 of 16 figures against run 12's. In these two runs the lock check was not applicable, because the locked limits were not yet in place beside the new machine's checkout. Run alone afterwards, it passed on both.
+- **Own checks:** every one passed on both layouts (`own checks: 0 failed`, `ECO own checks: 0 failed`). Among them were the ECO's views, with the model comparison in all three modes, the unit tests on the patched copy and the check that release 1.0's expectations fail there.
+- **`make release`:** the release run of the command (`signoff run --release` on both configurations, with nothing open) ended in **SIGNOFF PASS** on both: release 1.0 with 30 checks passed and release 1.1 with 31, the lock check included.
+
+Run 12 (`runs/12_eco.rst`, commit 7e66f5a) built the same layouts first and recorded release 1.1's figures. Run 14 (88cf0e4) passed `make signoff` in full on the previous machine, whose logs were lost with it.
 
 ## Targets
 
-| Target | Specification | Release 1.1 (run 12, 7e66f5a) | Release 1.0 (run 10, 6e5401c) |
+| Target | Specification | Release 1.1 (run 15, e5cf23d; equal to run 12's) | Release 1.0 (run 10, 6e5401c) |
 |---|---|---|---|
 | LCLK and FCLK setup, SS with 5% OCV | WNS >= 0 in every mode | +20.9 ps in func, shift and capture | +35.1 ps in func, shift and capture |
 | Hold at FF | >= 0 in every mode | +10.6 ps in shift and capture, +12.1 ps in func | +10.4 ps in shift and capture, +11.0 ps in func |
@@ -44,15 +50,15 @@ ECO of release 1.1, from the frozen check of its sign-off run: 1,486 cells added
 
 ## What is closed and what is open
 
-Closed, release 1.0: the specification, the reference model and the self-checking testbench, whose twelve runs pass on the RTL, on the synthesized netlist and on the routed netlist; coverage of 98.0% of lines and 97.2% of branches; the RTL at full size; constraints for all three modes; scan insertion with 16 balanced chains and lock-up latches; clock trees within their insertion and skew limits in every mode; clock-gating checks on every controller switch in every mode at SS and FF on the routed layout; the pulse count on the RTL and on the routed netlist with extracted delays; the test-mode entry and exit rules, with each ordering rule broken once to show the outcome that the interface states; routing to GDS with a power grid fed at the core ring's edges; the outline at 56% of the core in a 1.6:1 die of 29,753 um2; the hand-off views (GDS, routed database, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, SDC for each mode and the scan description), of which the LEF and the Liberty models are committed in `views/` and held equal to the built ones by the sign-off command, and whose models agree with the routed netlist within 1% at every port at SS and FF. Closed, release 1.1: revision 2 specified in the interface document beside revision 1, told apart by `ID`; the RTL, testbench and unit-test changes as patches in `eco/`, applied by make to a copy, with release 1.0's files unchanged; the unit tests and the test-mode simulation passing on the patched copy and failing there with release 1.0's expectations (`make eco-unit-tests`, `make eco-unit-tests-frozen`); the ECO stage on release 1.0's routed database in the order that the review fixed (`flow/eco_*.tcl`, `scripts/eco_patch.py`); its own sign-off configuration (`signoff/weft_tc_eco.toml`) with the patched design description and netlist, a frozen table on release 1.0's layout and goals on the ECO's size; the own checks on the ECO's layout (`make eco-own-checks`), of which the unit tests on the patched copy had not ended in run 12; the views of release 1.1, with timing models for shift and capture, committed in `views/release_1_1/`.
+Closed, release 1.0: the specification, the reference model and the self-checking testbench, whose twelve runs pass on the RTL, on the synthesized netlist and on the routed netlist; coverage of 98.0% of lines and 97.2% of branches; the RTL at full size; constraints for all three modes; scan insertion with 16 balanced chains and lock-up latches; clock trees within their insertion and skew limits in every mode; clock-gating checks on every controller switch in every mode at SS and FF on the routed layout; the pulse count on the RTL and on the routed netlist with extracted delays; the test-mode entry and exit rules, with each ordering rule broken once to show the outcome that the interface states; routing to GDS with a power grid fed at the core ring's edges; the outline at 56% of the core in a 1.6:1 die of 29,753 um2; the hand-off views (GDS, routed database, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, SDC for each mode and the scan description), of which the LEF and the Liberty models are committed in `views/` and held equal to the built ones by the sign-off command, and whose models agree with the routed netlist within 1% at every port at SS and FF. Closed, release 1.1: revision 2 specified in the interface document beside revision 1, told apart by `ID`; the RTL, testbench and unit-test changes as patches in `eco/`, applied by make to a copy, with release 1.0's files unchanged; the unit tests and the test-mode simulation passing on the patched copy and failing there with release 1.0's expectations (`make eco-unit-tests`, `make eco-unit-tests-frozen`); the ECO stage on release 1.0's routed database in the order that the review fixed (`flow/eco_*.tcl`, `scripts/eco_patch.py`); its own sign-off configuration (`signoff/weft_tc_eco.toml`) with the patched design description and netlist, a frozen table on release 1.0's layout and goals on the ECO's size; the own checks on the ECO's layout (`make eco-own-checks`), every one of which passed in run 15; the views of release 1.1, with timing models for shift and capture, committed in `views/release_1_1/`.
 
-Open: nothing stands in `signoff/pending`. Not run to the end in run 12 on release 1.1: the unit tests and the frozen-expectation check on the patched copy (each passed in earlier runs of the same sources), and the floorplan check (stopped, fixed after). The release run of the sign-off command (`make release`) was not run on release 1.1.
+Open: nothing stands in `signoff/pending`, and no item of release 1.1 is left unrun.
 
-RTL freeze: release 1.0's RTL is frozen at commit 36604cc, and runs 03 to 12 built release 1.0 from it. Release 1.1's RTL is that RTL with `eco/rtl.patch` applied.
+RTL freeze: release 1.0's RTL is frozen at commit 36604cc, and runs 03 to 15 built release 1.0 from it. Release 1.1's RTL is that RTL with `eco/rtl.patch` applied.
 
 The mutant check of the sign-off command catches 28 of 30 mutants over all modules and 18 of 20 in control logic, on release 1.0 and on release 1.1's patched RTL alike; its draw put no mutant in the new logic and left the same four survivors. Survivors 19 and 21, in the FCLK controller's scan-enable latch, are killed by the test-mode simulation (`make test-mode-mutants`), which the sign-off command does not run, so it still counts them. Survivors 95 (a header-byte compare in port 0's packer) and 102 (the request index of port 0's scheduler) are proved equal to the unmutated RTL at every port of `weft_tc` from reset by the equivalence checker (`make mutant-proof`, `runs/mutant_proofs.rst`), each with a relation that the checker proves along with the ports. The proofs hold for the mutants as the project applies them to the RTL source, and that these are the sign-off check's own mutants rests on the bench, not on a proof.
 
-Weaknesses found and not covered: the DRC deck judges only the windows that the check samples (62 of 308 a run; seven draws, the release run's and six more seeds, all passed, which on average leaves about a fifth of the die undrawn); the RTL proof rests on 20,000 random cycles for 106 of 40,274 compare points; the hand-off views have not been read by a parent design; the test-mode models carry no arcs for the inputs held by case analysis and file the arcs of `sclk_lane` and `sclk_ingress` under `sclk` (`doc/integration.rst`); the model comparison uses one point of each table (no driving cell, 4 fF) and leaves TT out; the pulse count on the routed netlist counts edges at the clock nets' drivers, not at each pin, and enters test mode at one clock phase; the test-mode simulation uses model delays (50 ps on flop and latch outputs, none on gates), and violations of the entry and exit rules were simulated on LCLK and PCLK only. In release 1.1 the ECO takes database nets on the strength of random simulation, and it is the sign-off run's equivalence check (against the patched netlist) and RTL check (against the patched RTL, with 107 of 40,478 points on random cycles) that prove the result; the counters' wrap is tested in the unit tests by preload, not in the sign-off bench; hold at FF keeps 10.6 ps; the new flops' chain hops and three new clock leaves were judged by the own checks and the sign-off run, not by a silicon-style shift test; and the release run of the command (`--release`) was not run on release 1.1. Hold at FF keeps 10.4 ps in release 1.0, against the 15 ps that the flow's repair aims at, because detailed routing takes back about 5 ps of the global route's estimate. `doc/design_review.rst` lists each review finding with the test or run that covers it.
+Weaknesses found and not covered: the DRC deck judges only the windows that the check samples (62 of 308 a run; seven draws, the release run's and six more seeds, all passed, which on average leaves about a fifth of the die undrawn); the RTL proof rests on 20,000 random cycles for 106 of 40,274 compare points; the hand-off views have not been read by a parent design; the test-mode models carry no arcs for the inputs held by case analysis and file the arcs of `sclk_lane` and `sclk_ingress` under `sclk` (`doc/integration.rst`); the model comparison uses one point of each table (no driving cell, 4 fF) and leaves TT out; the pulse count on the routed netlist counts edges at the clock nets' drivers, not at each pin, and enters test mode at one clock phase; the test-mode simulation uses model delays (50 ps on flop and latch outputs, none on gates), and violations of the entry and exit rules were simulated on LCLK and PCLK only. In release 1.1 the ECO takes database nets on the strength of random simulation, and it is the sign-off run's equivalence check (against the patched netlist) and RTL check (against the patched RTL, with 107 of 40,478 points on random cycles) that prove the result; the counters' wrap is tested in the unit tests by preload, not in the sign-off bench; hold at FF keeps 10.6 ps; the new flops' chain hops and three new clock leaves were judged by the own checks and the sign-off run, not by a silicon-style shift test; and the sign-off runs of run 15's `make signoff` found no locked limits beside the checkout and gave the lock check as not applicable, which the lock check run after them and the release run did compare. Run 12's ECO view check did not count, since its model comparison rebuilt release 1.0's flow in the ECO's folder; the make rules are fixed (4d42696, 88cf0e4) and runs 14 and 15 judged the ECO's own layout. Run 14's logs were lost with the machine it ran on. Hold at FF keeps 10.4 ps in release 1.0, against the 15 ps that the flow's repair aims at, because detailed routing takes back about 5 ps of the global route's estimate. `doc/design_review.rst` lists each review finding with the test or run that covers it.
 
 ## Using the repository
 
