@@ -203,60 +203,60 @@ own-checks:
 	  if [ $$status -eq 0 ]; then echo "PASS $$check"; else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
 	done; echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
 
-# everything from a clean checkout: release 1.0's layout to GDS and its hand-off views, which the sign-off command
-# holds equal to the committed ones, then the ECO of release 1.1 and its views; the two sign-off runs side by side,
-# then the own checks of both layouts side by side
-# SIGNOFF_ARGS=--record (release 1.0) and ECO_SIGNOFF_ARGS=--record (release 1.1) write a run's main figures to
-# runs/signoff.csv, for later runs to be held to; give it to one of them at a time, since both write that file
+# everything from a clean checkout: the flow to GDS and the hand-off views, which the sign-off command holds
+# equal to the committed ones; then the sign-off run and the own checks side by side, since both only read
+# the layout, which is complete before either starts. SIGNOFF_ARGS=--record writes the run's main figures
+# to runs/signoff.csv, for later runs to be held to
 SIGNOFF_OUT ?= build/signoff/weft_tc
 SIGNOFF_ARGS ?=
-ECO_SIGNOFF_ARGS ?=
 STATUS := build/signoff_status.txt
 signoff:
 	$(MAKE) backend
 	$(MAKE) -j 3 $(VIEWS)
-	$(MAKE) eco
-	$(MAKE) -j 3 eco-views
+	$(MAKE) -q $(RESULTS)/final.def $(RESULTS)/final.spef $(RESULTS)/final.gds $(VIEWS) || { echo "the layout or its views are not up to date"; exit 1; }
 	@rm -f $(STATUS)
-	@{ signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > build/signoff_1_0.log 2>&1; \
-	  echo "release 1.0 sign-off: exit $$?" >> $(STATUS); } & \
-	{ signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) > build/signoff_1_1.log 2>&1; \
-	  echo "release 1.1 sign-off: exit $$?" >> $(STATUS); } & wait
-	@tail -n 4 build/signoff_1_0.log build/signoff_1_1.log
-	@{ $(MAKE) own-checks > build/own_checks_1_0.log 2>&1; echo "release 1.0 own checks: exit $$?" >> $(STATUS); } & \
-	{ $(MAKE) eco-own-checks > build/own_checks_1_1.log 2>&1; echo "release 1.1 own checks: exit $$?" >> $(STATUS); } & wait
-	@grep -E "^(PASS|FAIL)|own checks:" build/own_checks_1_0.log build/own_checks_1_1.log
-	@cat $(STATUS); [ $$(grep -c "exit 0$$" $(STATUS)) -eq 4 ]
+	@{ signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > build/signoff.log 2>&1; \
+	  echo "sign-off: exit $$?" >> $(STATUS); } & \
+	{ $(MAKE) own-checks > build/own_checks.log 2>&1; echo "own checks: exit $$?" >> $(STATUS); } & wait
+	@tail -n 4 build/signoff.log
+	@grep -E "^(PASS|FAIL)|own checks:" build/own_checks.log
+	@cat $(STATUS); [ $$(grep -c "exit 0$$" $(STATUS)) -eq 2 ]
 
-# the release bars of the sign-off command on both releases' builds, with nothing open
+# the release bars of the sign-off command on the same build, with nothing open
 .PHONY: release test-mode-mutants
 release:
 	$(MAKE) backend
 	$(MAKE) -j 3 $(VIEWS)
-	$(MAKE) eco
-	$(MAKE) -j 3 eco-views
-	@rm -f build/release_status.txt
-	@{ signoff run $(SIGNOFF_CONFIG) -j 4 --release --out build/signoff/release > build/release_1_0.log 2>&1; \
-	  echo "release 1.0: exit $$?" >> build/release_status.txt; } & \
-	{ signoff run $(ECO_SIGNOFF_CONFIG) -j 4 --release --out build/signoff/eco_release > build/release_1_1.log 2>&1; \
-	  echo "release 1.1: exit $$?" >> build/release_status.txt; } & wait
-	@tail -n 4 build/release_1_0.log build/release_1_1.log
-	@cat build/release_status.txt; [ $$(grep -c "exit 0$$" build/release_status.txt) -eq 2 ]
+	signoff run $(SIGNOFF_CONFIG) -j 4 --release --out build/signoff/release > build/release.log 2>&1; \
+	  status=$$?; tail -n 4 build/release.log; echo "release: exit $$status"; exit $$status
 
 # the test-mode simulation on the two mutant check survivors that only the test-mode rules can show
 test-mode-mutants: build/mutant_proof/signoff/mutants/mutants.csv
 	tools/test_modes/run.sh --mutant 19
 	tools/test_modes/run.sh --mutant 21
 
-# release 1.1: the key-drop counters, made as an ECO on release 1.0's routed database
-# the rtl, constraints and flow above stay those of release 1.0. the patches in eco/ are applied in name order
-# to a copy of the sources, which the ECO's synthesis, its sign-off configuration and the own tests read
+# a released commit rebuilt from its own files in build/releases/COMMIT, with its make signoff (or
+# RELEASE_TARGET) run there in a clean environment, outside CI: make rebuild-release RELEASE=e5cf23d
+RELEASE ?=
+RELEASE_TARGET ?= signoff
+RELEASES_DIR := build/releases
+.PHONY: rebuild-release
+rebuild-release:
+	scripts/rebuild_release.sh $(RELEASE) $(RELEASES_DIR) $(RELEASE_TARGET)
+
+# the block's ECO stage: a functional change made on a routed database. it last ran for release 1.1
+# (revision 2 on release 1.0's routed database, runs 12 and 15), whose patches, settings and sign-off
+# configuration are in its commit; it has not run on release 2.0's database. each run gives its start
+# database (ECO_START), its patches to the sources (ECO_PATCHES, applied in the order given to a copy that
+# the ECO's synthesis, sign-off configuration and own tests read), the registers whose cones it takes
+# (ECO_CHANGED, ECO_WHOLE) and its sign-off configuration (ECO_SIGNOFF_CONFIG); release 1.1 ran with
+# ECO_PATCHES="eco/rtl.patch eco/bench.patch eco/tests.patch" and the registers named in its record
 ECO_DIR := build/eco
 ECO_SOURCE := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES ?=
 ECO_COPIED := rtl tb tests models tools/test_modes tools/xcheck
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-ECO_SIGNOFF_CONFIG := signoff/weft_tc_eco.toml
+ECO_SIGNOFF_CONFIG ?=
 ECO_SIGNOFF_OUT ?= build/signoff/weft_tc_eco
 
 .PHONY: eco-source eco-synth eco-unit-tests eco-unit-tests-frozen eco-xcheck signoff-ci-eco
@@ -268,6 +268,7 @@ eco-source: $(ECO_SOURCE)/.patched
 ECO_STAGING := $(ECO_DIR)/staging
 
 $(ECO_SOURCE)/.patched: $(ECO_PATCHES) design.json $(shell find $(ECO_COPIED) -type f 2>/dev/null)
+	@[ -n "$(ECO_PATCHES)" ] || { echo "the ECO stage needs its patches in ECO_PATCHES"; exit 1; }
 	rm -rf $(ECO_STAGING)
 	mkdir -p $(ECO_STAGING)/tools $(ECO_SOURCE)
 	cp -r rtl tb tests models design.json $(ECO_STAGING)/
@@ -295,13 +296,10 @@ ECO_NETLIST := $(ECO_FLOW)/synth/$(TOP).v
 ECO_NAMED_NETLIST := $(ECO_FLOW)/synth/$(TOP)_named.v
 ECO_LAYOUT = FLOW_DIR=$(ECO_FLOW) $(LAYOUT)
 ECO_START ?= $(RESULTS)/final.odb
-# registers whose cones are copied although simulation sees no change: a new address decoded and the ID
-# constant, read only at address 0, are too rare for random states. ready_hec_high[0] of each packer
-# is unchanged, but its cone in release 1.0 and in the new netlist are built so differently that the
-# equivalence check left them undecided even at four times its time-outs, so the new netlist's cone
-# is taken in whole: spliced with release 1.0's XOR chains it was 17 gates deep and missed by 8 ps
-ECO_WHOLE := u_packer?.ready_hec_high[[]0[]]
-ECO_CHANGED := u_lregs.u_target.acknowledge_* u_sched?.nokey_drop u_apb.apb_prdata[[][01][]] $(ECO_WHOLE)
+# the registers whose cones are copied whole, and those copied although simulation sees no change in them
+# (release 1.1 took the ID constant, a new address decode and one packer register this way)
+ECO_WHOLE ?=
+ECO_CHANGED ?=
 # the patch's settings, kept in a file that changes only with them
 ECO_CONFIG := $(ECO_FLOW)/eco_config.txt
 ECO_CONFIG_TEXT := ECO_CHANGED=$(ECO_CHANGED) ECO_WHOLE=$(ECO_WHOLE) ECO_START=$(ECO_START)
@@ -375,8 +373,8 @@ eco-unit-tests-frozen: $(ECO_SOURCE)/.patched
 	-SOURCE_ROOT=$(ECO_SOURCE) BUILD_ROOT=$(ECO_UNIT)/frozen scripts/run_unit_tests.sh $(UNIT_TESTS) \
 	  > $(ECO_UNIT)/frozen/summary.txt 2>&1
 	@cat $(ECO_UNIT)/frozen/summary.txt
-	@changed=" $$(sed -n 's|^+++ b/tests/\([^/]*\)/.*|\1|p' eco/tests.patch | sort -u | tr '\n' ' ')"; \
-	[ "$$changed" != " " ] || { echo "eco/tests.patch changes no runner"; exit 1; }; \
+	@changed=" $$(cat $(ECO_PATCHES) | sed -n 's|^+++ b/tests/\([^/]*\)/.*|\1|p' | sort -u | tr '\n' ' ')"; \
+	[ "$$changed" != " " ] || { echo "the ECO's patches change no runner"; exit 1; }; \
 	bad=0; expected=""; \
 	for test in $(UNIT_TESTS); do \
 	  name=$$(basename $$(dirname $$test)); \
@@ -405,12 +403,13 @@ eco-xcheck: $(ECO_SOURCE)/.patched
 # before the release's finishing and its script count as old there, so that this make rebuilds what
 # depends on the ECO's layout but never the layout itself
 ECO_VIEWS_DIR := $(ECO_DIR)/views
+ECO_COMMITTED_VIEWS_DIR ?= views/eco
 ECO_COMMITTED_VIEWS := $(addprefix $(TOP),.lef $(foreach corner,ss tt ff,_$(corner).lib _shift_$(corner).lib _capture_$(corner).lib))
 # make passes no -o to the makes below it, so KEEP_OLD names the same files for the targets that call make again
 ECO_KEEP_OLD := $(ECO_RESULTS)/8_route.odb flow/finish.tcl
 ECO_CHECK_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) LIB_DIR=$(LIB_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
   VIEWS_DIR=$(ECO_VIEWS_DIR) COMPARE_DIR=$(ECO_DIR)/compare_model SCAN_CHAINS=$(ECO_REPORTS)/scan_check.txt \
-  COMMITTED_VIEWS="$(ECO_COMMITTED_VIEWS)" COMMITTED_VIEWS_DIR=views/release_1_1 FLOORPLAN_ARGS="--chain-spread 10" \
+  COMMITTED_VIEWS="$(ECO_COMMITTED_VIEWS)" COMMITTED_VIEWS_DIR=$(ECO_COMMITTED_VIEWS_DIR) FLOORPLAN_ARGS="--chain-spread 10" \
   KEEP_OLD="$(ECO_KEEP_OLD)" $(addprefix -o ,$(ECO_KEEP_OLD))
 ECO_OWN_CHECKS := check-final-floorplan check-vt check-scan scan-shift pulse-count pulse-count-sdf clock-report gating \
   gating-routed check-feed-points check-taps check-route final-timing views

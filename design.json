@@ -53,7 +53,7 @@
     "data": [],
     "seconds": 30,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=lrst", "+test=frst", "+test=prst", "+test=frame_end", "+test=short_phase", "+test=long", "+test=superframe", "+test=worst_short", "+test=oversize", "+test=control", "+test=test_modes"]
+    "plusargs": ["+test=workload", "+test=lrst,key_drop", "+test=frst", "+test=prst", "+test=frame_end", "+test=short_phase", "+test=long", "+test=superframe", "+test=worst_short", "+test=oversize", "+test=control", "+test=test_modes"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/weft_model.sv",

@@ -49,7 +49,7 @@ module apb_regs #(
   localparam logic [11:0] KEY_LOAD = 12'h020;
   localparam logic [11:0] PLOAM_COMMIT = 12'h300;
 
-  localparam logic [31:0] ID_VALUE = 32'h5754_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5754_0002;
   localparam int PLOAM_WORDS = 12;
 
   // pin registers

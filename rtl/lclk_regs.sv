@@ -17,6 +17,7 @@ module lclk_regs (
   output logic [1:0][50:0] pon_id,
   input  logic [1:0]       sdu_sent,
   input  logic [1:0]       nokey_drop,
+  input  logic [1:0]       key3_drop,
   input  logic [1:0]       map_ignored,
 
   input  logic [127:0]     key_staging,
@@ -37,9 +38,11 @@ module lclk_regs (
   localparam logic [11:0] SDU_SENT0 = 12'h140;
   localparam logic [11:0] NOKEY_DROP0 = 12'h144;
   localparam logic [11:0] MAP_IGNORED0 = 12'h148;
+  localparam logic [11:0] KEY3_DROP0 = 12'h14c;
   localparam logic [11:0] SDU_SENT1 = 12'h150;
   localparam logic [11:0] NOKEY_DROP1 = 12'h154;
   localparam logic [11:0] MAP_IGNORED1 = 12'h158;
+  localparam logic [11:0] KEY3_DROP1 = 12'h15c;
 
   localparam logic [9:0] LAST_CODEWORD = 10'd626;
 
@@ -84,7 +87,7 @@ module lclk_regs (
   logic        load_port;
   logic [1:0]  loading;
   logic        write_enable;
-  logic [31:0] counter [2][3];
+  logic [31:0] counter [2][4];
 
   always_comb begin
     access_error = 1'b0;
@@ -110,6 +113,10 @@ module lclk_regs (
         access_data = counter[0][2];
         access_error = write;
       end
+      KEY3_DROP0: begin
+        access_data = counter[0][3];
+        access_error = write;
+      end
       SDU_SENT1: begin
         access_data = counter[1][0];
         access_error = write;
@@ -120,6 +127,10 @@ module lclk_regs (
       end
       MAP_IGNORED1: begin
         access_data = counter[1][2];
+        access_error = write;
+      end
+      KEY3_DROP1: begin
+        access_data = counter[1][3];
         access_error = write;
       end
       default: access_error = 1'b1;
@@ -205,23 +216,25 @@ module lclk_regs (
   assign load_key = key_staging;
 
   // event counters, wrapping
-  logic [1:0] event_q [3];
+  logic [1:0] event_q [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_q[0] <= 2'b00;
       event_q[1] <= 2'b00;
       event_q[2] <= 2'b00;
+      event_q[3] <= 2'b00;
     end else begin
       event_q[0] <= sdu_sent;
       event_q[1] <= nokey_drop;
       event_q[2] <= map_ignored;
+      event_q[3] <= key3_drop;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
-      for (int kind = 0; kind < 3; kind++) begin
+      for (int kind = 0; kind < 4; kind++) begin
         if (!rst_n) begin
           counter[port][kind] <= '0;
         end else if (event_q[kind][port]) begin

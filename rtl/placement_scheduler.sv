@@ -16,6 +16,7 @@ module placement_scheduler
   output logic         desc_take,
   output logic         desc_drop,
   output logic         nokey_drop,
+  output logic         key3_drop,
 
   // key store
   output logic         key_rd_en,
@@ -293,11 +294,14 @@ module placement_scheduler
   assign desc_take = (d_sdu && !e_rest) || d_drop;
   assign desc_drop = d_drop;
 
+  // a dropped sdu with key index 3 is counted apart from one whose key is not loaded
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nokey_drop <= 1'b0;
+      key3_drop <= 1'b0;
     end else begin
-      nokey_drop <= d_drop;
+      nokey_drop <= d_drop && e_key != 2'd3;
+      key3_drop <= d_drop && e_key == 2'd3;
     end
   end
 

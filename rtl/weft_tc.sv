@@ -208,6 +208,7 @@ module weft_tc
   logic [1:0][50:0]       pon_id;
   logic [1:0]             sdu_sent;
   logic [1:0]             nokey_drop;
+  logic [1:0]             key3_drop;
   logic [1:0]             map_ignored;
   logic [1:0]             load_valid;
   logic [7:0]             load_addr;
@@ -270,6 +271,7 @@ module weft_tc
     .pon_id            (pon_id),
     .sdu_sent          (sdu_sent),
     .nokey_drop        (nokey_drop),
+    .key3_drop         (key3_drop),
     .map_ignored       (map_ignored),
     .key_staging       (key_staging),
     .load_valid        (load_valid),
@@ -413,6 +415,7 @@ module weft_tc
     .desc_take           (desc_take[0]),
     .desc_drop           (desc_drop[0]),
     .nokey_drop          (nokey_drop[0]),
+    .key3_drop           (key3_drop[0]),
     .key_rd_en           (key_rd_en[0]),
     .key_rd_addr         (key_rd_addr[0]),
     .key_rd_data         (key_rd_data[0]),
@@ -536,6 +539,7 @@ module weft_tc
     .desc_take           (desc_take[1]),
     .desc_drop           (desc_drop[1]),
     .nokey_drop          (nokey_drop[1]),
+    .key3_drop           (key3_drop[1]),
     .key_rd_en           (key_rd_en[1]),
     .key_rd_addr         (key_rd_addr[1]),
     .key_rd_data         (key_rd_data[1]),

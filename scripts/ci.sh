@@ -18,13 +18,10 @@ run() {
     echo "$? $((SECONDS - start))" > "$logs/$name.status"
 }
 
-# simulations, of release 1.0 and of the ECO's patched copy
-run eco_source make eco-source
+# simulations
 run signoff_function make signoff-ci &
 run unit_tests make unit-tests &
 run four_state_reset make xcheck &
-run eco_function make signoff-ci-eco &
-run eco_unit_tests make eco-unit-tests &
 
 # layout chain
 run flow_to_placement make flow-ci
@@ -37,7 +34,7 @@ wait
 passed=0
 failed=0
 missed=0
-for name in eco_source signoff_function unit_tests four_state_reset eco_function eco_unit_tests \
+for name in signoff_function unit_tests four_state_reset \
     flow_to_placement floorplan_check gating_checks equivalence early_signoff; do
     echo "== $name"
     tail -n 15 "$logs/$name.log"

@@ -1,10 +1,14 @@
 include = ["signoff/weft_tc.limits.toml", "signoff/feed_points.toml", "signoff/weft_tc.setup.toml"]
 design = "design.json"
 
+# the flow's folder; -D flow=build/baseline judges another build of the same flow
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/weft_tc.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+synth = "$flow/synth/weft_tc.v"
+def = "$flow/results/final.def"
+gds = "$flow/results/final.gds"
 
 # hand-off views, copied in by make update-views
 

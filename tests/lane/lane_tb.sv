@@ -41,6 +41,7 @@ module lane_tb;
   logic [1:0]        ploam_release_toggle [2];
   logic              sdu_sent [2];
   logic              nokey_drop [2];
+  logic              key3_drop [2];
   logic              desc_take [2];
   logic              desc_drop [2];
   logic              byte_pop [2];
@@ -135,6 +136,7 @@ module lane_tb;
       .desc_take           (desc_take[p]),
       .desc_drop           (desc_drop[p]),
       .nokey_drop          (nokey_drop[p]),
+      .key3_drop           (key3_drop[p]),
       .key_rd_en           (key_rd_en),
       .key_rd_addr         (key_rd_addr),
       .key_rd_data         (key_rd_data),
@@ -339,6 +341,8 @@ module lane_tb;
   int dropped [2];
   int sent_pulses [2];
   int drop_pulses [2];
+  int key3_pulses [2];
+  int double_pulses [2];
   int ignored_pulses [2];
   int received [2];
 
@@ -720,7 +724,7 @@ module lane_tb;
       end else begin
         `NOTE(CHECK_OUTPUTS_KNOWN, !$isunknown({tx_valid[p], tx_sof[p], tx_data[p], desc_take[p], desc_drop[p],
                                                byte_pop[p], map_open[p], map_ignored[p], sdu_sent[p],
-                                               nokey_drop[p], ploam_release_toggle[p]}),
+                                               nokey_drop[p], key3_drop[p], ploam_release_toggle[p]}),
               $sformatf("port %0d tx %b %b %h", p, tx_valid[p], tx_sof[p], tx_data[p]));
         monitor(p, tx_valid[p], tx_sof[p], tx_data[p]);
       end
@@ -749,6 +753,8 @@ module lane_tb;
         end
         sent_pulses[p] += int'(sdu_sent[p]);
         drop_pulses[p] += int'(nokey_drop[p]);
+        key3_pulses[p] += int'(key3_drop[p]);
+        double_pulses[p] += int'(nokey_drop[p] && key3_drop[p]);
         ignored_pulses[p] += int'(map_ignored[p]);
         feed(p);
       end
@@ -1423,6 +1429,7 @@ module lane_tb;
 
   task automatic test_keys();
     int expected_drops = 0;
+    int expected_key3 = 0;
     pon_expected[0] = '0;
     load_key_entry(0, 3, 1, 128'h000102030405060708090a0b0c0d0e0f);
     start_lane(0, 0);
@@ -1439,6 +1446,7 @@ module lane_tb;
       endcase
       if (pending[0][$].drop) begin
         expected_drops++;
+        expected_key3 += int'(pending[0][$].key == 3);
       end
       if (i == 30) begin
         while (pending[0].size() != 0) begin
@@ -1454,9 +1462,16 @@ module lane_tb;
       @(negedge clk);
     end
     wait_cycles(20000);
-    check(dropped[0] == expected_drops && drop_pulses[0] == expected_drops,
-          $sformatf("keys: %0d sdus dropped, %0d nokey_drop pulses, %0d expected", dropped[0], drop_pulses[0],
-                    expected_drops));
+    check(expected_drops == 25 && expected_key3 == 10,
+          $sformatf("keys: %0d drops planned, %0d of them with key index 3", expected_drops, expected_key3));
+    check(dropped[0] == expected_drops, $sformatf("keys: %0d sdus dropped, %0d expected", dropped[0], expected_drops));
+    check(drop_pulses[0] == expected_drops - expected_key3,
+          $sformatf("keys: %0d nokey_drop pulses, %0d expected", drop_pulses[0], expected_drops - expected_key3));
+    check(key3_pulses[0] == expected_key3,
+          $sformatf("keys: %0d key3_drop pulses, %0d expected", key3_pulses[0], expected_key3));
+    check(double_pulses[0] == 0 && drop_pulses[1] + key3_pulses[1] == 0,
+          $sformatf("keys: %0d cycles with both pulses, %0d pulses on the idle port", double_pulses[0],
+                    drop_pulses[1] + key3_pulses[1]));
     finish_sdus(0, "keys");
     check_category(CHECK_DROP_DECISION);
     check_category(CHECK_PAYLOAD_BYTES);

@@ -505,7 +505,7 @@ module test_modes_tb;
     int sof_expected = (weft_model::CODEWORDS - START_CODEWORD) * weft_model::CODEWORD_CYCLES;
 
     wait_status(32'h3);
-    read_reg(12'h000, 32'h5754_0001, 1'b0, "ID");
+    read_reg(12'h000, 32'h5754_0002, 1'b0, "ID");
     for (int lane = 0; lane < 2; lane++) begin
       write_reg(12'h110 + 12'(8 * lane), PON_ID[lane][31:0], 1'b0, "PON_ID_LO");
       write_reg(12'h114 + 12'(8 * lane), 32'(PON_ID[lane][50:32]), 1'b0, "PON_ID_HI");
@@ -557,6 +557,8 @@ module test_modes_tb;
     read_reg(12'h150, 32'd2, 1'b0, "SDU_SENT1");
     read_reg(12'h144, 32'd0, 1'b0, "NOKEY_DROP0");
     read_reg(12'h154, 32'd0, 1'b0, "NOKEY_DROP1");
+    read_reg(12'h14c, 32'd0, 1'b0, "KEY3_DROP0");
+    read_reg(12'h15c, 32'd0, 1'b0, "KEY3_DROP1");
   endtask
 
   // cases

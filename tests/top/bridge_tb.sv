@@ -75,6 +75,7 @@ module bridge_tb #(
   logic [1:0][50:0] pon_id;
   logic [1:0]       sdu_sent = '0;
   logic [1:0]       nokey_drop = '0;
+  logic [1:0]       key3_drop = '0;
   logic [1:0]       map_ignored = '0;
   logic [1:0]       load_valid;
   logic [7:0]       load_addr;
@@ -137,6 +138,7 @@ module bridge_tb #(
     .pon_id            (pon_id),
     .sdu_sent          (sdu_sent),
     .nokey_drop        (nokey_drop),
+    .key3_drop         (key3_drop),
     .map_ignored       (map_ignored),
     .key_staging       (key_staging),
     .load_valid        (load_valid),
@@ -209,12 +211,14 @@ module bridge_tb #(
       case (kind)
         0: sdu_sent[port] = 1'b1;
         1: nokey_drop[port] = 1'b1;
-        default: map_ignored[port] = 1'b1;
+        2: map_ignored[port] = 1'b1;
+        default: key3_drop[port] = 1'b1;
       endcase
       @(negedge lclk);
       sdu_sent = '0;
       nokey_drop = '0;
       map_ignored = '0;
+      key3_drop = '0;
     end
   endtask
 
@@ -240,7 +244,7 @@ module bridge_tb #(
 
   // register access
   task automatic test_registers();
-    read_reg(12'h000, 32'h5754_0001, 1'b0, "ID");
+    read_reg(12'h000, 32'h5754_0002, 1'b0, "ID");
     read_reg(12'h004, 32'h0000_0003, 1'b0, "STATUS");
     write_reg(12'h000, 32'h1, 1'b1, "ID is read-only");
     write_reg(12'h004, 32'h1, 1'b1, "STATUS is read-only");
@@ -285,6 +289,16 @@ module bridge_tb #(
     read_reg(12'h150, 32'd0, 1'b0, "SDU_SENT1");
     write_reg(12'h140, 32'h0, 1'b1, "SDU_SENT0 is read-only");
     read_reg(12'h140, 32'd3, 1'b0, "SDU_SENT0 after write");
+    pulse_lane_event(3, 0, 4);
+    pulse_lane_event(3, 1, 7);
+    read_reg(12'h14c, 32'd4, 1'b0, "KEY3_DROP0");
+    read_reg(12'h15c, 32'd7, 1'b0, "KEY3_DROP1");
+    read_reg(12'h144, 32'd0, 1'b0, "NOKEY_DROP0 apart from KEY3_DROP0");
+    read_reg(12'h154, 32'd2, 1'b0, "NOKEY_DROP1 apart from KEY3_DROP1");
+    write_reg(12'h14c, 32'h0, 1'b1, "KEY3_DROP0 is read-only");
+    write_reg(12'h15c, 32'h0, 1'b1, "KEY3_DROP1 is read-only");
+    read_reg(12'h15c, 32'd7, 1'b0, "KEY3_DROP1 after write");
+    test_key3_wrap();
 
     // FCLK registers
     read_reg(12'h400, 32'd4096, 1'b0, "MAX_SDU reset");
@@ -304,6 +318,19 @@ module bridge_tb #(
     hold_events(32'h1_0000);
     read_reg(12'h150, 32'h1_0000, 1'b0, "SDU_SENT1 past 16 bits");
     read_reg(12'h404, 32'h1_0000, 1'b0, "LENGTH_DROP0 past 16 bits");
+  endtask
+
+  // the counters are preloaded near their top, since 2^32 pulses take too long to simulate
+  task automatic test_key3_wrap();
+    @(negedge lclk);
+    u_lregs.counter[0][3] = 32'hffff_fffe;
+    u_lregs.counter[1][3] = 32'hffff_ffff;
+    pulse_lane_event(3, 0, 3);
+    pulse_lane_event(3, 1, 1);
+    read_reg(12'h14c, 32'd1, 1'b0, "KEY3_DROP0 wraps");
+    read_reg(12'h15c, 32'd0, 1'b0, "KEY3_DROP1 wraps");
+    pulse_lane_event(3, 1, 2);
+    read_reg(12'h15c, 32'd2, 1'b0, "KEY3_DROP1 counts on after the wrap");
   endtask
 
   // key load through the LCLK bridge
@@ -367,11 +394,15 @@ module bridge_tb #(
     read_reg(12'h100, '0, 1'b1, "LANE_CTRL with LCLK in reset");
     write_reg(12'h020, 32'h0, 1'b1, "KEY_LOAD with LCLK in reset");
     read_reg(12'h400, 32'd4096, 1'b0, "MAX_SDU with LCLK in reset");
-    read_reg(12'h000, 32'h5754_0001, 1'b0, "ID with LCLK in reset");
+    read_reg(12'h000, 32'h5754_0002, 1'b0, "ID with LCLK in reset");
+    read_reg(12'h14c, '0, 1'b1, "KEY3_DROP0 with LCLK in reset");
+    read_reg(12'h15c, '0, 1'b1, "KEY3_DROP1 with LCLK in reset");
     lrst_n = 1'b1;
     wait_status(32'h3);
     read_reg(12'h100, 32'h0, 1'b0, "LANE_CTRL cleared by LCLK reset");
     read_reg(12'h140, 32'h0, 1'b0, "SDU_SENT0 cleared by LCLK reset");
+    read_reg(12'h14c, 32'h0, 1'b0, "KEY3_DROP0 cleared by LCLK reset");
+    read_reg(12'h15c, 32'h0, 1'b0, "KEY3_DROP1 cleared by LCLK reset");
 
     @(negedge fclk);
     frst_n = 1'b0;
@@ -462,7 +493,7 @@ module bridge_tb #(
         end
       join
       check(!timed_out && error, "access cut by a PCLK reset ends with an error");
-      read_reg(12'h000, 32'h5754_0001, 1'b0, "ID after PCLK reset");
+      read_reg(12'h000, 32'h5754_0002, 1'b0, "ID after PCLK reset");
       write_reg(12'h11c, 32'(i), 1'b0, "LCLK write after PCLK reset");
       read_reg(12'h11c, 32'(i), 1'b0, "LCLK read after PCLK reset");
     end
@@ -474,13 +505,19 @@ module bridge_tb #(
     prst_n = 1'b0;
     repeat (4) @(negedge pclk);
     prst_n = 1'b1;
-    read_reg(12'h000, 32'h5754_0001, 1'b0, "ID in the first cycle after a PCLK reset");
+    read_reg(12'h000, 32'h5754_0002, 1'b0, "ID in the first cycle after a PCLK reset");
     @(negedge pclk);
     lrst_n = 1'b0;
     repeat (4) @(negedge pclk);
     lrst_n = 1'b1;
     write_reg(12'h104, 32'd5, 1'b0, "FRAME_PHASE0 in the first cycle after an LCLK reset");
     read_reg(12'h104, 32'd5, 1'b0, "FRAME_PHASE0 after an LCLK reset");
+    pulse_lane_event(3, 1, 2);
+    @(negedge pclk);
+    lrst_n = 1'b0;
+    repeat (4) @(negedge pclk);
+    lrst_n = 1'b1;
+    read_reg(12'h15c, 32'h0, 1'b0, "KEY3_DROP1 in the first cycle after an LCLK reset");
     @(negedge pclk);
     frst_n = 1'b0;
     repeat (4) @(negedge pclk);

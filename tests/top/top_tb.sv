@@ -213,7 +213,7 @@ module top_tb;
 
   // reset and the register map
   task automatic test_registers();
-    read_reg(12'h000, 32'h5754_0001, 1'b0, "ID");
+    read_reg(12'h000, 32'h5754_0002, 1'b0, "ID");
     read_reg(12'h004, 32'h3, 1'b0, "STATUS");
     write_reg(12'h004, 32'h0, 1'b1, "STATUS is read-only");
     read_reg(12'h00c, '0, 1'b1, "unmapped PCLK address");
@@ -228,6 +228,9 @@ module top_tb;
     write_reg(12'h114, 32'(PON_ID[50:32]), 1'b0, "PON_ID0_HI");
     read_reg(12'h114, 32'(PON_ID[50:32]), 1'b0, "PON_ID0_HI");
     write_reg(12'h144, 32'h0, 1'b1, "NOKEY_DROP0 is read-only");
+    write_reg(12'h14c, 32'h0, 1'b1, "KEY3_DROP0 is read-only");
+    write_reg(12'h15c, 32'h0, 1'b1, "KEY3_DROP1 is read-only");
+    read_reg(12'h14c, 32'h0, 1'b0, "KEY3_DROP0 after reset");
     read_reg(12'h400, 32'd4096, 1'b0, "MAX_SDU after reset");
     write_reg(12'h400, 32'd64, 1'b0, "MAX_SDU");
     read_reg(12'h400, 32'd64, 1'b0, "MAX_SDU");
@@ -298,6 +301,7 @@ module top_tb;
     send_sdu(long_payload, 1'b0, 2'd0, 7'd3, 16'h1235);
     send_sdu(secret_payload, 1'b0, 2'd2, 7'd5, 16'h0777);
     send_sdu(secret_payload, 1'b0, 2'd1, 7'd5, 16'h0555);
+    send_sdu(secret_payload, 1'b0, 2'd3, 7'd5, 16'h0333);
 
     for (int i = 0; i < 40 && (sof_index < 0 || lane_count < sof_index + 400); i++) begin
       wait_lclk(100);
@@ -343,7 +347,11 @@ module top_tb;
             "encrypted SDU payload differs from the plain text");
     end
     read_reg(12'h140, 32'd2, 1'b0, "SDU_SENT0");
+    {header[0], header[1], header[2], header[3], header[4], header[5]} = {14'd32, 2'd3, 16'h0333, 16'h0000};
+    check(lane_find(header, 0) < 0, "no XGEM frame of the SDU with key index 3");
     read_reg(12'h144, 32'd1, 1'b0, "NOKEY_DROP0, key index 2 never loaded");
+    read_reg(12'h14c, 32'd1, 1'b0, "KEY3_DROP0, one SDU with key index 3");
+    read_reg(12'h15c, 32'd0, 1'b0, "KEY3_DROP1");
     read_reg(12'h404, 32'd1, 1'b0, "LENGTH_DROP0, 72 bytes above MAX_SDU");
     read_reg(12'h408, 32'd0, 1'b0, "LENGTH_DROP1");
   endtask
@@ -369,8 +377,11 @@ module top_tb;
     write_reg(12'h020, 32'h5, 1'b1, "KEY_LOAD with LCLK in reset");
     read_reg(12'h400, 32'd4096, 1'b0, "MAX_SDU with LCLK in reset");
     read_reg(12'h018, 32'habf7_1588, 1'b0, "KEY2 with LCLK in reset");
+    read_reg(12'h14c, '0, 1'b1, "KEY3_DROP0 with LCLK in reset");
+    read_reg(12'h15c, '0, 1'b1, "KEY3_DROP1 with LCLK in reset");
     lrst_n = 1'b1;
     wait_status(32'h3);
+    read_reg(12'h14c, 32'h0, 1'b0, "KEY3_DROP0 cleared by LCLK reset");
     read_reg(12'h100, 32'h0, 1'b0, "LANE_CTRL after LCLK reset");
     read_reg(12'h104, 32'h0, 1'b0, "FRAME_PHASE0 after LCLK reset");
     check(dut.u_key0.loaded == '0, "keys marked not loaded after LCLK reset");
