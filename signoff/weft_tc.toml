@@ -27,3 +27,17 @@ built = "build/views/weft_tc_tt.lib"
 [[rebuilt]]
 committed = "views/weft_tc_ff.lib"
 built = "build/views/weft_tc_ff.lib"
+
+# release 2.0: clock gating for power. the baseline is revision 2 built with release 1.1's flow, without
+# a clock gate (run 16): 105.81 mW in the workload run at SS, of which the cells take 24.58 mW. the cells
+# must draw at least 20% less on the same workload, at most 19.66 mW; the macros' share of the saving rests
+# on their typical-only views and is an estimate
+
+[[goal]]
+figure = "power_mw"
+max = 70
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 19.66
