@@ -12,6 +12,7 @@
     "rtl/clock_pulse.sv",
     "rtl/clock_controller.sv",
     "rtl/clock_test_mux.sv",
+    "rtl/clock_gate.sv",
     "rtl/sram_regfile_128x64.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",

@@ -1,6 +1,7 @@
 module aes_round_unit (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         entry,
   input  logic         entry_valid,
   input  logic         entry_port,
@@ -66,11 +67,45 @@ module aes_round_unit (
   logic [3:0]   mid_round;
   logic [127:0] key_prefix;
 
+  // clock gates
+  // The loop clocks a block only while it is valid. An unused slot leaves stale
+  // data that reaches result_block only with result_valid low, which the engine
+  // ignores. The entry decode has no reset, so reset opens the state gate.
+  logic state_load;
+  logic state_clk;
+  logic middle_clk;
+  logic result_load;
+  logic result_clk;
+
+  assign state_load = (entry ? entry_valid : mid_valid && !mid_last) || !rst_n;
+  assign result_load = mid_valid && mid_last;
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_load),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  clock_gate u_middle_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (middle_clk)
+  );
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   // first stage: S-box front halves and the key prefix words
   logic [127:0] sub_bytes;
   for (genvar index = 0; index < 16; index++) begin : g_state_sbox
     aes_sbox u_sbox (
-      .clk      (clk),
+      .clk      (middle_clk),
       .in_byte  (state[127 - 8 * index -: 8]),
       .out_byte (sub_bytes[127 - 8 * index -: 8])
     );
@@ -81,7 +116,7 @@ module aes_round_unit (
   assign rotated_word = {key[23:0], key[31:24]};
   for (genvar index = 0; index < 4; index++) begin : g_key_sbox
     aes_sbox u_sbox (
-      .clk      (clk),
+      .clk      (middle_clk),
       .in_byte  (rotated_word[31 - 8 * index -: 8]),
       .out_byte (sub_word[31 - 8 * index -: 8])
     );
@@ -98,7 +133,7 @@ module aes_round_unit (
   assign prefix_next[63:32] = key[127:96] ^ key[95:64] ^ key[63:32] ^ rcon_word;
   assign prefix_next[31:0] = key[127:96] ^ key[95:64] ^ key[63:32] ^ key[31:0] ^ rcon_word;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge middle_clk) begin
     key_prefix <= prefix_next;
     mid_port <= in_port;
     mid_tag <= in_tag;
@@ -138,7 +173,7 @@ module aes_round_unit (
   assign final_state = shifted ^ round_key;
 
   // the slot cycle replaces the loop with a new block
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (entry) begin
       state <= entry_block ^ entry_key;
       key <= entry_key;
@@ -166,12 +201,10 @@ module aes_round_unit (
   end
 
   // result after the tenth round
-  always_ff @(posedge clk) begin
-    if (mid_last) begin
-      result_block <= final_state;
-      result_port <= mid_port;
-      result_tag <= mid_tag;
-    end
+  always_ff @(posedge result_clk) begin
+    result_block <= final_state;
+    result_port <= mid_port;
+    result_tag <= mid_tag;
   end
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 module fclk_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        request,
   input  logic [9:0]  request_address,
@@ -59,7 +60,7 @@ module fclk_regs (
   assign byte_address = {address, 2'b00};
 
   // decode
-  logic [31:0] length_drop_count [2];
+  logic [1:0][31:0] length_drop_count;
 
   always_comb begin
     access_error = 1'b0;
@@ -109,11 +110,23 @@ module fclk_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 2; port++) begin
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    logic count_load;
+    logic count_clk;
+
+    assign count_load = length_drop_q[port] || !rst_n;
+
+    clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (count_load),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
       if (!rst_n) begin
         length_drop_count[port] <= '0;
-      end else if (length_drop_q[port]) begin
+      end else begin
         length_drop_count[port] <= length_drop_count[port] + 32'd1;
       end
     end

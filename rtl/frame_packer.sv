@@ -173,11 +173,24 @@ module frame_packer
     end
   end
 
+  logic start_offset_load;
+  logic start_offset_clk;
+
+  assign start_offset_load = state == LANE_PHASE;
+
+  clock_gate u_start_offset_gate (
+    .clk         (clk),
+    .enable      (start_offset_load),
+    .test_enable (scan_en),
+    .gated_clk   (start_offset_clk)
+  );
+
+  always_ff @(posedge start_offset_clk) begin
+    start_offset <= (18'(start_codeword) << 7) + (18'(start_codeword) << 6)
+                    + (18'(start_codeword) << 4) + (18'(start_codeword) << 3);
+  end
+
   always_ff @(posedge clk) begin
-    if (state == LANE_PHASE) begin
-      start_offset <= (18'(start_codeword) << 7) + (18'(start_codeword) << 6)
-                      + (18'(start_codeword) << 4) + (18'(start_codeword) << 3);
-    end
     if (state == LANE_OFF) begin
       start_codeword <= frame_phase > 10'(LAST_CODEWORD) ? 10'(LAST_CODEWORD) : frame_phase;
     end
@@ -194,7 +207,6 @@ module frame_packer
       codeword_left <= 8'(CODEWORD_DATA);
       gap <= 7'(START_WAIT) + (start_full ? 7'(SYNC_BYTES) : 7'd0);
       wait_left <= 6'(START_WAIT);
-      sfc <= '0;
     end else begin
       if (state == LANE_WAIT) begin
         wait_left <= wait_left - 6'd1;
@@ -231,8 +243,28 @@ module frame_packer
       end
       if (wrap) begin
         offset <= 18'd0;
-        sfc <= sfc + 51'd1;
       end
+    end
+  end
+
+  // superframe count
+  logic sfc_load;
+  logic sfc_clk;
+
+  assign sfc_load = state == LANE_START || wrap;
+
+  clock_gate u_sfc_gate (
+    .clk         (clk),
+    .enable      (sfc_load),
+    .test_enable (scan_en),
+    .gated_clk   (sfc_clk)
+  );
+
+  always_ff @(posedge sfc_clk) begin
+    if (state == LANE_START) begin
+      sfc <= '0;
+    end else begin
+      sfc <= sfc + 51'd1;
     end
   end
 
@@ -307,15 +339,22 @@ module frame_packer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (freeze) begin
-      next_entries <= freeze_entries;
-      next_slots <= take_slots;
-      next_page <= open_page;
-      next_length <= 11'(HLEND_BYTES) + {freeze_entries, 3'b000}
-                     + (freeze_count == 2'd2 ? 11'(2 * PLOAM_BYTES)
-                        : freeze_count == 2'd1 ? 11'(PLOAM_BYTES) : 11'd0);
-    end
+  logic next_clk;
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (freeze),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_entries <= freeze_entries;
+    next_slots <= take_slots;
+    next_page <= open_page;
+    next_length <= 11'(HLEND_BYTES) + {freeze_entries, 3'b000}
+                   + (freeze_count == 2'd2 ? 11'(2 * PLOAM_BYTES)
+                      : freeze_count == 2'd1 ? 11'(PLOAM_BYTES) : 11'd0);
   end
 
   always_ff @(posedge clk) begin
@@ -394,17 +433,40 @@ module frame_packer
   assign header_load = wrap || (state == LANE_START && start_full);
   assign header_step = data_cycle && header_phase != HEADER_DONE;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || state == LANE_START) begin
-      header_entries <= 8'd0;
-      header_length <= 11'd0;
-    end
+  logic header_clk;
+  logic header_size_load;
+  logic header_size_clk;
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_load),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_page <= next_page;
+    header_slots <= next_slots;
+    hlend <= {3'b000, next_entries, 6'b000000, next_count, hlend_hec};
+  end
+
+  // a header load in the start cycle takes precedence over the clear
+  assign header_size_load = header_load || !rst_n || state == LANE_START;
+
+  clock_gate u_header_size_gate (
+    .clk         (clk),
+    .enable      (header_size_load),
+    .test_enable (scan_en),
+    .gated_clk   (header_size_clk)
+  );
+
+  always_ff @(posedge header_size_clk) begin
     if (header_load) begin
       header_length <= next_length;
       header_entries <= next_entries;
-      header_page <= next_page;
-      header_slots <= next_slots;
-      hlend <= {3'b000, next_entries, 6'b000000, next_count, hlend_hec};
+    end else begin
+      header_entries <= 8'd0;
+      header_length <= 11'd0;
     end
   end
 
@@ -465,7 +527,8 @@ module frame_packer
   // map reads for the header, two entries ahead; writes take the memory first
   logic [63:0] map_rdata;
   logic [63:0] map_read;
-  logic [63:0] map_buffer [2];
+  logic [63:0] map_buffer_first;
+  logic [63:0] map_buffer_second;
   logic [1:0]  map_buffered;
   logic [1:0]  map_in_flight;
   logic [7:0]  fetch_index;
@@ -499,7 +562,17 @@ module frame_packer
     .scan_en (scan_en)
   );
 
-  always_ff @(posedge clk) begin
+  // the word read is used only when it lands, the cycle after its fetch issued
+  logic map_read_clk;
+
+  clock_gate u_map_read_gate (
+    .clk         (clk),
+    .enable      (fetch_issued),
+    .test_enable (scan_en),
+    .gated_clk   (map_read_clk)
+  );
+
+  always_ff @(posedge map_read_clk) begin
     map_read <= map_rdata;
   end
 
@@ -521,17 +594,41 @@ module frame_packer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (map_pop) begin
-      map_buffer[0] <= map_buffer[1];
+  // entry buffers
+  logic land_first;
+  logic land_second;
+  logic buffer_first_load;
+  logic buffer_first_clk;
+  logic buffer_second_clk;
+
+  assign land_first = fetch_land && map_buffered - 2'(map_pop) == 2'd0;
+  assign land_second = fetch_land && map_buffered - 2'(map_pop) != 2'd0;
+  assign buffer_first_load = map_pop || land_first;
+
+  clock_gate u_buffer_first_gate (
+    .clk         (clk),
+    .enable      (buffer_first_load),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_first_clk)
+  );
+
+  clock_gate u_buffer_second_gate (
+    .clk         (clk),
+    .enable      (land_second),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_second_clk)
+  );
+
+  always_ff @(posedge buffer_first_clk) begin
+    if (land_first) begin
+      map_buffer_first <= map_read;
+    end else begin
+      map_buffer_first <= map_buffer_second;
     end
-    if (fetch_land) begin
-      if (map_buffered - 2'(map_pop) == 2'd0) begin
-        map_buffer[0] <= map_read;
-      end else begin
-        map_buffer[1] <= map_read;
-      end
-    end
+  end
+
+  always_ff @(posedge buffer_second_clk) begin
+    map_buffer_second <= map_read;
   end
 
   // ploam release once the last byte is at the pins
@@ -589,10 +686,20 @@ module frame_packer
   logic [63:0] sfc_structure;
   logic [63:0] pon_structure;
 
-  always_ff @(posedge clk) begin
-    if (state == LANE_PHASE || wrap) begin
-      pon_frame <= pon_id;
-    end
+  logic pon_frame_load;
+  logic pon_frame_clk;
+
+  assign pon_frame_load = state == LANE_PHASE || wrap;
+
+  clock_gate u_pon_frame_gate (
+    .clk         (clk),
+    .enable      (pon_frame_load),
+    .test_enable (scan_en),
+    .gated_clk   (pon_frame_clk)
+  );
+
+  always_ff @(posedge pon_frame_clk) begin
+    pon_frame <= pon_id;
   end
 
   hec13 #(
@@ -623,7 +730,21 @@ module frame_packer
     .hec  (pon_hec_low)
   );
 
-  always_ff @(posedge clk) begin
+  // the structures are read from the ninth sync byte on, and both stages
+  // refill from the first, so they are clocked only in the sync block
+  logic structure_load;
+  logic structure_clk;
+
+  assign structure_load = state == LANE_RUN && in_sync;
+
+  clock_gate u_structure_gate (
+    .clk         (clk),
+    .enable      (structure_load),
+    .test_enable (scan_en),
+    .gated_clk   (structure_clk)
+  );
+
+  always_ff @(posedge structure_clk) begin
     sfc_held <= sfc;
     pon_held <= pon_frame;
     sfc_half_high <= sfc_hec_high;
@@ -684,15 +805,31 @@ module frame_packer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_pop) begin
-      stage_record <= record;
-    end
-    if (stage_move) begin
-      ready_record <= stage_record;
-      ready_hec_high <= stage_hec_high;
-      ready_hec_low <= stage_hec_low;
-    end
+  logic stage_clk;
+  logic ready_clk;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (record_pop),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  clock_gate u_ready_gate (
+    .clk         (clk),
+    .enable      (stage_move),
+    .test_enable (scan_en),
+    .gated_clk   (ready_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_record <= record;
+  end
+
+  always_ff @(posedge ready_clk) begin
+    ready_record <= stage_record;
+    ready_hec_high <= stage_hec_high;
+    ready_hec_low <= stage_hec_low;
   end
 
   // xgem frame in progress
@@ -715,21 +852,34 @@ module frame_packer
   assign ready_take = xgem_step && xgem_phase == XGEM_NEED && ready_valid;
   assign ready_pad = 2'd0 - ready_record.pli[1:0];
 
+  // a frame is taken only while the lane runs, never in its start cycle
+  logic xgem_clk;
+
+  clock_gate u_xgem_gate (
+    .clk         (clk),
+    .enable      (ready_take),
+    .test_enable (scan_en),
+    .gated_clk   (xgem_clk)
+  );
+
+  always_ff @(posedge xgem_clk) begin
+    xgem_pli <= ready_record.pli[12:0];
+    xgem_pad <= ready_pad;
+    xgem_header <= {ready_record.pli, ready_record.key, ready_record.port_id, 18'd0,
+                    ready_record.last, ready_hec_high ^ ready_hec_low};
+    xgem_encrypt <= !ready_record.idle && ready_record.key != 2'd0;
+    xgem_idle <= ready_record.idle;
+    xgem_last <= !ready_record.idle && ready_record.last;
+    xgem_watch <= ready_record.watch;
+    xgem_stamp <= ready_record.stamp;
+  end
+
   always_ff @(posedge clk) begin
     if (state == LANE_START) begin
       xgem_phase <= XGEM_NEED;
     end else if (ready_take) begin
       xgem_phase <= XGEM_HEADER;
       xgem_byte <= 3'd1;
-      xgem_pli <= ready_record.pli[12:0];
-      xgem_pad <= ready_pad;
-      xgem_header <= {ready_record.pli, ready_record.key, ready_record.port_id, 18'd0,
-                      ready_record.last, ready_hec_high ^ ready_hec_low};
-      xgem_encrypt <= !ready_record.idle && ready_record.key != 2'd0;
-      xgem_idle <= ready_record.idle;
-      xgem_last <= !ready_record.idle && ready_record.last;
-      xgem_watch <= ready_record.watch;
-      xgem_stamp <= ready_record.stamp;
     end else if (xgem_step) begin
       case (xgem_phase)
         XGEM_HEADER: begin
@@ -863,8 +1013,21 @@ module frame_packer
   // entry and the xgem header change at the decision of their first byte
   logic [63:0] pick_word;
   logic [7:0]  pick_data;
+  logic        word_load;
+  logic        word_clk;
 
-  always_ff @(posedge clk) begin
+  // no other byte reads the word, so it is clocked only after these decisions
+  assign word_load = decide_source == SOURCE_SYNC || decide_source == SOURCE_HLEND
+                     || decide_source == SOURCE_PLOAM;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     case (decide_source)
       SOURCE_SYNC: begin
         case (position[4:3])
@@ -874,7 +1037,7 @@ module frame_packer
         endcase
       end
       SOURCE_HLEND: pick_word <= {hlend, 32'd0};
-      SOURCE_PLOAM: begin
+      default: begin
         case (header_byte[5:3])
           3'd0: pick_word <= ploam_msg[ploam_slot][383:320];
           3'd1: pick_word <= ploam_msg[ploam_slot][319:256];
@@ -884,14 +1047,13 @@ module frame_packer
           default: pick_word <= ploam_msg[ploam_slot][63:0];
         endcase
       end
-      default: pick_word <= 64'd0;
     endcase
   end
 
   always_comb begin
     case (pick_source)
       SOURCE_SYNC, SOURCE_HLEND, SOURCE_PLOAM: pick_data = pick_word[63 - 8 * pick_byte[2:0] -: 8];
-      SOURCE_MAP: pick_data = map_buffer[0][63 - 8 * pick_byte[2:0] -: 8];
+      SOURCE_MAP: pick_data = map_buffer_first[63 - 8 * pick_byte[2:0] -: 8];
       SOURCE_XGEM: pick_data = xgem_header[63 - 8 * pick_byte[2:0] -: 8];
       SOURCE_PAYLOAD: pick_data = byte_data;
       default: pick_data = 8'h00;

@@ -58,6 +58,7 @@ module ingress_buffer (
   ingress_write u_write (
     .fclk            (fclk),
     .frst_n          (frst_n),
+    .scan_en         (scan_en),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tready   (s_axis_tready),
     .s_axis_tdata    (s_axis_tdata),
@@ -96,6 +97,7 @@ module ingress_buffer (
   ingress_read u_read0 (
     .lclk         (lclk),
     .lrst_n       (lrst_n),
+    .scan_en      (scan_en),
     .linked       (linked),
     .commit_gray  (commit_gray[0]),
     .slot         (slot[0]),
@@ -122,6 +124,7 @@ module ingress_buffer (
   ingress_read u_read1 (
     .lclk         (lclk),
     .lrst_n       (lrst_n),
+    .scan_en      (scan_en),
     .linked       (linked),
     .commit_gray  (commit_gray[1]),
     .slot         (slot[1]),

@@ -1,6 +1,7 @@
 module ingress_read (
   input  logic             lclk,
   input  logic             lrst_n,
+  input  logic             scan_en,
   input  logic             linked,
 
   input  logic [3:0]       commit_gray,
@@ -186,7 +187,23 @@ module ingress_read (
     stage_bytes <= {stage_bytes[1:0], last_word ? job_last_bytes : 4'd8};
   end
 
+  // The macro output changes only at an edge that reads it, so ring_word is
+  // clocked in the cycle after each read, and in reset so that it starts equal.
+  logic ring_moved;
+  logic word_clk;
+
   always_ff @(posedge lclk) begin
+    ring_moved <= |ring_ren;
+  end
+
+  clock_gate u_word_gate (
+    .clk         (lclk),
+    .enable      (ring_moved || !lrst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     ring_word <= ring_rdata;
   end
 
@@ -233,11 +250,25 @@ module ingress_read (
 
   // the credit leaves a free entry for every word that arrives, so the
   // entry is written even when the word goes straight to current_word
-  always_ff @(posedge lclk) begin
-    if (arrive) begin
-      queue_word[queue_in] <= arrive_word;
-      queue_bytes[queue_in] <= arrive_bytes;
+  for (genvar entry = 0; entry < QUEUE_WORDS; entry++) begin : g_queue
+    logic        entry_clk;
+    logic [63:0] word;
+    logic [3:0]  bytes;
+
+    clock_gate u_entry_gate (
+      .clk         (lclk),
+      .enable      (arrive && queue_in == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= arrive_word;
+      bytes <= arrive_bytes;
     end
+
+    assign queue_word[entry] = word;
+    assign queue_bytes[entry] = bytes;
   end
 
   always_ff @(posedge lclk) begin

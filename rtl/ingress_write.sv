@@ -1,6 +1,7 @@
 module ingress_write (
   input  logic                  fclk,
   input  logic                  frst_n,
+  input  logic                  scan_en,
 
   input  logic                  s_axis_tvalid,
   output logic                  s_axis_tready,
@@ -258,15 +259,37 @@ module ingress_write (
 
   assign skid_push = accepted && frst_n;
 
-  always_ff @(posedge fclk) begin
-    if (skid_push) begin
-      skid_data[skid_in] <= pin_data;
-      skid_bytes[skid_in] <= pin_bytes;
-      skid_last[skid_in] <= pin_last;
-      skid_first[skid_in] <= !in_packet;
-      skid_dest[skid_in] <= pin_dest;
-      skid_user[skid_in] <= pin_user;
+  for (genvar entry = 0; entry < SKID_DEPTH; entry++) begin : g_skid
+    logic        entry_clk;
+    logic [63:0] data;
+    logic [3:0]  bytes;
+    logic        last;
+    logic        first;
+    logic        dest;
+    logic [24:0] user;
+
+    clock_gate u_entry_gate (
+      .clk         (fclk),
+      .enable      (skid_push && skid_in == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= pin_data;
+      bytes <= pin_bytes;
+      last <= pin_last;
+      first <= !in_packet;
+      dest <= pin_dest;
+      user <= pin_user;
     end
+
+    assign skid_data[entry] = data;
+    assign skid_bytes[entry] = bytes;
+    assign skid_last[entry] = last;
+    assign skid_first[entry] = first;
+    assign skid_dest[entry] = dest;
+    assign skid_user[entry] = user;
   end
 
   always_ff @(posedge fclk) begin
@@ -483,10 +506,17 @@ module ingress_write (
   end
 
   // commit
-  always_ff @(posedge fclk) begin
-    if (commit) begin
-      slot[beat_port][commit_count[beat_port][2:0]] <= {sdu_last, beat_user, sdu_length};
-    end
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk         (fclk),
+    .enable      (commit),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot[beat_port][commit_count[beat_port][2:0]] <= {sdu_last, beat_user, sdu_length};
   end
 
   // kept through a reset of this domain alone and then reloaded from the

@@ -29,19 +29,35 @@ module key_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // loaded flags
+  logic loaded_load;
+  logic loaded_clk;
+
+  assign loaded_load = load_write || !rst_n;
+
+  clock_gate u_loaded_gate (
+    .clk         (clk),
+    .enable      (loaded_load),
+    .test_enable (scan_en),
+    .gated_clk   (loaded_clk)
+  );
+
+  always_ff @(posedge loaded_clk) begin
     if (!rst_n) begin
       loaded <= '0;
-    end else if (load_write) begin
+    end else begin
       loaded[load_addr] <= 1'b1;
     end
   end
 
+  logic         access;
   logic [127:0] sram_rdata;
+
+  assign access = rd_en || load_write;
 
   sram_256x128 u_sram (
     .clk     (clk),
-    .ce      (rd_en || load_write),
+    .ce      (access),
     .we      (load_write),
     .addr    (rd_en ? rd_addr : load_addr),
     .wdata   (load_key),
@@ -49,7 +65,27 @@ module key_store (
     .scan_en (scan_en)
   );
 
+  // read data register
+  // The macro output changes only on an edge that clocks the macro, so the
+  // register loads in the cycle after each access and holds otherwise.
+  logic accessed;
+  logic read_load;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    accessed <= access;
+  end
+
+  assign read_load = accessed || !rst_n;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rd_data <= sram_rdata;
   end
 

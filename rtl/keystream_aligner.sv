@@ -3,6 +3,7 @@ module keystream_aligner
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // lane bytes from the packer
   input  logic         lane_valid,
@@ -42,11 +43,26 @@ module keystream_aligner
   assign head = blocks[read_index];
   assign key_byte = head[127 - 8 * lane_key_index -: 8];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      blocks[write_index] <= ks_block;
-      tags[write_index] <= ks_tag;
+  // buffer entries, one clock gate each
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic         entry_clk;
+    logic [127:0] block;
+    logic [3:0]   tag;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_index == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      block <= ks_block;
+      tag <= ks_tag;
     end
+
+    assign blocks[entry] = block;
+    assign tags[entry] = tag;
   end
 
   always_ff @(posedge clk) begin

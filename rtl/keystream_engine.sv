@@ -3,6 +3,7 @@ module keystream_engine #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   output logic [1:0]   slot_soon,
   input  logic [1:0]   req_valid,
   input  logic [127:0] req_block [2],
@@ -69,6 +70,7 @@ module keystream_engine #(
     aes_round_unit u_round_unit (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .entry        (unit_entry[unit]),
       .entry_valid  (req_valid[unit_port[unit]]),
       .entry_port   (unit_port[unit]),
@@ -98,13 +100,25 @@ module keystream_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 2; port++) begin
-      if (|hit[port]) begin
-        ks_block[port] <= pick_block[port];
-        ks_tag[port] <= pick_tag[port];
-      end
+  for (genvar port = 0; port < 2; port++) begin : g_output
+    logic         output_clk;
+    logic [127:0] block;
+    logic [3:0]   tag;
+
+    clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (|hit[port]),
+      .test_enable (scan_en),
+      .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+      block <= pick_block[port];
+      tag <= pick_tag[port];
     end
+
+    assign ks_block[port] = block;
+    assign ks_tag[port] = tag;
   end
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 module lclk_regs (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             request,
   input  logic [9:0]       request_address,
@@ -87,7 +88,7 @@ module lclk_regs (
   logic        load_port;
   logic [1:0]  loading;
   logic        write_enable;
-  logic [31:0] counter [2][4];
+  logic [1:0][3:0][31:0] counter;
 
   always_comb begin
     access_error = 1'b0;
@@ -166,7 +167,6 @@ module lclk_regs (
     if (!rst_n) begin
       lane_enable <= '0;
       frame_phase <= '0;
-      pon_id <= '0;
     end else if (write_enable) begin
       if (byte_address == LANE_CTRL && strobe[0]) begin
         lane_enable <= write_data[1:0];
@@ -180,12 +180,47 @@ module lclk_regs (
             frame_phase[port] <= frame_phase_next[port];
           end
         end
-        if (byte_address == 12'(PON_ID0_LO + 8 * port)) begin
-          pon_id[port][31:0] <= pon_id_low_next[port];
-        end
-        if (byte_address == 12'(PON_ID0_HI + 8 * port)) begin
-          pon_id[port][50:32] <= pon_id_high_next[port];
-        end
+      end
+    end
+  end
+
+  // pon id halves
+  for (genvar port = 0; port < 2; port++) begin : g_pon_id
+    logic low_load;
+    logic low_clk;
+    logic high_load;
+    logic high_clk;
+
+    assign low_load = !rst_n || (write_enable && byte_address == 12'(PON_ID0_LO + 8 * port));
+    assign high_load = !rst_n || (write_enable && byte_address == 12'(PON_ID0_HI + 8 * port));
+
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (low_load),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (high_load),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      if (!rst_n) begin
+        pon_id[port][31:0] <= '0;
+      end else begin
+        pon_id[port][31:0] <= pon_id_low_next[port];
+      end
+    end
+
+    always_ff @(posedge high_clk) begin
+      if (!rst_n) begin
+        pon_id[port][50:32] <= '0;
+      end else begin
+        pon_id[port][50:32] <= pon_id_high_next[port];
       end
     end
   end
@@ -232,12 +267,24 @@ module lclk_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 2; port++) begin
-      for (int kind = 0; kind < 4; kind++) begin
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    for (genvar kind = 0; kind < 4; kind++) begin : g_kind
+      logic count_load;
+      logic count_clk;
+
+      assign count_load = event_q[kind][port] || !rst_n;
+
+      clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (count_load),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+      );
+
+      always_ff @(posedge count_clk) begin
         if (!rst_n) begin
           counter[port][kind] <= '0;
-        end else if (event_q[kind][port]) begin
+        end else begin
           counter[port][kind] <= counter[port][kind] + 32'd1;
         end
       end

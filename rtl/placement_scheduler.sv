@@ -5,6 +5,7 @@ module placement_scheduler
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         lane_enable,
 
   // ingress head descriptor
@@ -103,7 +104,7 @@ module placement_scheduler
   logic [7:0]  gen_key;
 
   // record queue
-  lane_record_t queue [8];
+  lane_record_t [7:0] queue;
   logic [2:0]  write_index;
   logic [2:0]  read_index;
   logic [3:0]  count;
@@ -355,13 +356,20 @@ module placement_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (d_sdu) begin
-      rest_left <= e_rest_left;
-      rest_port_id <= e_port_id;
-      rest_onu <= e_onu;
-      rest_key <= e_key;
-    end
+  logic rest_clk;
+
+  clock_gate u_rest_gate (
+    .clk         (clk),
+    .enable      (d_sdu),
+    .test_enable (scan_en),
+    .gated_clk   (rest_clk)
+  );
+
+  always_ff @(posedge rest_clk) begin
+    rest_left <= e_rest_left;
+    rest_port_id <= e_port_id;
+    rest_onu <= e_onu;
+    rest_key <= e_key;
   end
 
   assign sdu_open = rest_valid;
@@ -385,22 +393,54 @@ module placement_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic gen_frame_clk;
+  logic gen_block_load;
+  logic gen_block_clk;
+
+  assign gen_block_load = place_crypt || issue_head;
+
+  clock_gate u_gen_frame_gate (
+    .clk         (clk),
+    .enable      (place_crypt),
+    .test_enable (scan_en),
+    .gated_clk   (gen_frame_clk)
+  );
+
+  clock_gate u_gen_block_gate (
+    .clk         (clk),
+    .enable      (gen_block_load),
+    .test_enable (scan_en),
+    .gated_clk   (gen_block_clk)
+  );
+
+  always_ff @(posedge gen_frame_clk) begin
+    gen_last <= e_last_index;
+    gen_key <= e_key_addr;
+  end
+
+  always_ff @(posedge gen_block_clk) begin
     if (place_crypt) begin
-      gen_last <= e_last_index;
-      gen_key <= e_key_addr;
       if (issue_first) begin
         gen_index <= e_payload_index + 14'd1;
         gen_low <= 4'd0;
-        gen_lead <= e_second_lead - 13'(front_advance);
       end else begin
         gen_index <= e_payload_index;
         gen_low <= e_payload_low;
+      end
+    end else begin
+      gen_index <= gen_index + 14'd1;
+      gen_low <= 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (place_crypt) begin
+      if (issue_first) begin
+        gen_lead <= e_second_lead - 13'(front_advance);
+      end else begin
         gen_lead <= e_payload_lead - 13'(front_advance);
       end
     end else if (issue_head) begin
-      gen_index <= gen_index + 14'd1;
-      gen_low <= 4'd0;
       gen_lead <= gen_lead + 13'd16 - 13'(gen_low) - 13'(front_advance);
     end else begin
       gen_lead <= gen_lead - 13'(front_advance);
@@ -439,14 +479,24 @@ module placement_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_head || issue_first) begin
-      req_tag <= issue_count;
-    end
+  logic request_load;
+  logic request_clk;
+
+  assign request_load = issue_head || issue_first;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    req_tag <= issue_count;
     if (issue_first) begin
       req_index <= e_payload_index;
       req_sfc <= pointer_next ? sfc_plus_one : front_sfc;
-    end else if (issue_head) begin
+    end else begin
       req_index <= gen_index;
       req_sfc <= gen_next ? sfc_plus_one : front_sfc;
     end
@@ -487,9 +537,22 @@ module placement_scheduler
   assign push = d_place;
   assign pop = record_pop && count != 4'd0;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_index] <= placed;
+  // one gate for each entry
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = push && write_index == 3'(entry);
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue[entry] <= placed;
     end
   end
 

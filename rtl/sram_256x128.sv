@@ -8,9 +8,22 @@ module sram_256x128 (
   input  logic         scan_en
 );
 
+  // the macro is clocked only in a cycle that accesses it, and never in shift
+  logic enable;
+  logic gated_clk;
+
+  assign enable = ce && !scan_en;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (1'b0),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
-    .ce_in   (ce && !scan_en),
+    .clk     (gated_clk),
+    .ce_in   (enable),
     .we_in   (we && !scan_en),
     .addr_in (addr),
     .wd_in   (wdata),

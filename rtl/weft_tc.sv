@@ -257,6 +257,7 @@ module weft_tc
   lclk_regs u_lregs (
     .clk               (lclk_core),
     .rst_n             (lclk_rst_n),
+    .scan_en           (scan_en),
     .request           (lclk_request),
     .request_address   (lclk_request_address),
     .request_write     (lclk_request_write),
@@ -283,6 +284,7 @@ module weft_tc
   fclk_regs u_fregs (
     .clk               (fclk_core),
     .rst_n             (fclk_rst_n),
+    .scan_en           (scan_en),
     .request           (fclk_request),
     .request_address   (fclk_request_address),
     .request_write     (fclk_request_write),
@@ -337,6 +339,7 @@ module weft_tc
   ) u_engine (
     .clk       (lclk_core),
     .rst_n     (lclk_rst_n),
+    .scan_en   (scan_en),
     .slot_soon (slot_soon),
     .req_valid (req_valid),
     .req_block (req_block),
@@ -406,6 +409,7 @@ module weft_tc
   ) u_sched0 (
     .clk                 (lclk_core),
     .rst_n               (lclk_rst_n),
+    .scan_en             (scan_en),
     .lane_enable         (lane_enable[0]),
     .desc_valid          (desc_valid[0]),
     .desc_len            (desc_len[0]),
@@ -494,6 +498,7 @@ module weft_tc
   keystream_aligner u_aligner0 (
     .clk            (lclk_core),
     .rst_n          (lclk_rst_n),
+    .scan_en        (scan_en),
     .lane_valid     (lane_valid[0]),
     .lane_sof       (lane_sof[0]),
     .lane_data      (lane_data[0]),
@@ -530,6 +535,7 @@ module weft_tc
   ) u_sched1 (
     .clk                 (lclk_core),
     .rst_n               (lclk_rst_n),
+    .scan_en             (scan_en),
     .lane_enable         (lane_enable[1]),
     .desc_valid          (desc_valid[1]),
     .desc_len            (desc_len[1]),
@@ -618,6 +624,7 @@ module weft_tc
   keystream_aligner u_aligner1 (
     .clk            (lclk_core),
     .rst_n          (lclk_rst_n),
+    .scan_en        (scan_en),
     .lane_valid     (lane_valid[1]),
     .lane_sof       (lane_sof[1]),
     .lane_data      (lane_data[1]),

@@ -23,8 +23,9 @@ fail() {
 }
 
 cd "$source_root"
-if verilator --binary --timing --assert -j 4 --top-module engine_tb -Mdir "$out/obj" \
-    rtl/aes_sbox.sv rtl/aes_round_unit.sv rtl/keystream_engine.sv "$here/engine_tb.sv" \
+if verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --top-module engine_tb -Mdir "$out/obj" \
+    "${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+    rtl/clock_gate.sv rtl/aes_sbox.sv rtl/aes_round_unit.sv rtl/keystream_engine.sv "$here/engine_tb.sv" \
     > "$out/build.log" 2>&1; then
 
   # random blocks through every slot

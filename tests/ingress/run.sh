@@ -15,7 +15,9 @@ if [ ${#seeds[@]} -eq 0 ]; then
 fi
 
 sources=(
+  "${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
   "$source_root/models/fakeregfile_128x64.sv"
+  "$source_root/rtl/clock_gate.sv"
   "$rtl/sram_regfile_128x64.sv"
   "$rtl/sync_bit.sv"
   "$rtl/ingress_write.sv"

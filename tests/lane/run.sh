@@ -11,6 +11,8 @@ seed=${SEED:-1}
 mkdir -p "$out"
 
 sources=(
+  "${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  "$source_root/rtl/clock_gate.sv"
   "$source_root/rtl/weft_pkg.sv"
   "$source_root/rtl/hec13.sv"
   "$source_root/rtl/sync_bit.sv"

@@ -9,7 +9,9 @@ out=${BUILD_DIR:-$build_root/infra/sram}
 seed=${SEED:-1}
 
 sources=(
+  "${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
   "$source_root/models/fakeregfile_128x64.sv"
+  "$source_root/rtl/clock_gate.sv"
   "$source_root/models/fakeram_256x128.sv"
   "$source_root/models/fakeram_256x64.sv"
   "$source_root/rtl/sram_regfile_128x64.sv"

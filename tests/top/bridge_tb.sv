@@ -124,6 +124,7 @@ module bridge_tb #(
   lclk_regs u_lregs (
     .clk               (lclk),
     .rst_n             (lclk_rst_n),
+    .scan_en           (1'b0),
     .request           (lclk_request),
     .request_address   (lclk_request_address),
     .request_write     (lclk_request_write),
@@ -150,6 +151,7 @@ module bridge_tb #(
   fclk_regs u_fregs (
     .clk               (fclk),
     .rst_n             (fclk_rst_n),
+    .scan_en           (1'b0),
     .request           (fclk_request),
     .request_address   (fclk_request_address),
     .request_write     (fclk_request_write),
