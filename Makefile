@@ -5,6 +5,8 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 FUNC_SDC ?= constraints/weft_tc_func.sdc
 CAPTURE_SDC ?= constraints/weft_tc_capture.sdc
 SIGNOFF_CONFIG ?= signoff/weft_tc.toml
+# a die to keep, width and height in um; empty derives it from the synthesized area
+DIE_AREA ?=
 
 empty :=
 space := $(empty) $(empty)
@@ -30,11 +32,11 @@ MODES := func capture
 
 # the settings that make cannot see in file times, kept in a file that changes only with them
 CONFIG := $(FLOW_DIR)/config.txt
-CONFIG_TEXT := ROUND_UNITS=$(ROUND_UNITS) FUNC_SDC=$(FUNC_SDC) CAPTURE_SDC=$(CAPTURE_SDC) RTL_FILES=$(RTL_FILES)
+CONFIG_TEXT := ROUND_UNITS=$(ROUND_UNITS) FUNC_SDC=$(FUNC_SDC) CAPTURE_SDC=$(CAPTURE_SDC) RTL_FILES=$(RTL_FILES) DIE_AREA=$(DIE_AREA)
 $(shell mkdir -p $(FLOW_DIR) && echo '$(CONFIG_TEXT)' | cmp -s - $(CONFIG) || echo '$(CONFIG_TEXT)' > $(CONFIG))
 CONSTRAINT_FILES := $(FUNC_SDC) $(CAPTURE_SDC) $(wildcard constraints/*.tcl)
 
-export TOP ROUND_UNITS FLOW_DIR PLATFORM_DIR FUNC_SDC CAPTURE_SDC LIB_FILES RTL_FILES SYNTH_NETLIST MACROS
+export DIE_AREA TOP ROUND_UNITS FLOW_DIR PLATFORM_DIR FUNC_SDC CAPTURE_SDC LIB_FILES RTL_FILES SYNTH_NETLIST MACROS
 
 # runs a stage with its log and its time, the log in the third argument's folder if given. a make of the
 # ECO's folder judges the ECO's layout, so the release's layout stages stop there rather than build another
@@ -99,7 +101,8 @@ clean-flow:
 # checks that every landing runs
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 UNIT_TESTS := tests/model/run.sh tests/engine/run.sh tests/clock/run.sh tests/sram/run.sh \
-  tests/ingress/run.sh tests/lane/run.sh tests/top/run.sh tests/three_units/run.sh tools/test_modes/run.sh
+  tests/ingress/run.sh tests/lane/run.sh tests/top/run.sh tests/three_units/run.sh tests/gating/run.sh \
+  tools/test_modes/run.sh
 
 .PHONY: ci signoff-ci unit-tests xcheck gating gating-routed
 
@@ -109,11 +112,16 @@ ci:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(SIGNOFF_FUNCTION) --out build/signoff/function
 
+# the unit tests, then the test-mode simulation on a key SRAM gate that ignores scan_en, which must be caught
 unit-tests:
 	scripts/run_unit_tests.sh $(UNIT_TESTS)
+	tools/test_modes/run.sh --planted
 
+# the four-state reset run, then the same with a key memory's gate enabled from a register without reset,
+# which must be caught
 xcheck:
 	tools/xcheck/run.sh
+	tools/xcheck/run.sh --planted
 
 gating: $(SYNTH_NETLIST)
 	BUILD_DIR=$(FLOW_DIR)/gating scripts/check_gating.sh $(SYNTH_NETLIST)
@@ -232,8 +240,7 @@ release:
 
 # the test-mode simulation on the two mutant check survivors that only the test-mode rules can show
 test-mode-mutants: build/mutant_proof/signoff/mutants/mutants.csv
-	tools/test_modes/run.sh --mutant 19
-	tools/test_modes/run.sh --mutant 21
+	tools/test_modes/run.sh --mutant 22
 
 # a released commit rebuilt from its own files in build/releases/COMMIT, with its make signoff (or
 # RELEASE_TARGET) run there in a clean environment, outside CI: make rebuild-release RELEASE=e5cf23d

@@ -16,16 +16,49 @@ set_dont_use $layout_dont_use
 buffer_ports
 
 # the SRAM clock pins leave the trees while they are built, or the builder gives them a tree of
-# their own that runs well ahead of the registers
+# their own that runs well ahead of the registers. an SRAM behind its own clock gate leaves with
+# the gate's clock pin, and the pins that the gate drives stay on it
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
-      lappend macro_clocks $iterm [$iterm getNet]
-      $iterm disconnect
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk wclk rclk}} {
+      continue
+    }
+    set sink $iterm
+    set driver [driver_of [$iterm getNet]]
+    if {$driver ne "NULL" && [is_clock_gate [$driver getInst]]} {
+      set gate [$driver getInst]
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load ne $driver && ![[[$load getInst] getMaster] isBlock]} {
+          puts "error: [$gate getName] clocks [[$load getInst] getName] beside SRAMs"
+          exit 1
+        }
+      }
+      set sink [$gate findITerm CLK]
+    }
+    if {[lsearch -exact $macro_clocks $sink] < 0} {
+      lappend macro_clocks $sink [$sink getNet]
+      $sink disconnect
+    }
+  }
+}
+
+# clock gates take the LVT twin of their drive, which is some 10 ps quicker than RVT and whose
+# library every session reads. the builder then balances gated branches with the cell they keep
+set gate_cells {ICGx5p33DC ICGx6p67DC ICGx8DC}
+set gate_vt L
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst]} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICG\w+)_ASAP7_75t_(\w+)$} $master -> cell vt] || $cell ni $gate_cells} {
+      puts "error: [$inst getName] is $master, not one of the drive-compensated gates $gate_cells"
+      exit 1
+    }
+    if {$vt ne $gate_vt} {
+      replace_cell [$inst getName] ${cell}_ASAP7_75t_$gate_vt
     }
   }
 }
@@ -50,8 +83,9 @@ set root_buffer BUFx16f_ASAP7_75t_SL
 set tool_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -apply_ndr none {*}$tool_options
 
-# each SRAM clock pin gets a buffer of its own beside it, fed from the net above the leaf buffer
-# nearest to it, so that it sits as deep in its tree as the registers
+# each SRAM clock pin hangs from the net above the leaf buffer nearest to it, so that it sits as deep
+# in its tree as the registers. the SRAM's gate takes the place of that leaf and moves beside the
+# SRAM, and a pin without a gate gets a buffer there instead
 proc leaf_nets {net} {
   set leaves {}
   set registers 0
@@ -66,7 +100,7 @@ proc leaf_nets {net} {
           lappend leaves {*}[leaf_nets [$output getNet]]
         }
       }
-    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+    } elseif {[is_register $inst]} {
       incr registers
     }
   }
@@ -76,11 +110,54 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+# the free site nearest to the SRAM's clock pin, outside its keep-out
+proc beside_macro {gate pin} {
+  set macro [[$pin getInst] getBBox]
+  lassign [$pin getAvgXY] placed x y
+  set dbu $::dbu
+  set keepout [expr {round($::macro_keepout * $dbu)}]
+  set width [[$gate getMaster] getWidth]
+  set site [expr {round($::site_width * $dbu)}]
+  set row [expr {round($::row_height * $dbu)}]
+  if {$x - [$macro xMin] < [$macro xMax] - $x} {
+    set left [expr {[$macro xMin] - $keepout - $width}]
+    set left [expr {$left - $left % $site}]
+  } else {
+    set left [expr {[$macro xMax] + $keepout}]
+    set left [expr {$left + ($site - $left % $site) % $site}]
+  }
+  set bottom [expr {$y - $y % $row}]
+  return [list $left $bottom]
+}
+
+# latest rising arrival at a pin at the slow corner
+proc late_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin]}
+  if {![regexp {\^\) r -?[0-9.]+:(-?[0-9.]+)} $text -> late]} {
+    puts "error: no clock arrives at $pin"
+    exit 1
+  }
+  return $late
+}
+
 set tree_masters [concat $tree_buffers $root_buffer]
 set dbu [$block getDefUnits]
 set macro_buffers 0
+set parent_arrivals {}
+estimate_parasitics -placement
 foreach {iterm net} $macro_clocks {
-  lassign [$iterm getAvgXY] placed x y
+  set inst [$iterm getInst]
+  set gated [is_clock_gate $inst]
+  if {$gated} {
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set target $load
+      }
+    }
+    lassign [$target getAvgXY] placed x y
+  } else {
+    lassign [$iterm getAvgXY] placed x y
+  }
   set best NULL
   foreach leaf [leaf_nets $net] {
     set driver [[driver_of $leaf] getInst]
@@ -92,17 +169,50 @@ foreach {iterm net} $macro_clocks {
     }
   }
   if {$best eq "NULL"} {
-    puts "error: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] finds no leaf of [$net getName]"
+    puts "error: [$inst getName]/[[$iterm getMTerm] getName] finds no leaf of [$net getName]"
     exit 1
   }
   set parent [[$best findITerm A] getNet]
+  set above [driver_of $parent]
+  set above_pin [[$above getInst] getName]/[[$above getMTerm] getName]
+  if {![dict exists $parent_arrivals $above_pin]} {
+    dict set parent_arrivals $above_pin [late_arrival $above_pin]
+  }
   $iterm connect $parent
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$gated} {
+    lassign [beside_macro $inst $target] left bottom
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus PLACED
+    puts [format "%s hangs on %s beside %s, placed at %.3f %.3f" [$inst getName] [$parent getName] \
+      [$best getName] [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]]
+    continue
+  }
+  set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
   incr macro_buffers
   insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins $pin \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name clock_macro_$macro_buffers -net_name clock_macro_net_$macro_buffers
   puts [format "%s hangs on %s beside %s" [get_full_name $pin] [$parent getName] [$best getName]]
+}
+
+# a gate's clock pin loads the level above about five times as much as a buffer's, and with its
+# wire it made one tree buffer's output 18 ps later, and every register behind it. each driver of
+# a net that took SRAM clocks gets the tree buffer that brings its output closest to where it was
+estimate_parasitics -placement
+dict for {pin before} $parent_arrivals {
+  set driver [lindex [split $pin /] 0]
+  set loaded [late_arrival $pin]
+  set choice {}
+  foreach master $tree_masters {
+    replace_cell $driver $master
+    set arrival [late_arrival $pin]
+    if {$choice eq "" || abs($arrival - $before) < abs([lindex $choice 1] - $before)} {
+      set choice [list $master $arrival]
+    }
+  }
+  replace_cell $driver [lindex $choice 0]
+  puts [format "%s: output at %.1f ps, %.1f with the SRAM clocks, %.1f as %s" $driver $before $loaded \
+    [lindex $choice 1] [lindex $choice 0]]
 }
 
 # buffer_ports leaves out the inputs under case analysis, and the tree builder sclk, so every input
@@ -138,6 +248,33 @@ read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use [concat $layout_dont_use *_ASAP7_75t_SL]
 estimate_parasitics -placement
+
+# clock gates by load
+# each takes the smallest drive whose output edge at the slow corner stays within the tree's own
+# slew aim, since the larger ones draw more clock power for the same area
+set gate_slew_aim 50.0
+set gate_sizes {}
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  set output [get_pins "[$inst getName]/GCLK"]
+  foreach cell $gate_cells {
+    replace_cell [$inst getName] ${cell}_ASAP7_75t_$gate_vt
+    set slew [get_property $output slew_max]
+    if {$slew <= $gate_slew_aim} {
+      break
+    }
+  }
+  dict incr gate_sizes [[$inst getMaster] getName]
+  if {$slew > $gate_slew_aim} {
+    puts [format "warning: %s drives a %.1f ps edge even as %s" [$inst getName] $slew [[$inst getMaster] getName]]
+  }
+}
+dict for {master count} $gate_sizes {
+  puts "clock gates: $count $master"
+}
+
 foreach inst $controller_cells {
   $inst setPlacementStatus PLACED
 }

@@ -61,6 +61,14 @@ set margin_term [expr {2 * $core_margin * ($aspect - 1)}]
 set core_height [expr {(-$margin_term + sqrt($margin_term ** 2 + 4 * $aspect * $core_area_target)) / (2 * $aspect)}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {round($core_area_target / $core_height / $site_width) * $site_width}]
+
+# a given die (DIE_AREA, width and height in um) is kept instead, as a later release keeps its
+# predecessor's outline until the routed layout would fill less than a point below the goal
+if {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""} {
+  lassign $::env(DIE_AREA) kept_width kept_height
+  set core_height [expr {round(($kept_height - 2 * $core_margin) / $row_height) * $row_height}]
+  set core_width [expr {round(($kept_width - 2 * $core_margin) / $site_width) * $site_width}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_utilization [expr {($grown_area + $macro_area) / ($core_width * $core_height)}]

@@ -63,23 +63,42 @@ foreach inst [$block getInsts] {
 }
 
 # each domain in the order of a Hilbert curve over the die, the domains one after the other
+# the flops behind one clock gate follow each other, taken as a group at their centre. neighbours
+# behind different gates sit on different subtrees, and the skew between these cost 1,600 more
+# hold buffers on the scan inputs at the clock tree stage
 set die [$block getDieArea]
 set grid_size 1024
 set cell_size [expr {double(max([$die dx], [$die dy])) / $grid_size}]
+proc curve_index {x y} {
+  set column [expr {min($::grid_size - 1, int(($x - [$::die xMin]) / $::cell_size))}]
+  set row [expr {min($::grid_size - 1, int(($y - [$::die yMin]) / $::cell_size))}]
+  return [hilbert_index $::grid_size $column $row]
+}
 set order {}
 set reverse 0
 foreach domain $domain_order {
   if {![dict exists $flops $domain]} {
     continue
   }
+  set groups {}
   set keyed {}
   foreach inst [dict get $flops $domain] {
     lassign [centre $inst] x y
-    set column [expr {min($grid_size - 1, int(($x - [$die xMin]) / $cell_size))}]
-    set row [expr {min($grid_size - 1, int(($y - [$die yMin]) / $cell_size))}]
-    lappend keyed [list [hilbert_index $grid_size $column $row] $inst]
+    set gate [clock_gate_of $inst]
+    if {$gate eq ""} {
+      lappend keyed [list [curve_index $x $y] [list $inst]]
+    } else {
+      dict lappend groups $gate [list [curve_index $x $y] $inst $x $y]
+    }
   }
-  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  dict for {gate members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 3}]] / [llength $members]}]
+    lappend keyed [list [curve_index $x $y] [lmap member [lsort -integer -index 0 $members] {lindex $member 1}]]
+  }
+  set sorted [concat {*}[lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]]
+  puts [format "domain %-5s %6d flops behind %d clock gates" $domain \
+    [tcl::mathop::+ 0 {*}[lmap {gate members} $groups {llength $members}]] [dict size $groups]]
   # every other domain runs backwards, so that its start lies near the end of the one before
   if {$reverse} {
     set sorted [lreverse $sorted]

@@ -29,6 +29,10 @@ foreach inst [$block getInsts] {
     lappend kept "$name $master (clock controller)"
     continue
   }
+  if {[string match ICG* $master]} {
+    lappend kept "$name $master (clock gate)"
+    continue
+  }
   if {![dict exists $twin_of $master]} {
     lappend kept "$name $master (no scan twin)"
     continue

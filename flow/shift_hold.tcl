@@ -11,6 +11,31 @@ set_propagated_clock [all_clocks]
 set_dont_use [concat $layout_dont_use *_ASAP7_75t_SL]
 estimate_parasitics -global_routing
 
+# the shift enable holds every register gate open. OpenSTA passes no rising edge through such a
+# gate, which would leave the registers behind it out of hold repair while sign-off times them, so
+# a gate without one stops the stage
+set held_open 0
+set shut {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[sta::pin_sim_logic_value [get_pins $name/SE]] ne "1"} {
+    continue
+  }
+  incr held_open
+  with_output_to_variable arrival {report_arrival -scene fast -digits 1 [get_pins $name/GCLK]}
+  if {![regexp {\^\) r -?[0-9]} $arrival]} {
+    lappend shut $name
+  }
+}
+if {[llength $shut] > 0} {
+  puts "error: [llength $shut] of $held_open clock gates held open in shift pass no rising edge, first [lindex $shut 0]"
+  exit 1
+}
+puts "clock gates: $held_open held open by the shift enable, every one passes the rising edge"
+
 # hold in shift
 # the scan inputs count from the mean arrival of sclk at the APB registers, the quickest tree, so
 # chains that start in another domain miss hold at their first flop. func times no scan port. the

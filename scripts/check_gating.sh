@@ -41,15 +41,20 @@ mkdir -p "$out" || fail "cannot make $out"
 # The self-test times a copy of the constraints in which each enable register's clock
 # arrives late, as an ideal latency that replaces the tree's. The functional enable then
 # misses its gating setup check by several hundred ps in every mode, and the scan enable,
-# whose latch opens on the falling edge of sclk, by over 1 ns in shift and capture. With
-# parasitics, the net into the LCLK functional gate is also left out of a copy of them.
+# whose latch opens on the falling edge of sclk, by over 1 ns in shift and capture. The
+# integrated clock gates' own clocks arrive 1 ns late too, so that every enable they time
+# misses its hold check in func and capture. With parasitics, the net into the LCLK
+# functional gate is also left out of a copy of them.
 declare -A expected
 if [ "$self_test" -eq 1 ]; then
   rm -rf "$out/constraints"
   cp -r "$constraints" "$out/constraints" || fail "cannot copy $constraints"
   constraints=$out/constraints
   fault="set_clock_latency 1000 [get_pins -hierarchical {*u_?clk_ctrl?u_ctrl_sel_func_enable?u_cell/CLK}]
-set_clock_latency 6000 [get_pins -hierarchical {*u_?clk_ctrl?u_ctrl_sel_scan_enable?u_cell/CLK}]"
+set_clock_latency 6000 [get_pins -hierarchical {*u_?clk_ctrl?u_ctrl_sel_scan_enable?u_cell/CLK}]
+set_clock_latency 1000 [get_pins [lmap gate [get_cells -hierarchical * -filter {ref_name =~ ICG*}] {
+  string cat [get_full_name \$gate] /CLK
+}]]"
   for mode in "${modes[@]}"; do
     printf '\n%s\n' "$fault" >> "$constraints/weft_tc_$mode.sdc"
   done
@@ -80,6 +85,11 @@ set_clock_latency 6000 [get_pins -hierarchical {*u_?clk_ctrl?u_ctrl_sel_scan_ena
         expected["$switch u_func_gate $mode $corner"]="negative setup slack"
         [ "$mode" != func ] && expected["$switch u_scan_gate $mode $corner"]="negative setup slack"
       done
+    done
+  done
+  for mode in func capture; do
+    for corner in SS FF; do
+      expected["clock_gates ICG $mode $corner"]="negative hold slack"
     done
   done
   if [ -n "$spef" ]; then

@@ -197,5 +197,76 @@ foreach {switch kind cells} $switches {
     }
   }
 }
+
+# integrated clock gates, one row per corner for all of them
+# a gate whose enable or test enable is held high is open and has no enable check, and one with both
+# held low passes nothing. every other gate must have its enable's setup and hold checks met
+set gates [get_cells -quiet -hierarchical * -filter "ref_name =~ ICG*"]
+set checked {}
+set open 0
+set off 0
+foreach gate $gates {
+  set values [lmap enable {ENA SE} {sta::pin_sim_logic_value [get_pins [get_full_name $gate]/$enable]}]
+  if {1 in $values} {
+    incr open
+  } elseif {$values eq {0 0}} {
+    incr off
+  } else {
+    lappend checked [get_pins [get_full_name $gate]/ENA]
+  }
+}
+foreach corner $corners {
+  set slack {setup - hold -}
+  set count 0
+  set failures {}
+  set notes {}
+  if {[llength $gates] == 0} {
+    lappend failures "no clock gate found"
+  }
+  if {[llength $checked] > 0} {
+    foreach {delay check} {max setup min hold} {
+      set ends {}
+      set least {}
+      foreach path [find_timing_paths -to $checked -path_delay $delay -scenes $corner \
+        -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_full_name [$path pin]]
+        if {[dict exists $ends $pin]} {
+          continue
+        }
+        dict set ends $pin [get_property $path slack]
+        if {$least eq "" || [dict get $ends $pin] < $least} {
+          set least [dict get $ends $pin]
+        }
+      }
+      incr count [dict size $ends]
+      if {$least ne ""} {
+        dict set slack $check [format %.1f $least]
+      }
+      set unchecked [expr {[llength $checked] - [dict size $ends]}]
+      if {$unchecked > 0} {
+        lappend failures "$unchecked enables without a $check check"
+      }
+      if {$least ne "" && $least < 0} {
+        lappend failures "negative $check slack"
+        dict for {pin value} $ends {
+          if {$value < 0} {
+            puts "$mode $corner: $pin misses $check by [format %.1f [expr {-$value}]] ps"
+          }
+        }
+      }
+    }
+  }
+  lappend notes "[llength $checked] of [llength $gates] gates checked"
+  if {$open > 0} {
+    lappend notes "$open open by a held enable"
+  }
+  if {$off > 0} {
+    lappend notes "$off held off"
+  }
+  set status [expr {[llength $failures] ? "FAIL" : "pass"}]
+  set note [expr {[llength $failures] ? [join $failures "; "] : [join $notes "; "]}]
+  puts $rows [join [list clock_gates ICG $mode $corner {*}[dict values $slack] $count $status $note] \t]
+}
+
 puts $rows end
 close $rows

@@ -18,6 +18,7 @@ SYNC_FIRST_STAGE = re.compile(r"\.sample(\[\d+\])?\$")
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV", "CKINV")
 LATCHES = ("DLL", "DHL")
+CLOCK_GATES = ("ICG",)
 
 
 class Netlist:
@@ -159,9 +160,23 @@ class Graph:
             net = self.netlist.pins[inst].get("A")
         return (None, net)
 
+    def is_gate(self, inst):
+        return self.master(inst).startswith(CLOCK_GATES)
+
+    def clock_source(self, net):
+        """the cell or port behind a clock net, through buffers, inverters and clock gates, and the gates passed"""
+        gates = []
+        for _ in range(64):
+            driver = self.source(net)
+            if driver[0] in (None, "PORT") or not self.is_gate(driver[0]):
+                return driver, gates
+            gates.append(driver[0])
+            net = self.netlist.pins[driver[0]].get("CLK")
+        return (None, net), gates
+
     def domain(self, inst):
-        inst_driver = self.source(self.netlist.net(inst, "CLK"))
-        return CLOCK_ROOTS.get(inst_driver[0])
+        driver, _ = self.clock_source(self.netlist.net(inst, "CLK"))
+        return CLOCK_ROOTS.get(driver[0])
 
     def next_stops(self, net, inverted=False, depth=0):
         """scan inputs, latches and output ports that the net reaches through buffers and inverters"""
@@ -277,6 +292,15 @@ def check(netlist, directions, chain_count=CHAINS):
     unreached = [inst for inst in scan_flops if graph.source(netlist.pins[inst].get("SE"))[1] != SCAN_ENABLE]
     if unreached:
         errors.append(f"{len(unreached)} scan flops have their shift enable from elsewhere than {SCAN_ENABLE}, first {unreached[0]}")
+
+    # a clock gate ahead of scan flops must open in shift, so its test enable is the shift enable
+    stopped = {}
+    for inst in scan_flops:
+        for gate in graph.clock_source(netlist.net(inst, "CLK"))[1]:
+            if graph.source(netlist.pins[gate].get("SE"))[1] != SCAN_ENABLE:
+                stopped[gate] = stopped.get(gate, 0) + 1
+    for gate, count in sorted(stopped.items()):
+        errors.append(f"clock gate {gate} stops {count} scan flops in shift: its test enable is not {SCAN_ENABLE}")
     return chains, errors, mean
 
 
@@ -347,8 +371,16 @@ def self_test(netlist_path, directions):
         copy.masters[new] = copy.masters.pop(old)
         copy.pins[new] = copy.pins.pop(old)
 
+    def gate_off(copy):
+        # a gate put in front of a flop, with its test enable tied low
+        copy.masters["u_fault_gate"] = "ICGx5p33DC_ASAP7_75t_L"
+        copy.pins["u_fault_gate"] = {"CLK": copy.pins[first[20]]["CLK"], "ENA": "scan_fault_enable",
+                                     "SE": "scan_fault_tie", "GCLK": "scan_fault_gated"}
+        copy.pins[first[20]]["CLK"] = "scan_fault_gated"
+
     faults = [
         ("a chain cut open", cut_link, "ends after"),
+        ("a clock gate shut in shift", gate_off, "stops 1 scan flops in shift"),
         ("100 flops left out of a chain", bypass, "are on no chain"),
         ("two chains on each other's input", swap_ports, "ends at scan_out"),
         ("a chain ending on a synchronizer's first stage",

@@ -27,24 +27,68 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set parasitics "estimated from the placement"
 }
 
-# sinks of each tree: registers, latches and SRAM clock pins behind a controller
+# a clock gate whose enable and test enable are both held low in this mode passes no clock, so the
+# sinks behind it are left out of the tree's figures and counted apart
+proc held_off {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    if {[dict exists $::clock_roots [$source getName]]} {
+      return 0
+    }
+    if {[is_clock_gate $source]} {
+      set values [lmap enable {ENA SE} {
+        sta::pin_sim_logic_value [get_pins "[$source getName]/$enable"]
+      }]
+      if {$values eq {0 0}} {
+        return 1
+      }
+      set net [[$source findITerm CLK] getNet]
+      continue
+    }
+    set inputs {}
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
+# sinks of each tree: registers, latches and SRAM clock pins behind a controller, gated or not
 set block [ord::get_db_block]
 set sinks {}
+set idle {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set pins {}
   if {[$master isBlock]} {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
-        set domain [clock_domain $inst [[$iterm getMTerm] getName]]
-        if {$domain ne ""} {
-          dict lappend sinks $domain [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        }
+        lappend pins [[$iterm getMTerm] getName]
       }
     }
-  } elseif {[$master isSequential] && [$inst findITerm CLK] ne "NULL"} {
-    set domain [clock_domain $inst]
-    if {$domain ne ""} {
-      dict lappend sinks $domain [get_pins "[$inst getName]/CLK"]
+  } elseif {[is_register $inst] && [$inst findITerm CLK] ne "NULL"} {
+    set pins CLK
+  }
+  foreach pin $pins {
+    set domain [clock_domain $inst $pin]
+    if {$domain eq ""} {
+      continue
+    }
+    if {[held_off $inst $pin]} {
+      dict incr idle $domain
+    } else {
+      dict lappend sinks $domain [get_pins "[$inst getName]/$pin"]
     }
   }
 }
@@ -95,6 +139,9 @@ foreach domain [lsort [dict keys $sinks]] {
     lappend slews [sink_slew $pin typical]
   }
   set worst_slew [tcl::mathfunc::max {*}$slews]
+  if {[dict exists $idle $domain]} {
+    lappend lines "$domain: [dict get $idle $domain] sinks behind gates held off in $mode"
+  }
   if {[dict size $table] == 0} {
     lappend lines "$domain: no clock arrives at its [llength $pins] sinks"
     incr faults

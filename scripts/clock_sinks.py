@@ -17,20 +17,24 @@ def verilog_name(name):
 
 
 def trace(graph, net):
-    """the controller output behind a clock net, and whether the path inverts"""
+    """the controller output behind a clock net, whether the path inverts, and the net ahead of its first gate"""
     inverted = False
+    ungated = net
     for _ in range(64):
         driver = graph.drivers.get(net)
         if driver is None:
-            return None, inverted
+            return None, inverted, ungated
         inst = driver[0]
         if inst in check_scan.CLOCK_ROOTS:
-            return check_scan.CLOCK_ROOTS[inst], inverted
+            return check_scan.CLOCK_ROOTS[inst], inverted, ungated
+        if graph.is_gate(inst):
+            net = ungated = graph.netlist.pins[inst].get("CLK")
+            continue
         if not graph.is_buffer(inst):
-            return None, inverted
+            return None, inverted, ungated
         inverted ^= graph.master(inst).startswith(check_scan.INVERTERS)
         net = graph.netlist.pins[inst].get("A")
-    return None, inverted
+    return None, inverted, ungated
 
 
 def main():
@@ -48,18 +52,20 @@ def main():
     sinks = []
     errors = []
     inverted_sinks = 0
+    # a sink behind clock gates is probed ahead of the first of them, since its own net carries only
+    # the cycles that the gates let through
     for inst in sorted(netlist.pins):
-        if "u_ctrl_sel" in inst:
+        if "u_ctrl_sel" in inst or graph.is_gate(inst):
             continue
         for pin in CLOCK_PINS:
             if pin not in netlist.pins[inst]:
                 continue
-            domain, inverted = trace(graph, netlist.pins[inst][pin])
+            domain, inverted, net = trace(graph, netlist.pins[inst][pin])
             if domain is None:
                 errors.append(f"{inst}.{pin} ({netlist.masters[inst]}): clock reaches no controller")
                 continue
             inverted_sinks += inverted
-            sinks.append((domain, inst, pin, netlist.masters[inst]))
+            sinks.append((domain, inst, pin, netlist.masters[inst], net))
 
     for error in errors[:20]:
         print(f"error: {error}")
@@ -74,10 +80,9 @@ def main():
         print(f"error: a domain has no sinks: {counts}")
         return 1
 
-    # one probe on each net that drives clock pins, which in zero-delay models carries what every pin sees
+    # one probe on each net that drives clock pins or gates, which in zero-delay models carries what every pin sees
     nets = {}
-    for domain, inst, pin, master in sinks:
-        net = netlist.pins[inst][pin]
+    for domain, inst, pin, master, net in sinks:
         if nets.setdefault(net, [domain, 0])[0] != domain:
             print(f"error: net {net} is traced to two domains")
             return 1
@@ -90,7 +95,7 @@ def main():
             probes.write(f"always @({reference}) sample({index}, {reference});\n")
 
     kinds = {}
-    for domain, inst, pin, master in sinks:
+    for domain, inst, pin, master, net in sinks:
         kind = "macro" if pin != "CLK" else "latch" if master.startswith(check_scan.LATCHES) else "flop"
         kinds[(domain, kind)] = kinds.get((domain, kind), 0) + 1
     summary = ", ".join(f"{domain} {kind} {count}" for (domain, kind), count in sorted(kinds.items()))

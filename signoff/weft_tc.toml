@@ -10,7 +10,7 @@ synth = "$flow/synth/weft_tc.v"
 def = "$flow/results/final.def"
 gds = "$flow/results/final.gds"
 
-# hand-off views, copied in by make update-views
+# hand-off views of release 2.0 in all three modes, copied in by make update-views
 
 [[rebuilt]]
 committed = "views/weft_tc.lef"
@@ -21,12 +21,36 @@ committed = "views/weft_tc_ss.lib"
 built = "build/views/weft_tc_ss.lib"
 
 [[rebuilt]]
+committed = "views/weft_tc_shift_ss.lib"
+built = "build/views/weft_tc_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/weft_tc_capture_ss.lib"
+built = "build/views/weft_tc_capture_ss.lib"
+
+[[rebuilt]]
 committed = "views/weft_tc_tt.lib"
 built = "build/views/weft_tc_tt.lib"
 
 [[rebuilt]]
+committed = "views/weft_tc_shift_tt.lib"
+built = "build/views/weft_tc_shift_tt.lib"
+
+[[rebuilt]]
+committed = "views/weft_tc_capture_tt.lib"
+built = "build/views/weft_tc_capture_tt.lib"
+
+[[rebuilt]]
 committed = "views/weft_tc_ff.lib"
 built = "build/views/weft_tc_ff.lib"
+
+[[rebuilt]]
+committed = "views/weft_tc_shift_ff.lib"
+built = "build/views/weft_tc_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/weft_tc_capture_ff.lib"
+built = "build/views/weft_tc_capture_ff.lib"
 
 # release 2.0: clock gating for power. the baseline is revision 2 built with release 1.1's flow, without
 # a clock gate (run 16): 105.81 mW in the workload run at SS, of which the cells take 24.58 mW. the cells

@@ -167,6 +167,19 @@ module test_modes_tb;
     .armed      (armed)
   );
 
+  // key SRAM clocks
+  // capture leaves the apb registers' paths into the key SRAMs untimed against sclk_lane, because
+  // scan_en shuts these SRAMs' clock gates whenever the lane switch passes sclk
+  int key_sram_edges = 0;
+  int key_sram_sclk_edges = 0;
+
+  always @(posedge dut.u_key0.u_sram.gated_clk or posedge dut.u_key1.u_sram.gated_clk) begin
+    key_sram_edges++;
+    if (dut.u_lclk_ctrl.scan_gated !== 1'b0) begin
+      key_sram_sclk_edges++;
+    end
+  end
+
   // source clock edges
   int source_rises [4] = '{0, 0, 0, 0};
   realtime lclk_edge = 0.0;
@@ -853,6 +866,16 @@ module test_modes_tb;
     if (cases_passed + cases_failed == 0) begin
       cases_failed++;
       $display("FAIL no case ran");
+    end
+    $display("key SRAMs: %0d clock edges, %0d while the lane switch passed sclk", key_sram_edges, key_sram_sclk_edges);
+    if ($test$plusargs("case=")) begin
+      $display("key_sram_clock is judged over all cases only");
+    end else if (key_sram_edges > 0 && key_sram_sclk_edges == 0) begin
+      cases_passed++;
+      $display("PASS key_sram_clock");
+    end else begin
+      cases_failed++;
+      $display("FAIL key_sram_clock");
     end
     $display("%0d checks passed, %0d failed", passed, failed);
     $display("%0d passed, %0d failed", cases_passed, cases_failed);
