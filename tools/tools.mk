@@ -197,9 +197,9 @@ $(COMPARE_MODES): compare-model-%: $(VIEW_WORK)/$(TOP)_%_model.sdc $(COMPARED_MO
 	python3 scripts/compare_model.py $(call compare_args,$*); status=$$?; \
 	  python3 scripts/compare_model.py --self-test $(call compare_args,$*) && exit $$status
 
-# the committed abstract and timing models, which the sign-off check holds equal to the built ones.
-# release 1.0 commits the functional models, later releases the test-mode models too, each in a folder
-COMMITTED_VIEWS ?= $(addprefix $(TOP),.lef $(VIEW_CORNERS:%=_%.lib))
+# the committed abstract and timing models in all three modes, which the sign-off check holds equal to
+# the built ones. each release's views stay in its own commit
+COMMITTED_VIEWS ?= $(addprefix $(TOP),.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _shift_$(corner).lib _capture_$(corner).lib))
 COMMITTED_VIEWS_DIR ?= views
 
 update-views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))

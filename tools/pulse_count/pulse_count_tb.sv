@@ -142,9 +142,16 @@ module pulse_count_tb;
 
   `include "probes.svh"
 
+  // the three clock controllers' outputs follow the probed nets
+  localparam int ROOTS = 3;
+
+  always @(dut.\u_lclk_ctrl.u_clock_or.u_cell .Y) sample(PROBES, dut.\u_lclk_ctrl.u_clock_or.u_cell .Y);
+  always @(dut.\u_fclk_ctrl.u_clock_or.u_cell .Y) sample(PROBES + 1, dut.\u_fclk_ctrl.u_clock_or.u_cell .Y);
+  always @(dut.\u_pclk_mux.u_clock_or.u_cell .Y) sample(PROBES + 2, dut.\u_pclk_mux.u_clock_or.u_cell .Y);
+
   // domain and clock pin count of each probed net, in the order of the probes
-  int net_domain [PROBES];
-  int net_pins [PROBES];
+  int net_domain [PROBES + ROOTS];
+  int net_pins [PROBES + ROOTS];
 
   function automatic bit read_table(input string table_path);
     int file;
@@ -152,6 +159,7 @@ module pulse_count_tb;
     string net_name;
     int pins;
     int codes [string] = '{"lclk": LCLK, "fclk": FCLK, "pclk": PCLK};
+    string root_names [ROOTS] = '{"lclk controller output", "fclk controller output", "pclk controller output"};
 
     file = $fopen(table_path, "r");
     if (file == 0) begin
@@ -172,6 +180,11 @@ module pulse_count_tb;
     if (names.size() != PROBES) begin
       $display("FAIL %s lists %0d nets for %0d probes", table_path, names.size(), PROBES);
       return 1'b0;
+    end
+    foreach (root_names[domain]) begin
+      net_domain[names.size()] = domain;
+      net_pins[names.size()] = 0;
+      void'(register(root_names[domain]));
     end
     return 1'b1;
   endfunction

@@ -1,5 +1,8 @@
 #!/usr/bin/env bash
 # usage: [SDF=FILE] tools/pulse_count/run.sh NETLIST CHAIN_REPORT [--swapped]
+# edges are counted at the three clock controllers' outputs and on every net of the ungated trees that drives
+# clock pins or clock gates. a gated branch passes no pulse while its enable is low, so no net behind a gate is
+# counted
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# usage: tools/test_modes/run.sh [--mutant 19|21] [case]
+# usage: tools/test_modes/run.sh [--mutant 22] [--planted] [case]
 # --mutant runs the bench on a copy of the rtl in which u_fclk_ctrl carries that sign-off mutant, and passes only if
-# some case fails
+# some case fails. --planted runs it on a copy whose key SRAM gate opens in shift, and passes only if the key SRAM
+# clock check fails
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -23,9 +24,14 @@ fail() {
 source_root=$(cd "${SOURCE_ROOT:-$root}" && pwd) || fail "no source root ${SOURCE_ROOT:-}"
 
 mutant=
+planted=
 only=
 while [ $# -gt 0 ]; do
   case $1 in
+    --planted)
+      planted=1
+      shift
+      ;;
     --mutant)
       [ $# -ge 2 ] || fail "--mutant needs a number"
       mutant=$2
@@ -39,11 +45,11 @@ while [ $# -gt 0 ]; do
   esac
 done
 case $mutant in
-  ""|19|21) ;;
-  *) fail "no mutant $mutant, only 19 and 21" ;;
+  ""|22) ;;
+  *) fail "no mutant $mutant, only 22" ;;
 esac
 
-out=${BUILD_DIR:-${BUILD_ROOT:-$root/build}/test_modes${mutant:+_mutant$mutant}}
+out=${BUILD_DIR:-${BUILD_ROOT:-$root/build}/test_modes${mutant:+_mutant$mutant}${planted:+_planted}}
 command -v poppy > /dev/null || fail "poppy is not on the path"
 mkdir -p "$out" || fail "cannot make $out"
 
@@ -75,6 +81,22 @@ else
     "$source_root/design.json" "$source_root" > "$design" || fail "cannot read the file list of $source_root/design.json"
 fi
 
+# the planted fault: the key SRAMs' gate opens in shift, as a register gate does
+if [ -n "$planted" ]; then
+  planted_root=$out/planted
+  rm -rf "$planted_root"
+  mkdir -p "$planted_root" || fail "cannot make $planted_root"
+  : > "$design.planted"
+  while read -r file; do
+    cp "$file" "$planted_root/" || fail "cannot copy $file"
+    echo "$planted_root/$(basename "$file")" >> "$design.planted"
+  done < "$design"
+  target=$planted_root/sram_256x128.sv
+  grep -q "\.test_enable (1'b0)," "$target" || fail "no key SRAM gate test enable in $target"
+  sed -i "s/\.test_enable (1'b0),/.test_enable (scan_en),/" "$target"
+  mv "$design.planted" "$design"
+fi
+
 list=$out/files.f
 : > "$list"
 for file in "$models"/*.v "$source_root"/models/*.sv "$source_root/tb/weft_model.sv" $(cat "$design") \
@@ -97,6 +119,17 @@ if [ -z "$result" ]; then
   fail "no result line (exit $status), see $log"
 fi
 read -r passed _ failed _ <<< "$result"
+
+if [ -n "$planted" ]; then
+  if grep -qx 'FAIL key_sram_clock' "$log"; then
+    echo "the planted key SRAM gate is caught: $(grep -E '^key SRAMs:' "$log")"
+    echo "1 passed, 0 failed"
+    exit 0
+  fi
+  echo "the planted key SRAM gate is not caught"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 
 if [ -n "$mutant" ]; then
   killers=$(grep -E '^FAIL [a-z_]+$' "$log" | cut -d' ' -f2 | tr '\n' ' ')

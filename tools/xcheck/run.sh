@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
-# usage: tools/xcheck/run.sh
-# SOURCE_ROOT holds design.json, rtl/ and models/ and is the repository by default
+# usage: tools/xcheck/run.sh [--planted]
+# SOURCE_ROOT holds design.json, rtl/ and models/ and is the repository by default. --planted runs on a copy
+# whose key memories' clock gates take an enable that stays unknown through the reset, and passes only if
+# the gated clock check names them
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -18,10 +20,28 @@ fail() {
   exit 1
 }
 
+mode=${1:-}
+case $mode in
+  ""|--planted) ;;
+  *) fail "unknown option $mode" ;;
+esac
+
 command -v poppy > /dev/null || fail "poppy is not on the path"
 [ -f "$source_root/design.json" ] || fail "no design.json in $source_root"
 source_root=$(cd "$source_root" && pwd)
 mkdir -p "$out" || fail "cannot make $out"
+
+# the planted fault: a register with no reset, loaded only by an access, holds the key memories' gate enable
+if [ "$mode" = --planted ]; then
+  planted=$out/planted
+  rm -rf "$planted"
+  mkdir -p "$planted" || fail "cannot make $planted"
+  cp -r "$source_root/design.json" "$source_root/rtl" "$source_root/models" "$planted/"
+  wrapper=$planted/rtl/sram_256x128.sv
+  sed -i 's/^\(\s*\)assign enable = ce && !scan_en;/\1logic planted_enable;\n\n\1always_ff @(posedge clk) begin\n\1  if (ce) begin\n\1    planted_enable <= 1'"'"'b1;\n\1  end\n\1end\n\n\1assign enable = planted_enable \&\& !scan_en;/' "$wrapper"
+  grep -q 'assign enable = planted_enable' "$wrapper" || fail "no gate enable to plant the fault in $wrapper"
+  source_root=$planted
+fi
 
 # kit cells behind the clock wrappers, memory models, then the design in its own order
 sources=(
@@ -37,14 +57,14 @@ while read -r file; do
 done <<< "$design"
 sources+=("$here/xcheck_tb.sv")
 
-list=$out/files.f
+list=$out/files${mode:+_planted}.f
 : > "$list"
 for file in "${sources[@]}"; do
   [ -f "$file" ] || fail "missing source $file"
   echo "$file" >> "$list"
 done
 
-log=$out/xcheck.log
+log=$out/xcheck${mode:+_planted}.log
 timeout "$limit" poppy sim -f "$list" --top xcheck_tb --seed "$seed" \
   --threads 4 --build-threads 4 > "$log" 2>&1
 status=$?
@@ -69,6 +89,18 @@ elif [ "$status" -ne 0 ] && [ "$failed" -eq 0 ]; then
   failed=$((failed + 1))
 else
   passed=$((passed + 1))
+fi
+
+if [ "$mode" = --planted ]; then
+  named=$(grep -c '^FAIL gated clock u_key[01]\.u_sram\.' "$log")
+  if [ "$failed" -gt 0 ] && [ "$named" -eq 2 ]; then
+    echo "the planted enable is caught at both key memories' gates"
+    echo "1 passed, 0 failed"
+    exit 0
+  fi
+  echo "the planted enable was not caught ($named of 2 gates named)"
+  echo "0 passed, 1 failed"
+  exit 1
 fi
 
 echo "$passed passed, $failed failed"

@@ -1,3 +1,68 @@
+// every clock gate of the design carries a probe, which records when its gated clock was last unknown
+package gate_probes;
+
+  class gate_record;
+    string   name;
+    int      samples = 0;
+    realtime period = 0.0;
+    realtime last_rise = -1.0;
+    realtime last_unknown = -1.0;
+    realtime known_since = -1.0;
+  endclass
+
+  gate_record records [$];
+
+endpackage
+
+module gate_probe (
+  input logic clk,
+  input logic gated_clk
+);
+
+  timeunit 1ps;
+  timeprecision 1fs;
+
+  gate_probes::gate_record record;
+
+  initial begin
+    record = new();
+    record.name = $sformatf("%m");
+    gate_probes::records.push_back(record);
+  end
+
+  function automatic void unknown_seen();
+    record.last_unknown = $realtime;
+    record.known_since = -1.0;
+  endfunction
+
+  // the gated clock is sampled 1 ps into every high phase of the gate's clock, and watched in between
+  always @(posedge clk) begin
+    if (record.last_rise >= 0.0) begin
+      record.period = $realtime - record.last_rise;
+    end
+    record.last_rise = $realtime;
+    #1;
+    record.samples++;
+    if ($isunknown(gated_clk)) begin
+      unknown_seen();
+    end else if (record.known_since < 0.0) begin
+      record.known_since = $realtime;
+    end
+  end
+
+  always @(gated_clk) begin
+    if ($isunknown(gated_clk)) begin
+      unknown_seen();
+    end
+  end
+
+endmodule
+
+bind clock_gate gate_probe u_xcheck_probe (
+  .clk       (clk),
+  .gated_clk (gated_clk)
+);
+
 module xcheck_tb;
 
   timeunit 1ps;
@@ -28,6 +93,24 @@ module xcheck_tb;
   always #(LCLK_PERIOD / 2) lclk = !lclk;
   always #(FCLK_PERIOD / 2) fclk = !fclk;
   always #(PCLK_PERIOD / 2) pclk = !pclk;
+
+  // a gate whose clock is high from the start holds its latch closed, so its output shows the latch's
+  // start state, which must be unknown
+  logic start_gated_clk;
+
+  clock_gate u_start_gate (
+    .clk         (1'b1),
+    .enable      (1'b1),
+    .test_enable (1'b0),
+    .gated_clk   (start_gated_clk)
+  );
+
+  logic start_unknown;
+
+  initial begin
+    #1;
+    start_unknown = $isunknown(start_gated_clk);
+  end
 
   logic        s_axis_tready;
   logic [7:0]  tx0_data;
@@ -171,19 +254,24 @@ module xcheck_tb;
     @(negedge clock) reset_n = 1'b1;
   endtask
 
+  realtime release_time [3];
+
   initial begin
     fork
       begin
         repeat (RESET_CYCLES) @(posedge lclk);
         @(negedge lclk) lrst_n = 1'b1;
+        release_time[LANE] = $realtime;
       end
       begin
         repeat (RESET_CYCLES) @(posedge fclk);
         @(negedge fclk) frst_n = 1'b1;
+        release_time[INGRESS] = $realtime;
       end
       begin
         repeat (RESET_CYCLES) @(posedge pclk);
         @(negedge pclk) prst_n = 1'b1;
+        release_time[APB] = $realtime;
       end
     join
 
@@ -206,6 +294,59 @@ module xcheck_tb;
     $finish;
   end
 
+  // the domain of a gate from the period of its clock
+  function automatic domain_t gate_domain(realtime period);
+    realtime periods [3] = '{LCLK_PERIOD, FCLK_PERIOD, PCLK_PERIOD};
+    domain_t nearest = LANE;
+    for (int d = 1; d < 3; d++) begin
+      if ((period - periods[d]) ** 2 < (period - periods[nearest]) ** 2) begin
+        nearest = domain_t'(d);
+      end
+    end
+    return nearest;
+  endfunction
+
+  // every gated clock of the design known from before its power-up reset ends to the end of the run
+  function automatic void check_gates(ref int passed, ref int failed);
+    string domain_names [3] = '{"lclk", "fclk", "pclk"};
+    int gates = 0;
+    int unknown = 0;
+    foreach (gate_probes::records[i]) begin
+      gate_probes::gate_record record = gate_probes::records[i];
+      domain_t domain;
+      if (record.name.substr(0, 13) != "xcheck_tb.dut.") begin
+        continue;
+      end
+      gates++;
+      domain = gate_domain(record.period);
+      if (record.samples == 0 || record.known_since < 0.0 || record.known_since > release_time[domain]) begin
+        $display("FAIL gated clock %s (%s): %0d samples, last unknown at %0.3f ns, %s, reset released at %0.3f ns",
+                 record.name.substr(14, record.name.len() - 16), domain_names[domain], record.samples,
+                 record.last_unknown / 1000.0,
+                 record.known_since < 0.0 ? "unknown at the end" : $sformatf("known from %0.3f ns", record.known_since / 1000.0),
+                 release_time[domain] / 1000.0);
+        unknown++;
+      end
+    end
+    if (gates == 0) begin
+      $display("FAIL no clock gate found in the design");
+      failed++;
+    end else if (unknown > 0) begin
+      $display("FAIL %0d of %0d gated clocks unknown at the end of their reset or later", unknown, gates);
+      failed++;
+    end else begin
+      $display("pass %0d gated clocks known from within their reset to the end", gates);
+      passed++;
+    end
+    if (start_unknown) begin
+      $display("pass the clock gate latch starts unknown");
+      passed++;
+    end else begin
+      $display("FAIL the clock gate latch starts at %b, not unknown", start_gated_clk);
+      failed++;
+    end
+  endfunction
+
   // results
   function automatic void report();
     int passed = 0;
@@ -227,9 +368,10 @@ module xcheck_tb;
         end
       end
     end
+    check_gates(passed, failed);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0) begin
-      $error("unknown outputs");
+      $error("unknown outputs or gated clocks");
     end
   endfunction
 
