@@ -18,7 +18,8 @@ source constraints/crossings.tcl
 
 # key SRAMs
 # the lane switch passes sclk only while scan_en is high, and scan_en then holds the key SRAMs' clock
-# gates shut, so sclk_lane never clocks them. the paths from the apb registers (sclk) into them,
-# which capture times against sclk_lane, never occur; the test-mode simulation asserts that neither
-# key SRAM sees a clock edge while the switch passes sclk
-set_false_path -from [get_clocks sclk] -through [get_pins -hierarchical {*u_key??u_sram?u_macro/*_in*}] -to [get_clocks sclk_lane]
+# gates shut, so sclk_lane never clocks them. the hold checks that capture makes from the apb registers
+# (sclk) into them against sclk_lane therefore never occur, and the crossing to lclk on the same pins
+# has no hold check either. the test-mode simulation asserts that neither key SRAM sees a clock edge
+# while the switch passes sclk
+set_false_path -hold -from [get_clocks sclk] -to [get_pins -hierarchical {*u_key??u_sram?u_macro/*_in*}]

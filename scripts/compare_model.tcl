@@ -116,6 +116,26 @@ if {$sdc_failed || [regexp -line {^Error} $messages] || [llength [all_clocks]] =
 set_propagated_clock [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
 
+# gates held open by scan_en
+# this timer passes no rising edge through an integrated gate whose test enable is held at 1, so in
+# shift the netlist would show no path to the registers behind the register gates. their test enable
+# is set to 0 here, which leaves the functional enable free and times the clock through the gate as
+# the model and the sign-off timer do
+set opened 0
+if {$side eq "netlist"} {
+  foreach cell [get_cells -hierarchical *] {
+    if {![string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set test_pin [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+    if {[sta::pin_sim_logic_value $test_pin] eq "1"} {
+      set_case_analysis 0 $test_pin
+      incr opened
+    }
+  }
+}
+puts "clock gates: $opened held open by their test enable, timed through the clock"
+
 # clocks by port
 # the model knows only the clock ports, so a clock generated inside the block (sclk_lane in the test
 # modes) is reported under the port clock that it is derived from
