@@ -133,3 +133,43 @@ The first change after release 1.0, revision 2 with its key-drop counters, was r
      - The ``ID`` read path (``apb_prdata[1:0]``) is among the changed registers that the ECO takes in, named in the ECO's settings because a read of address 0 is too rare for the random simulation to see.
      - the equivalence check of the ECO's sign-off run against the patched RTL, and the ``ID`` reads of ``test=lrst,key_drop`` and of the patched unit tests
 
+
+Release 2.0
+-----------
+
+Clock gating for power was reviewed in one pass by reading its section of the plan against the requirements, the rest of the plan, the released project and the kit's views. The recomputed budgets held: gated, the macros come to about 22 mW against 81 mW, so the block lands well under the 70 mW target even with no saving in the cells; the enable paths keep about 500 ps of logic at SS; the kit's gates have a negative enable hold; the controllers idle low, so each gate's latch is transparent before a capture pulse; and the ingress write side's cross-domain clears are load conditions or single bits, so gating loses none of them. The five findings were each fixed in the plan before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With a registered copy of the key SRAM's combinational chip enable as the gate's enable, a read requested for one cycle finds the gate closed, and the engine uses the previous ONU's key. A gated aligner entry enabled by a delayed push captures the next cycle's keystream block.
+     - medium
+     - Each enable is that cycle's load condition or chip enable. A deep condition is computed a cycle early from registered state and registered, or the bank stays ungated. The key and map SRAM enables are timed as combinational enable paths.
+     - the one-cycle reads of ``tests/gating`` (``key_tb``), which fail on a registered copy of the enable; the locked bench on the RTL and in the sign-off run's simulations of the synthesized and routed netlists; the sign-off slack check, which includes each gate's own setup and hold; the project's gating check of every gate's enable on the routed layout
+   * - P2
+     - The released clock-tree script takes every macro clock pin off its net and hangs it back near the nearest register leaf on that net. A gated macro clock's net holds only the gate and the macro pin, so no leaf is found and the script stops for all twelve macros.
+     - medium
+     - The macro's gate takes the place of the detour buffer: the gate's clock pin leaves the tree, and afterwards it is fed from the net above the nearest leaf and placed beside its macro. Pins driven by a gate stay on it.
+     - the flow through clock trees and routing, and the own clock report of insertion and skew per domain and mode (release 2.0's run record)
+   * - P3
+     - At 56.96% of the core in release 1.1, no die passes above 57%: keeping the die fails the floorplan check, and a die re-derived at 56% passes the locked 30,000 um2 as soon as cells and macros exceed 15,950 um2.
+     - medium
+     - The die is kept, and re-derived at 56% in 1.6:1 only if the routed utilization falls below 55%, which makes it smaller. Above 57% area is recovered in the cells.
+     - the layout on release 1.0's die, routed at 54.64%, and the re-derived die of 214.70 x 134.19 um at 56.41% (release 2.0's run record); the floorplan check and the sign-off die figure
+   * - P4
+     - ``ICGx4`` in the tree takes about 48 ps more than the buffer it replaces at SS, which would take FCLK's insertion from 307 to about 355 ps.
+     - low
+     - Tree gates are the drive-compensated ``ICGx5p33DC`` to ``ICGx8DC``, with their 5.8 fF clock pins in the load of the level above.
+     - the own clock report after the clock tree stage and on the routed layout, with FCLK at 326 ps and LCLK at 298 ps at SS in ``func``
+   * - P5
+     - The plan held a gate enable forced high to be equivalent. With its multiplexer gone, a gated ``KEY3_DROP0`` whose enable is held high counts every cycle, and the bench reads it, so that mutant is caught. Any survivor counts against the mutant check's bars, which the locked bench cannot answer in this job.
+     - low
+     - A mutant is replaced only where a proof shows it changes no output. Each new survivor is listed with its mutant and the reason.
+     - the sign-off mutant check of release 2.0 (27 of 30 and 19 of 20 caught) and the survivors' rows in release 2.0's run record; the counters' increment stays in their enables, and the bench fails with ``KEY3_DROP0``'s enable held high

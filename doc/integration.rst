@@ -3,7 +3,16 @@ Weft-TC integration notes
 
 Weft-TC is delivered as one hard block, ``weft_tc``, which serves two PON ports. The line card's MAC carries eight instances for 16 PON ports. Each instance takes payload from the traffic manager on its own AXI4-Stream, drives the FEC encoders of its two ports on ``tx0_`` and ``tx1_``, takes its bandwidth maps on ``bwm_``, and is configured over APB. This document gives what the chip around the block must provide and what it can rely on. The ports, registers and their behaviour are specified in the Weft-TC interface document, and the derivations of the sizes below are in the Weft-TC design plan. Figures are those of run 09, from commit 2d2463a, which runs 10 and 11 of release 1.0 (commit 6e5401c) repeated exactly, unless a row says otherwise.
 
-Release 1.1 is revision 2 of the register map (Weft-TC interface, Revisions), made as an ECO on release 1.0's routed layout. It keeps the die, the pins and their order, the clocks, resets, modes and budgets, so everything below holds for both releases. Its own timing and IR figures are in run 12 of the run records, and its views are those in ``views/release_1_1/``.
+Release 1.1 is revision 2 of the register map (Weft-TC interface, Revisions), made as an ECO on release 1.0's routed layout. It keeps the die, the pins and their order, the clocks, resets, modes and budgets of release 1.0.
+
+Release 2.0 is a new layout of revision 2 with clock gating for power (Weft-TC design plan, Clock gating). Software sees no difference: the register map and ``ID`` (0x57540002) are release 1.1's. For the chip it changes the following, and the line card, outline, pin and power figures below are release 2.0's, from run 19 (commit daeb63f):
+
+- The die is 214.704 x 134.19 um (28,811 um2), re-derived at 56% in 1.6:1 because the gated cells fill release 1.0's die to only 54.64%. The pins keep their edges, layers and order, and their positions move with the outline (Outline, pins and layers). The block's abstract must therefore be placed anew.
+- The block draws 31.1 mW at SS in the workload run instead of 105.9 mW, 21.1 mW of it in the SRAMs, which are now clocked only in cycles that access them (Power and IR drop).
+- The clock trees are 326 ps (FCLK) and 298 ps (LCLK) deep at SS in ``func``, against 307 and 292 ps, and the timing models of all three modes are rebuilt from the new layout in ``views/``.
+- In ``shift`` no SRAM is clocked, and every register behind a clock gate shifts on every ``sclk`` pulse, so the chains and the test protocol are unchanged. The chains hold 808 or 809 flops each.
+
+Release 1.0's and 1.1's views stay in their commits, and the other figures in this document are release 1.0's unless a row says otherwise.
 
 Line card
 ---------
@@ -18,13 +27,13 @@ Line card
      - 2 (``tx0_``, ``tx1_``)
      - 16
    * - Die area
-     - 29,753 um2
-     - 238,024 um2, without channels
+     - 28,811 um2
+     - 230,488 um2, without channels
    * - Power at SS, workload run
-     - 105.7 mW (estimate)
-     - 846 mW (estimate)
+     - 31.1 mW (estimate; release 1.1 105.9 mW)
+     - 249 mW (estimate; release 1.1 847 mW)
    * - Scan chains
-     - 16 of 803 or 804 flops
+     - 16 of 808 or 809 flops
      - 128
    * - SRAMs
      - 12
@@ -35,7 +44,7 @@ Both lanes of an instance run on its ``lclk``, so the two PON ports that share a
 Outline, pins and layers
 ------------------------
 
-The block is 218.214 x 136.35 um (1.600:1, 29,753 um2) with the core 2.16 um inside the die on every side. The abstract has class BLOCK and its origin at the south-west corner. Signal pins are 0.024 um wide and 0.084 um deep, on M4 on the west and east edges and on M5 on the south edge. Nothing is placed on the north edge. Positions are along the edge, from the south-west corner, in um.
+The block is 214.704 x 134.19 um (1.600:1, 28,811 um2) with the core 2.16 um inside the die on every side (release 1.0 and 1.1: 218.214 x 136.35 um). The abstract has class BLOCK and its origin at the south-west corner. Signal pins are 0.024 um wide and 0.084 um deep, on M4 on the west and east edges and on M5 on the south edge. Nothing is placed on the north edge. Positions are along the edge, from the south-west corner, in um.
 
 .. list-table::
    :header-rows: 1
@@ -50,70 +59,70 @@ The block is 218.214 x 136.35 um (1.600:1, 29,753 um2) with the core 2.16 um ins
      - 2
      - west
      - M4
-     - 38.08
-     - 38.65
+     - 38.03
+     - 38.60
    * - ``s_axis_tdata``, ``tdest``, ``tkeep``, ``tlast``, ``tready``, ``tuser``, ``tvalid``
      - 101
      - west
      - M4
-     - 39.23
-     - 98.32
+     - 39.18
+     - 96.16
    * - ``bwm_data``
      - 64
      - east
      - M4
      - 46.33
-     - 90.01
+     - 87.85
    * - ``bwm_count``, ``bwm_commit``, ``bwm_addr``
      - 16
      - east
      - M4
-     - 55.55
-     - 60.68
+     - 55.07
+     - 59.96
    * - ``tx1_valid``, ``tx1_sof``, ``tx1_data``
      - 10
      - east
      - M4
-     - 61.21
-     - 67.79
+     - 60.44
+     - 66.73
    * - ``tx0_valid``, ``tx0_sof``, ``tx0_data``
      - 10
      - east
      - M4
-     - 68.56
-     - 75.13
+     - 67.45
+     - 73.74
    * - ``lrst_n``, ``bwm_valid``, ``bwm_port``, ``bwm_open``
      - 5
      - east
      - M4
-     - 75.71
-     - 77.10
+     - 74.22
+     - 75.56
    * - ``apb_paddr``, ``apb_penable``, ``apb_prdata``, ``apb_pready``, ``apb_psel``, ``apb_pslverr``, ``apb_pstrb``, ``apb_pwdata``, ``apb_pwrite``
-     - 117
+     - 85
      - south
      - M5
      - 70.86
-     - 141.28
+     - 138.88
    * - ``lclk``
      - 1
      - south
      - M5
-     - 109.12
-     - 109.12
+     - 107.34
+     - 107.34
    * - ``pclk``, ``prst_n``
      - 2
      - south
      - M5
-     - 142.67
-     - 144.01
+     - 140.22
+     - 141.61
    * - ``scan_en``, ``scan_in``, ``scan_out``, ``sclk``, ``test_capture_double``, ``test_capture_fclk``, ``test_capture_lclk``, ``test_mode``
-     - 39
+     - 38
      - south
      - M5
-     - 145.40
-     - 196.62
+     - 142.96
+     - 193.16
 
-The ``bwm_data`` pins are interleaved with the lane and control pins of the east edge, and ``lclk`` stands among the ``apb_pwdata`` pins, below the engine column at the middle of the south edge. The exact position of every pin is in the LEF abstract.
+The ``bwm_data`` pins are interleaved with the lane and control pins of the east edge, and ``lclk`` stands among the ``apb_pwdata`` pins, below the engine column at the middle of the south edge. Release 1.0's document gave 117 APB pins and 39 test pins, which counted wrongly: the port list has 85 and 38. The exact position of every pin is in the LEF abstract.
 
 Routing inside the block uses M1 to M7, supplies included, and the abstract blocks M1 to M7 over the whole outline. The chip may route over the block on M8 and M9 only. ``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide, which run north to south over the whole core.
 
@@ -224,7 +233,37 @@ The LCLK and FCLK domains each have a clock controller, and the PCLK domain a te
 Power and IR drop
 -----------------
 
-The supply is one domain at 0.7 V nominal (0.63 V at SS). The block draws 105.7 mW at SS in the testbench's workload run, 81.2 mW of it in the 12 SRAMs, each counted at its typical view's power plus 1.5 mW.
+The supply is one domain at 0.7 V nominal (0.63 V at SS). Release 2.0 draws 31.1 mW at SS in the testbench's workload run, 21.1 mW of it in the 12 SRAMs, each counted at its typical view's power plus 1.5 mW, and 9.9 mW in the cells. Release 1.1 drew 105.9 mW. Eight instances on a line card draw 249 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance group
+     - Release 2.0, mW
+   * - ingress buffer, its eight register files included
+     - 3.30
+   * - keystream engine
+     - 1.33
+   * - each packer, its map SRAM included
+     - 0.43
+   * - each key store, its SRAM included
+     - 0.39
+   * - each scheduler
+     - 0.36
+   * - APB registers
+     - 0.19
+   * - LCLK and FCLK register files
+     - 0.17
+   * - each aligner
+     - 0.04
+   * - clock trees
+     - 3.01
+   * - logic outside the units' flops and gates
+     - 2.50
+   * - the check's 1.5 mW for each of the 12 SRAMs
+     - 18.00
+
+The SRAM figures are their typical views' power, which with gating is charged only on the edges that reach them. The units' rows count their flops, gates and macros, and the flat netlist files the rest of the logic under the top.
 
 The chip feeds the block along all four edges of its core ring, where the chip's mesh meets the block's M6 and M7 straps. Fed at those points, the block's own static drop at SS is 2.01% of 0.63 V on VDD and 2.03% on VSS. The specification gives the block 2.5% per rail. Drops at the block and chip levels add, so the chip's grid must deliver the supply to the block's edges within the chip's total budget less the block's 2.5%. A chip that drops vias from M8 onto the M7 straps over the whole block feeds it better than the check assumes. The feed points that the check used are in the sign-off configuration's feed-point list.
 

@@ -259,6 +259,90 @@ Each domain resets synchronously from its own pin through ``sync_reset``. The st
 
 The modes are ``func``, ``shift`` and ``capture``. Each clock controller is a glitch-free switch of instantiated AND and OR cells. The functional clock's enable is registered on its falling edge and comes from a register, so a gating check is inferred and lies within one clock. The ``sclk`` enable is a latch that is transparent while ``sclk`` is low, so the first ``sclk`` pulse after ``scan_en`` rises already shifts. ``test_mode`` low forces the functional enable on and the scan enable off without any clock. The controllers' select flops and latches stay off the scan chains.
 
+Clock gating
+------------
+
+Release 2.0 gates the LCLK and FCLK domains for power. Every gated clock comes from ``clock_gate``, a wrapper around the kit's integrated clock gate (a latch that is transparent while the clock is low, an AND, and a test enable), and the gates are instantiated by hand in the RTL. Synthesis infers none and keeps every instantiated gate. ``pclk`` and ``sclk`` stay ungated, because the APB registers and the test clock draw little power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - What is gated
+     - Enable
+     - Gates
+     - Behind them
+   * - ``lclk``
+     - each SRAM's clock (key and map SRAMs, the read port of each register file)
+     - that cycle's chip enable with ``scan_en`` masked, combinational for the key and map SRAMs
+     - 12
+     - 12 macro clock pins
+   * - ``fclk``
+     - each register file's write clock
+     - its write enable with ``scan_en`` masked
+     - 8
+     - 8 macro clock pins
+   * - ``lclk``
+     - register banks of 16 flops or more with one load condition: round-unit state, round keys and middle stage, keystream outputs, aligner entries, key flags and read data, ingress read and queue words, packer header, map, structure and XGEM registers, scheduler requests and queue entries, the counters and PON-ID registers
+     - that cycle's load condition, with the domain's reset where the bank resets synchronously
+     - 94
+     - 7,600 flops
+   * - ``fclk``
+     - the ingress write side's skid entries and slot table, and the length-drop counters
+     - the same
+     - 7
+     - 1,216 flops
+
+In all, 8,816 of the 12,945 flops sit behind one of the 101 register gates.
+
+The enable of a register gate is the condition under which its bank loads in that cycle, exactly what the bank's recirculating multiplexer selected before, and a registered copy is never used, since it would open the gate one cycle late and the bank would capture the next cycle's data. A gated bank loses its multiplexer. Where a bank loaded every cycle before (the round units' loop, the packer's map read word and sync structures), the enable is the condition under which the new value is used, and the comment at each gate says which. A bank that resets synchronously must be clocked while its domain is in reset, so its enable includes that domain's synchronized reset. Every enable is known from within the reset on, so the gates' latches, which start unknown, hold known values before the reset ends. The key SRAM's chip enable (the scheduler's read request or a key load) and the map SRAM's (an address compare and add) are combinational enable paths and are timed as such.
+
+The enable must be stable at the gate's clock pin, which lies upstream of the bank's sinks by the gate's sub-tree, so an enable path has about 100 ps less than a flop-to-flop path. Deep load conditions (the scheduler's descriptor take, the ingress read side's byte pop) are left ungated.
+
+Each SRAM's gate takes the place of the buffer that the clock tree script hangs beside the macro: its clock pin is fed from the net above the register leaf nearest to the macro, so that the macro sits as deep in its tree as the registers. A register gate stays in the tree, and the tree builder balances its branch against the ungated sinks of its domain. Every gate is one of the kit's drive-compensated cells in LVT (``ICGx5p33DC``, ``ICGx6p67DC`` or ``ICGx8DC``), each the smallest that keeps a 50 ps edge at SS on its load: 101 are ``ICGx5p33DC`` and the 20 SRAM gates ``ICGx8DC``. ``ICGx4`` and the smaller gates are not used, since at SS they add about 48 ps over the buffer they replace, which would take FCLK past 350 ps. The flops behind one gate are stitched next to each other, because neighbours in a chain on different sub-trees cost hold buffers on the scan path.
+
+In ``shift`` the test enable of every register gate is ``scan_en``, so every chain shifts at full length, and ``capture`` exercises the functional enables. The SRAM gates take chip enable with ``scan_en`` already masked and have their test enable tied low, so no macro is clocked in ``shift``.
+
+The budgets of the gating, against release 1.1 and the routed layout of release 2.0 (run 19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Budget
+     - Release 2.0
+   * - ``fclk`` insertion at SS, limit 350 ps
+     - 307 ps
+     - a drive-compensated gate in place of one buffer level, +5 to +13 ps
+     - 326 ps
+   * - ``lclk`` insertion at SS
+     - 292 ps
+     - +5 to +13 ps
+     - 298 ps
+   * - skew per domain, limit 80 ps
+     - 27 ps at most
+     - gated and ungated sinks balanced together
+     - 33 ps at most
+   * - cells after synthesis
+     - 52,005
+     - fewer, since a gated bank loses its multiplexers
+     - 47,108
+   * - routed utilization
+     - 56.96%
+     - between 55% and 57%
+     - 56.41% of a re-derived die
+   * - block power, workload at SS
+     - 105.9 mW
+     - at most 70 mW
+     - 31.1 mW
+   * - cells' power
+     - 24.6 mW (revision 2 without gates)
+     - at least 20% lower, at most 19.66 mW
+     - 9.9 mW
+
+Against revision 2 built without gates (run 16: 296 ps on FCLK and 269 ps on LCLK), the trees grew by 30 and 29 ps, more than the budget's 5 to 13 ps, and the limit still holds with 24 ps to spare on FCLK. The SRAM gates' clock pins and wire first took FCLK to 354 ps, and resizing the tree buffers above those gates to restore their arrival brought it to 326 ps. Had that not sufficed, FCLK's register banks would have stayed ungated.
+
 Timing budgets
 --------------
 
@@ -322,6 +406,8 @@ Floorplan
 
 The die is sized from synthesis and from the growth that the routed layouts showed. Standard cells take 7,978 um2 after synthesis and the scan twins add 938 um2. From this scan netlist to the routed layout, port buffers, clock trees and timing repair added 5.7% in run 07 and 6.5% in run 08, whose hold repair aims at 15 ps instead of 5 (taps and fill are not counted, since they hold no logic). The plan allows 6.5%, which gives 9,496 um2 of cells, and with the macros' 6,461 um2 it aims at 56.5% of the core. The half point above the specification's 56% is needed because at exactly 56% the die, with its 2.16 um margin, would pass the outline goal of 30,000 um2. The core is therefore 213.89 x 132.03 um and the die 218.21 x 136.35 um (1.600:1, 29,753 um2). The routed layout of run 08 takes 56.49% of the core, and the floorplan check holds the routed utilization within one point of 56% on both sides.
 
+Release 2.0 keeps this derivation. Its gates remove the recirculating multiplexers of 8,816 flops, and its cells take 7,483 um2 after synthesis against 7,997 for revision 2 without gates. On release 1.0's die the routed layout fills only 54.64% of the core (run 18), below the point under 56% that the floorplan check allows, so the die is re-derived at 56.5% in 1.6:1: the core is 210.38 x 129.87 um and the die 214.70 x 134.19 um (28,811 um2), and the routed layout fills 56.41% of it. The pins keep their edges and their order, and the supply grid keeps its widths and pitches, so only their places scale with the outline. Above 57% the area would be recovered in the cells, because a die re-derived from a larger area would pass the 30,000 um2 goal.
+
 Runs 03 to 07 used a 15% allowance and a die of 224.10 x 140.13 um, which left 53.2% of the core used and empty rows along the north edge and beside the register-file pairs. The smaller die takes its 5.9 um of width from the east third, because the engine column's west edge is set by the west third (two register-file pairs, their pin channels and the key SRAM), and its 3.8 um of height from the middle bands.
 
 .. list-table::
@@ -368,3 +454,45 @@ The grid is sized for the current that the sign-off check draws at SS in the wor
 The M6 and M7 straps act as one sheet held at the supply on all four edges, and the drop at its centre is the sum of the sheet's Fourier series. The M7 pitch is the widest on the track grid that keeps the total within the limit (34.4% per rail is needed). M7 at a tenth per rail, as first planned, would drop 48.4 mV. The sheet's drop depends on the current and the aspect and hardly on the size, so the smaller die keeps the strap widths and pitches of run 07. Wider M6 straps would feed the west and east edges better, but they overflowed global routing beside the key SRAMs (run 05). The M2 rails give every grid V1 cut a continuous M2 wire, which the deck's corner-to-corner rule for V1 cuts needs. Over the engine column the M7 straps take 590 of its 708 tracks, which are reserved before placement, and no signal is routed on M7. Each SRAM gets M5 straps every 2.16 um to reach its M4 supply pins, and the grid's M6 to M7 vias use a cut pitch of 0.34 by 0.08 um.
 
 The derivation assumes an even load, while the ingress SRAMs draw about 98 mA in the west third. The sign-off check on the routed block gives the drop that counts: 2.01% on VDD and 2.03% on VSS in run 08, fed at 456 and 454 points on the ring's M7 straps, which ``make feed-points`` writes from the routed layout. Both rest on the SRAMs' typical views, so they are estimates.
+
+Power
+-----
+
+The sign-off check estimates power at SS from the testbench's workload run on the routed netlist with its parasitics, and adds the requirements' 1.5 mW to every SRAM. The SRAMs' typical views charge 1.345 pJ on every clock edge whatever the chip enable does, so their share rests on those views and is an estimate, while the cells' share is measured on the same workload.
+
+The baseline of release 2.0 is revision 2 built with release 1.1's flow and no clock gate (run 16). It draws 105.81 mW, of which the twelve SRAMs take 81.23 mW and the cells 24.58 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Baseline, mW
+     - Release 2.0, mW
+   * - clock (tree buffers)
+     - 5.61
+     - 3.16
+   * - sequential (flops and latches)
+     - 13.92
+     - 4.28
+   * - combinational
+     - 5.05
+     - 2.49
+   * - macros
+     - 81.23
+     - 21.13
+   * - internal
+     - 79.03
+     - 7.91
+   * - switching
+     - 7.00
+     - 3.24
+   * - leakage
+     - 1.78
+     - 1.91
+   * - total
+     - 105.81
+     - 31.07
+
+Nearly all of the cells' power is clock power: every one of the 12,941 flops takes about 1.2 uW for its clock pin alone, at 1,244 or 1,000 MHz, whether it loads or not. By unit, the ingress buffer's flops take 3.30 mW, the engine's 3.43 mW, each packer's 1.28 mW, each scheduler's 0.81 mW, each aligner's 0.58 mW and the LCLK register file's 0.52 mW. The largest banks are the ingress write side's slot table (768 flops, 0.70 mW), the round units' state, keys and middle stage (0.59, 0.53 and 0.51 mW), the aligners' block buffers (512 flops, 0.56 mW each), the schedulers' queues (0.31 mW each), the key flags (0.30 mW each), the counters (0.30 mW) and the ingress read and queue words (0.29 mW each). These are the banks that release 2.0 gates. ``scripts/power_units.py`` gives these sums from the check's instance table.
+
+Release 2.0 must draw at most 70 mW, and its cells at least 20% less than the baseline's, at most 19.66 mW. Both are goals of the sign-off configuration, set before its sign-off run. On the same workload release 2.0 draws 31.07 mW, of which the cells take 9.93 mW, 59.6% less than the baseline's (run 19). The flops' clock power falls from 13.92 to 4.28 mW and the trees' from 5.61 to 3.16 mW, since the tree below each gate toggles only while it is open, and the gates themselves take 0.14 mW. Leakage rises by 0.13 mW, with the 121 gates and more SLVT cells (742 against 441 in the baseline). The SRAMs fall from 81.23 to 21.13 mW, of which 18 mW is the check's fixed 1.5 mW for each, because their views are now charged only on the edges that the gates pass. The largest remaining banks are the round units' state, keys and middle stage (0.26, 0.23 and 0.22 mW), which load in most cycles under the workload's traffic, and the ingress read side's current words and the pin registers, which stay ungated.

@@ -123,8 +123,8 @@ Synthesis uses no scan flop, and it leaves out ``DFFHQx4`` and ``DFFLQx4``, whic
 
 The stitching stage (``flow/scan_stitch.tcl`` with ``flow/clock_domains.tcl``, ``make scan-stitch``) reads the placed database and builds the chains from the flop positions:
 
-- The domain of each scan flop is found by tracing its clock pin back through buffers and inverters to the OR of a controller or of the test mux. A scan flop that reaches none stops the stage.
-- The flops of each domain are sorted along a Hilbert curve over the die, which keeps neighbours in the chain close on the die. The domains are joined in the order ``fclk``, ``pclk``, ``lclk``, and every other one is reversed so that it begins near the end of the one before.
+- The domain of each scan flop is found by tracing its clock pin back through buffers, inverters and clock gates to the OR of a controller or of the test mux. A scan flop that reaches none stops the stage.
+- The flops of each domain are sorted along a Hilbert curve over the die, which keeps neighbours in the chain close on the die. From release 2.0 the flops behind one clock gate stay together, placed on the curve at their centre, because neighbours on different gates' sub-trees cost hold buffers on the scan path (2,739 at the clock-tree stage when they were mixed, 1,130 when grouped). The domains are joined in the order ``fclk``, ``pclk``, ``lclk``, and every other one is reversed so that it begins near the end of the one before.
 - The joined order is cut into 16 slices of equal length.
 - The slices, sorted by the mean x of their flops, are given to the ``scan_in`` ports in their order along the south edge. Each chain is turned to start at its end nearer its ``scan_in`` pin.
 - Each flop's output is connected to the next flop's ``SI``, with a lock-up latch at each change of domain. The port buffer that the RTL's tie cell drove is kept and takes the chain's last output, and the tie cell is removed.
@@ -277,6 +277,15 @@ The ECO of release 1.1 (runs 12, 14 and 15) adds 68 LCLK flops, the 64 bits of `
 
 Chains 0, 5, 6 and 7 now have an odd length, so they invert a bit on its way through (see Chain polarity), as chains 2, 3 and 12 already did. The scan-shift simulation and the routed pulse count passed on the ECO's netlist with these lengths.
 
+Clock gates in shift and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 puts 101 register gates and 20 SRAM gates behind the switches (Weft-TC design plan, section Clock gating). The test enable of every register gate is ``scan_en``. In ``shift`` each register gate's latch, transparent while its clock is low, takes ``scan_en`` at 1 before the first ``sclk`` pulse, so every flop behind it shifts on every pulse and the chains keep their full length. In ``capture`` ``scan_en`` is 0 and each gate passes the capture pulses only where its functional enable is 1, so capture tests the enables as the functional logic drives them. The gates' latches hold no scan state and are off the chains.
+
+The SRAM gates take the chip enable with ``scan_en`` masked and have their test enable tied low, so no SRAM is clocked in ``shift``. The lane switch passes ``sclk`` only while ``scan_en`` is 1, so the key SRAMs never see an ``sclk`` edge, and the capture constraints leave the paths from the APB registers (``sclk``) into them untimed against ``sclk_lane``. The test-mode simulation counts the key SRAMs' clock edges and fails if one comes while the lane switch passes ``sclk`` (``key_sram_clock``), and it fails on a copy whose key SRAM gate opens in shift (``tools/test_modes/run.sh --planted``: 33 of 122 edges then come from ``sclk``).
+
+The timer passes a clock through a gate whose test enable is held at 1, so the shift-mode hold repair sees the registers behind the gates. The shift hold stage checks this for every gate that ``scan_en`` holds open and stops if one passes no rising edge.
+
 Lock-up latches
 ~~~~~~~~~~~~~~~
 
@@ -426,7 +435,7 @@ The pulse-count simulation on the RTL, the test-mode simulation and the gating c
 
 The test-mode simulation checks the entry and exit rules on the whole RTL, and breaks each ordering rule once, from a fresh joint reset, to show the outcome that the interface states for it. Its monitors on the three switch outputs attribute each pulse to the functional clock or to ``sclk`` by the gate that passed it, and flag a pulse that is shorter or longer than half the period of its clock by more than 10 ps, a pulse joined with the other clock, or an unknown level. The models give every flop and latch output 50 ps and every gate none, so pulse widths are model figures, and the bench keeps ``test_mode`` 100 ps from any clock edge to suit them. The two 8-cycle rules are decided in the simulation by where ``scan_en`` falls against the clock, while in silicon a time near one cycle can go either way. Violations of the entry and exit rules were simulated on LCLK and PCLK. The clock testbenches still raise ``test_mode`` at one fixed phase of the clocks.
 
-The test-mode simulation kills the mutant check's survivors 19 and 21, both in the FCLK controller's ``sclk`` enable (``tools/test_modes/run.sh --mutant 19`` and ``--mutant 21``, on a copy of the RTL in which only ``u_fclk_ctrl`` carries the mutant). Mutant 19, which ignores ``test_mode`` at the latch input, fails the case in which ``scan_en`` rises before ``test_mode`` with ``sclk`` pulsing. Mutant 21, whose latch is transparent while ``sclk`` is high, fails five cases, the legal sequence among them, with ``sclk`` pulses of 4,950 ps or 50 ps and unknown levels at the FCLK switch. The sign-off mutant check runs the sign-off testbench only, which never pulses ``sclk`` with ``scan_en`` at 1, so it still counts both as survivors.
+In release 1.0 and 1.1 the test-mode simulation killed the mutant check's survivors 19 and 21, both in the FCLK controller's ``sclk`` enable. Release 2.0's draw keeps the second of them as survivor 22 (``tools/test_modes/run.sh --mutant 22``, on a copy of the RTL in which only ``u_fclk_ctrl`` carries the mutant), and the first is not drawn. Mutant 19, which ignores ``test_mode`` at the latch input, fails the case in which ``scan_en`` rises before ``test_mode`` with ``sclk`` pulsing. Mutant 21, whose latch is transparent while ``sclk`` is high, fails five cases, the legal sequence among them, with ``sclk`` pulses of 4,950 ps or 50 ps and unknown levels at the FCLK switch. The sign-off mutant check runs the sign-off testbench only, which never pulses ``sclk`` with ``scan_en`` at 1, so it still counts such a mutant as a survivor.
 
 Pulse count on the routed netlist
 ---------------------------------

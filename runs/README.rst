@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run of the flow with the files of the named commit. Runs 01, 02 and 07 to 15 started from a clean checkout; the records of the others say how they were built. Timing is setup at SS with 5% OCV; hold is at FF. A record beside this file gives the paths, the diagnosis and what followed for each run that decided something.
+Each row is a run of the flow with the files of the named commit. Runs 01, 02, 07 to 15, 17 and 19 started from a clean checkout; the records of the others say how they were built. Timing is setup at SS with 5% OCV; hold is at FF. A record beside this file gives the paths, the diagnosis and what followed for each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +166,47 @@ Each row is a run of the flow with the files of the named commit. Runs 01, 02 an
      - 0 router, 0 deck markers; IR 2.04%
      - both layouts identical to run 12
      - ``14_release_1_1.rst``
+   * - 16
+     - 489b80d, own folder
+     - revision 2 merged, no gate, release 1.1's flow to GDS; ``--only power``: 105.81 mW, cells 24.58 mW
+     - +31.0 (flow's own timing, every mode)
+     - 0
+     - +11.5
+     - 0
+     - not run
+     - die 218.54 x 136.35 um, 56.18% routed
+     - ``16_release_2_0.rst``
+   * - 17
+     - e5cf23d, ``make rebuild-release``
+     - release 1.0 and 1.1 rebuilt to GDS and views; both sign-off runs pass every check but the lock check, whose locked testbench is now revision 2's (29 and 30 passed; release 1.1's run, killed once for memory, run again alone); every own check of both layouts passes
+     - +20.9 (release 1.1); +35.1 (release 1.0)
+     - 0
+     - +10.6 (release 1.1); +10.4 (release 1.0)
+     - 0
+     - 0 router, 0 deck markers; IR 2.04%
+     - layouts of run 15
+     - ``16_release_2_0.rst``
+   * - 18
+     - 295e21b with the flow of 03b720b, uncommitted
+     - release 2.0 on release 1.0's die, routed to GDS
+     - +23.4 (flow's own timing)
+     - 0
+     - -60.2 (capture, key SRAMs)
+     - 0
+     - not run
+     - 54.64% of release 1.0's core, below the floorplan check's bound
+     - ``16_release_2_0.rst``
+   * - 19
+     - daeb63f, clean checkout, ``make signoff`` with ``--record``
+     - release 2.0 to GDS and views; SIGNOFF FAIL on the exceptions check alone (28 passed), every own check but the views' model comparison in shift passes; 31.06 mW, cells 9.93 mW
+     - +35.9 (every mode)
+     - 0
+     - +13.9 (shift, capture); +14.2 (func)
+     - 0
+     - 0 router, 0 deck markers; IR 0.87%
+     - die 214.70 x 134.19 um, 56.41% routed
+     - ``16_release_2_0.rst``
 
-The RTL is frozen at commit 36604cc, which every run from 03 on used; the ECO of runs 12 to 15 applied ``eco/rtl.patch`` to a copy of it. A later RTL change needs a reason from a report, a review or a failing test, and starts a new run.
+The RTL of release 1.0 was frozen at commit 36604cc, which every run from 03 to 15 used; the ECO of runs 12 to 15 applied its ``eco/rtl.patch`` to a copy of it. Release 2.0 changed the RTL for the power report's reason (run 16): revision 2 merged in 489b80d and the clock gates in 295e21b, which runs 18 to 20 used. A later RTL change needs a reason from a report, a review or a failing test, and starts a new run.
 
 The checks of the project's own scripts on bad inputs are in ``own_checks.rst``.

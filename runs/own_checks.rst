@@ -78,3 +78,30 @@ Every check that the project writes was run once on a deliberately bad input, in
    * - the ECO folder's guard on the release's layout stages (``run_stage``)
      - a make of the ECO's folder with its routed stage kept old and the finishing script marked new (``-W flow/finish.tcl``), as the model comparison's own make did in run 12 before ``KEEP_OLD``
      - ``the release's stage finish may not run in the ECO's folder build/eco/flow``, exit 2, the ECO's ``final.odb`` unchanged (same checksum)
+   * - clock-gating tests (``tests/gating``, in ``make unit-tests``)
+     - copies of the RTL with every register gate's enable stripped of its reset, and with the key SRAM's gate enabled by a registered copy of its chip enable, which the runner makes and runs itself
+     - 10 checks failed in the LCLK reset test (counters and ``PON_ID0`` not cleared, an unloaded key's SDU sent), 2 in the key test, and 33 in the key test with the registered enable, the first the one-cycle read after a load in the first cycle after reset
+   * - four-state reset check of the gated clocks (``tools/xcheck/run.sh --planted``, in ``make xcheck``)
+     - a copy whose key SRAM gates are enabled from a register without reset that loads only on an access, and by hand the latches started at 0 (``-initreg 0``)
+     - ``FAIL 2 of 121 gated clocks unknown at the end of their reset or later`` naming both key SRAM gates, and ``FAIL the clock gate latch starts at 0, not unknown``
+   * - key SRAM clock in the test-mode simulation (``tools/test_modes/run.sh --planted``, in ``make unit-tests``)
+     - a copy whose key SRAM gate has its test enable on ``scan_en``, so that it opens in shift
+     - ``FAIL key_sram_clock`` with ``key SRAMs: 122 clock edges, 33 while the lane switch passed sclk``
+   * - pulse count with gates (``make pulse-count``)
+     - a copy of the routed netlist of revision 2 without gates with one gate put in front of 43 LCLK flops and its net probed
+     - both LCLK capture windows failed, 9 passed and 2 failed; the planted capture-select swap still fails (4 windows)
+   * - scan-shift simulation with gates
+     - the same copy with the gate's test enable tied low
+     - chains 2 and 3 failed, 14 passed and 2 failed
+   * - chain check with gates (``make check-scan``)
+     - a new self-test fault: a clock gate in front of scan flops whose test enable is not ``scan_en``
+     - the self-test's copy fails, as it must, in every run of the check
+   * - clock report through the gates (``make clock-report``)
+     - the first gated tree, before the buffers above the SRAM gates were resized
+     - FCLK over its insertion limit (354.2 ps), exit 1
+   * - clock-gating check of the gates' enables (``make gating-routed``)
+     - the self-test's copy, with 1 ns added to every gate's clock pin
+     - exactly the 24 gate rows fail
+   * - shift hold stage's check of the gates held open (``flow/shift_hold.tcl``)
+     - one gate's clock arc disabled with ``set_disable_timing``
+     - ``1 of 101 clock gates held open in shift pass no rising edge``, exit 1
