@@ -86,7 +86,13 @@ Setup at SS is +35.9 ps in every mode, hold at FF +13.9 ps in shift and capture 
 Run 20: ``make signoff`` of 0de8a98
 -----------------------------------
 
-Run 20 built commit 0de8a98 with ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout with an empty build folder and an empty home folder, from 22:15. Its builds gave the layout of run 19 again. Its outcome is given below as far as it had come when this record was committed.
+Run 20 built commit 0de8a98 with ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout with an empty build folder and an empty home folder, from 22:15. Its builds gave the layout of run 19 again (``final.def`` of the same content, views equal to the committed ones). The own checks, run beside the sign-off run, all passed, the view check with its model comparison in all three modes among them (``own checks: 0 failed``). When this record was committed the sign-off run had judged 23 checks, 21 passed and none failed, not applicable: frozen, antenna, the last being:
+
+::
+
+    PASS  macros       15 of 15 items passed, 4135 s
+
+The landing stops it before its verdict, so release 2.0 has no SIGNOFF PASS yet, and its ``--record`` figures are not committed.
 
 Run 17: release 1.1 rebuilt
 ---------------------------

@@ -206,6 +206,16 @@ Each row is a run of the flow with the files of the named commit. Runs 01, 02, 0
      - 0 router, 0 deck markers; IR 0.87%
      - die 214.70 x 134.19 um, 56.41% routed
      - ``16_release_2_0.rst``
+   * - 20
+     - 0de8a98, clean checkout, ``make signoff`` with ``--record``
+     - the same layout and views; every own check passes; the sign-off run stopped by the landing after 21 passed checks, none failed, before its verdict
+     - as run 19
+     - 0
+     - as run 19
+     - 0
+     - not reached
+     - the same layout as run 19
+     - ``16_release_2_0.rst``
 
 The RTL of release 1.0 was frozen at commit 36604cc, which every run from 03 to 15 used; the ECO of runs 12 to 15 applied its ``eco/rtl.patch`` to a copy of it. Release 2.0 changed the RTL for the power report's reason (run 16): revision 2 merged in 489b80d and the clock gates in 295e21b, which runs 18 to 20 used. A later RTL change needs a reason from a report, a review or a failing test, and starts a new run.
 

@@ -20,7 +20,7 @@ Release 2.0 is not yet signed off: its last complete sign-off run missed one che
 
 - **Run 19, `make signoff` of daeb63f from a clean checkout** with an empty build folder and an empty home folder: 28 of the sign-off command's checks passed and one failed (**SIGNOFF FAIL**). The capture mode's exception for the key SRAMs, from `sclk` through their inputs to `sclk_lane`, matched no path in the command's audit, so the exceptions check failed. Of the own checks, the view check failed, because the timer of the model comparison passes no clock through a gate whose test enable is held at 1 and gave 60 shift figures as having no path. Every other own check passed. Every figure below comes from this run, whose goals passed (31.06 mW against at most 70, 9.93 mW of cells against at most 19.66).
 - **Commit 0de8a98** narrows the exception to the hold checks (the early run's exception check passes), and makes the comparison time the registers behind the gates (882 shift figures compared, none differing). The layout, the views and every figure are unchanged by it.
-- **Run 20**, `make signoff` of 0de8a98 from a clean checkout with `--record`, was started at 22:15 and is recorded in the run record with its outcome.
+- **Run 20**, `make signoff` of 0de8a98 from a clean checkout with `--record`, started at 22:15. It rebuilt the same layout and views, and its own checks all passed (`own checks: 0 failed`), the view check with the model comparison in all three modes among them. Its sign-off run had passed 21 of its checks with none failed when this landed, and the landing stopped it before its verdict, so no SIGNOFF PASS stands for release 2.0 yet.
 
 ## Targets
 
@@ -51,7 +51,7 @@ The block is flat, so timing across a hierarchy does not apply. Power, IR drop a
 
 Closed in release 2.0: revision 2 merged into the RTL, testbench and tests, with `tb/` equal to the specification's locked testbench; 121 hand-instantiated clock gates behind `clock_gate`, on each SRAM clock and on 101 register banks, with their enables as the plan fixes them; tests of a gated bank through an LCLK reset alone, of a one-cycle key read and of a bank loaded in the first cycle after reset, each seen failing on planted faults; the four-state run with every gated clock known from within its reset; the test-mode simulation with its key SRAM clock assertion; the clock-tree script with the SRAM gates in the detour buffers' places and drive-compensated gates sized by load; the layout on a die re-derived from the gated cells, since release 1.0's die routes at 54.64%; the power goals, met with 31.06 mW and 9.93 mW of cells (59.6% below the baseline); the hand-off views in all three modes in `views/`; the baseline and its power by group in the design plan. Closed before: everything of release 1.0 and 1.1 (their records in `runs/`), whose commits rebuild them (`make rebuild-release`).
 
-Open: release 2.0's clean `make signoff` with SIGNOFF PASS and every own check passing (run 20 of 0de8a98, started), and its release run (`make release`), then the record of its figures in `runs/signoff.csv`. Release 1.1's rebuild (run 17): release 1.0's sign-off run passed every check but the lock check, whose locked testbench is now revision 2's, and release 1.1's own sign-off run, killed once for want of memory, was run again alone (its outcome is in the run record). The mutant proof of survivor 95 (`make mutant-proof`) has not been run on release 2.0's RTL. Nothing stands in `signoff/pending`.
+Open: release 2.0's clean `make signoff` with SIGNOFF PASS (run 20 of 0de8a98 passed every own check and was stopped by the landing before its sign-off verdict), its `--record` figures in `runs/signoff.csv`, and its release run (`make release`). Release 1.1's rebuild (run 17): release 1.0's sign-off run passed every check but the lock check, whose locked testbench is now revision 2's, and release 1.1's own sign-off run, killed once for want of memory, was run again alone (its outcome is in the run record). The mutant proof of survivor 95 (`make mutant-proof`) has not been run on release 2.0's RTL. Nothing stands in `signoff/pending`.
 
 The mutant check catches 27 of 30 mutants and 19 of 20 in control logic, against bars of 26 and 14. Its survivors are listed with the reason for each in the run record (5: a gate enable forced high on a register that holds the same value either way; 10: a counter bit that the bench never reaches; 22: the FCLK controller's `sclk` latch, which the test-mode simulation kills; 95: a packer compare proved harmless in release 1.1). Coverage is 98.0% of lines and 97.1% of branches.
 
