@@ -63,11 +63,11 @@ Ingress stream
      - in
      - Key index in ``[24:23]``, ONU in ``[22:16]``, XGEM port-ID in ``[15:0]``.
 
-``tdest`` and ``tuser`` are taken from the first beat of an SDU and ignored on the others. SDUs are not interleaved. The length of an SDU is 8 bytes for each beat before the last, plus the number of ones in the last beat's ``tkeep``. Each port stores SDUs in its own 4,096-byte ring, in which every SDU starts on an 8-byte word. An SDU is committed when its last beat has been written, and it is available to the scheduler at most 12 ``lclk`` cycles after that beat was accepted.
+``tdest`` and ``tuser`` are taken from the first beat of an SDU and ignored on the others. SDUs are not interleaved. The length of an SDU is 8 bytes for each beat before the last, plus the number of ones in the last beat's ``tkeep``. Each port stores SDUs in its own 4,096-byte ring, in which every SDU starts on an 8-byte word. An SDU is committed when its last beat has been written, and it is available to the scheduler at most 12 ``lclk`` cycles after that beat was written to the ring, which is 2 to 3 ``fclk`` cycles after it was accepted unless a beat for a full port waits before it.
 
-``s_axis_tready`` falls when the port that the waiting beat names has no free word in its ring, or no free descriptor (8 per port, each held from the SDU's first beat until its last word has been read or skipped). A full port therefore stalls the shared stream until its lane drains it, but a beat for the other port is never held up by a full port before it has arrived.
+``s_axis_tready`` falls when the port that the waiting beat names has no free word in its ring, or no free descriptor (8 per port, each held from the SDU's first beat until its last word has been read or skipped). A full port therefore stalls the shared stream until its lane drains it, but a beat for the other port is never held up by a full port before it has arrived. The input skid buffer holds four beats, so up to four beats, the first of them for the full port, are accepted before ``s_axis_tready`` falls.
 
-An SDU of length 0, or longer than ``MAX_SDU`` (at most 4,096 bytes), is accepted and discarded up to its last beat, and counted in ``LENGTH_DROP``. It never blocks the stream.
+An SDU of length 0, or longer than ``MAX_SDU`` (at most 4,096 bytes), is accepted and discarded up to its last beat, and counted in ``LENGTH_DROP``. Until its length passes ``MAX_SDU`` it is stored like any SDU and waits for room in its port's ring, and it never blocks the stream beyond that. An SDU of length 0 takes no word or descriptor.
 
 Key index 0 sends the SDU in clear. Key indices 1 and 2 select one of the ONU's two keys. An SDU with key index 3, or whose key has not been loaded since the last LCLK reset, is discarded when it reaches the scheduler and counted in ``NOKEY_DROP`` or ``KEY3_DROP`` as `Revisions`_ describes.
 
@@ -141,7 +141,7 @@ The XGTC frame begins with the framing header:
 
 The header is H = 4 + 8M + 48K bytes long. The rest of the XGTC frame, from offset H to 135,431, holds XGEM frames back to back. Since H is 4 modulo 8 and the XGTC frame 0 modulo 8, that region is 4 modulo 8 bytes long.
 
-The header of each frame is frozen 512 lane cycles before its ``sof``. A map commit or PLOAM message belongs to the first frame whose header had not been frozen when it was taken. In pin terms, a map commit at least 600 lane cycles before a ``sof`` is sent in that frame, one less than 400 cycles before it is sent in the following frame, and in between either may happen. For a PLOAM commit, whose APB write completes in the PCLK domain, the same holds with 1,000 and 300 lane cycles.
+The header of each frame is frozen 512 lane cycles before its ``sof``. A map commit or PLOAM message belongs to the first frame whose header had not been frozen when it was taken. In pin terms, a map commit at least 600 lane cycles before a ``sof`` is sent in that frame, one less than 400 cycles before it is sent in the following frame, and in between either may happen. For a PLOAM commit, whose APB write completes in the PCLK domain, the same holds with 1,000 and 300 lane cycles. For the first frame of a lane that starts after its freeze point, commits made before the ``LANE_CTRL`` write are sent in it and commits made after the lane's first byte are not.
 
 A frame without a new map commit carries an empty map (M = 0).
 
@@ -209,12 +209,12 @@ Lane start, stop and frame phase
 
 A lane runs while its bit in ``LANE_CTRL`` is 1. When the bit is set the lane starts at the first byte of codeword k = ``FRAME_PHASE`` (0 to 626). With k = 0 it starts with a whole PHY frame and ``sof``. With k > 0 the first frame is partial: the synchronization block, the framing header and the codewords before k are not sent, and XGEM frames fill the region from offset 216k. The superframe counter is 0 in the frame in which the lane starts and counts up by one at each later ``sof``. If the lane starts after the first full frame's freeze point, that header is frozen when the lane starts.
 
-When the bit is cleared the lane stops taking SDUs, completes any SDU already begun, fills the rest with idle XGEM frames and stops at the end of the last PHY frame whose header had been frozen, so a frozen map or PLOAM message is always sent. SDUs still waiting stay in the buffer. The first byte of a started lane leaves about 40 lane cycles after the ``LANE_CTRL`` write has reached the LCLK domain.
+When the bit is cleared the lane stops taking SDUs, completes any SDU already begun, fills the rest with idle XGEM frames and stops at the end of the last PHY frame whose header had been frozen, so a frozen map or PLOAM message is always sent. A frame that must carry the rest of a cut SDU is frozen and sent even when the bit was cleared before its freeze point. SDUs still waiting stay in the buffer. The first byte of a started lane leaves about 40 lane cycles after the ``LANE_CTRL`` write has reached the LCLK domain, and at most 2 lane cycles after the APB write completes.
 
 Throughput
 ~~~~~~~~~~
 
-A lane emits one byte in every cycle. With three round units, a lane whose port always has a committed SDU waiting places no idle XGEM frame except the 8-byte ones that rule 3 requires. With two round units, short encrypted SDUs whose blocks arrive faster than the port's share of the keystream engine get idle frames placed ahead of them.
+A lane emits one byte in every cycle. With three round units, a lane whose port always has a committed SDU waiting places no idle XGEM frame except the 8-byte ones that rule 3 requires. With two round units, idle frames can be placed ahead of an encrypted SDU only if it carries 12 payload bytes or fewer, or if it is placed within 300 lane cycles after such an SDU, because the blocks of short SDUs are needed faster than the port's share of the keystream engine delivers them.
 
 A frame's first payload byte leaves the lane at most 27 lane cycles after the frame is placed, when nothing else lies between the placement and the payload. This bound is checked inside the design, since placement is not seen at the ports.
 
@@ -255,13 +255,13 @@ Bandwidth map port
    * - ``bwm_open``
      - 2
      - out
-     - Bit p is 1 while port p's open page accepts writes and a commit. Registered.
+     - Bit p is 1 while port p's open page accepts writes and a commit. Registered, it shows the page's state two cycles late.
 
 All inputs are sampled on ``lclk``. Each port has two pages of 128 entries. Writes go to the open page, which the lane is not reading. A commit closes the page: ``bwm_open[p]`` falls, and writes and commits for that port are then ignored and counted in ``MAP_IGNORED`` until the page becomes the active one at the next header freeze. The other page then opens with its old contents, and ``bwm_open[p]`` rises. A write and a commit in the same cycle for the same port take effect in that order.
 
 At most one write every second cycle is allowed for each port. A write in the cycle after another write for the same port is ignored and counted in ``MAP_IGNORED``. This bound lets the header's reads of the active page keep up, since the map memory has one port and writes take priority.
 
-After an LCLK reset both pages are cleared to zero, which takes 256 cycles. ``bwm_open`` is 0 during the reset and the clearing, and writes are ignored then. A MAC must wait for ``bwm_open[p]`` to be 1.
+After an LCLK reset both pages are cleared to zero, which takes 256 cycles. ``bwm_open`` is 0 during the reset and the clearing, and writes and commits are ignored then and counted in ``MAP_IGNORED``. A MAC must wait for ``bwm_open[p]`` to be 1.
 
 APB
 ---
@@ -291,7 +291,7 @@ APB
      - 1
      - out
 
-The port follows AMBA APB4 with registered inputs and outputs, so every access has at least one wait state. ``apb_prdata`` and ``apb_pslverr`` keep the values of the last completed access until the next one completes. Accesses to registers in the LCLK or FCLK domain wait for a synchronized handshake, about 10 ``pclk`` cycles. Write strobes select the bytes written. An access to an unmapped address, a write to a read-only register, and any access to a register of a domain that is in reset, or enters reset during the access, completes with ``apb_pslverr`` = 1 and no effect.
+The port follows AMBA APB4 with registered inputs and outputs, so every access has at least one wait state. ``apb_prdata`` and ``apb_pslverr`` keep the values of the last completed access until the next one completes. Accesses to registers in the LCLK or FCLK domain wait for a synchronized handshake, about 10 ``pclk`` cycles. Write strobes select the bytes written. An access with ``apb_paddr[1:0]`` other than 0 is to an unmapped address. An access to an unmapped address, a write to a read-only register, and any access to a register of a domain that is in reset, or enters reset during the access, completes with ``apb_pslverr`` = 1 and no effect.
 
 Registers
 ~~~~~~~~~
@@ -334,7 +334,7 @@ Registers
      - LCLK
      - WO
      -
-     - Bits 6 to 0 ONU, bit 8 key index less 1, bit 12 port. Loads the staged key in one 128-bit write
+     - Bits 6 to 0 ONU, bit 8 key index less 1, bit 12 port. Loads the staged key in one 128-bit write. A read returns 0. A write with any byte strobe loads, and the fields in bytes whose strobe is 0 are taken as 0
    * - 0x100
      - ``LANE_CTRL``
      - LCLK
@@ -346,7 +346,7 @@ Registers
      - LCLK
      - RW
      - 0
-     - Bits 9 to 0: codeword at which the lane starts (values above 626 are taken as 626)
+     - Bits 9 to 0: codeword at which the lane starts (values above 626 are stored and read back as 626)
    * - 0x110, 0x114
      - ``PON_ID0_LO``, ``PON_ID0_HI``
      - LCLK
@@ -400,7 +400,7 @@ Registers
      - FCLK
      - RW
      - 4096
-     - Bits 12 to 0: longest SDU in bytes (0 and values above 4,096 are taken as 4,096)
+     - Bits 12 to 0: longest SDU in bytes (0 and values above 4,096 are stored and read back as 4,096). A change applies to SDUs whose first beat is written after it
    * - 0x404, 0x408
      - ``LENGTH_DROP0``, ``LENGTH_DROP1``
      - FCLK
@@ -408,7 +408,7 @@ Registers
      - 0
      - SDUs discarded for their length
 
-Counters are 32 bits, wrap from 0xFFFFFFFF to 0, and are cleared by a reset of their domain (see `Resets`_).
+Counters are 32 bits, wrap from 0xFFFFFFFF to 0, and are cleared by a reset of their domain (see `Resets`_). Bits that a register does not use read 0 and ignore writes.
 
 Revisions
 ~~~~~~~~~
@@ -479,11 +479,11 @@ Resets
    * - Reset alone
      - Effect
    * - ``lrst_n``
-     - Lanes stop and ``LANE_CTRL`` clears. The ring buffers are emptied and every committed SDU is lost. The FCLK side discards the rest of an SDU that it was writing, up to its last beat. Keys are marked not loaded, the map pages are emptied, LCLK registers and counters return to their reset values. PLOAM slots that the lane owned stay owned and are sent once the lane runs again. ``s_axis_tready`` falls within about 5 ``fclk`` cycles of the reset and stays 0 until both sides of the buffer are out of reset and agree on the ring pointers, and ``bwm_open`` is 0 until the LCLK domain is out of reset.
+     - Lanes stop and ``LANE_CTRL`` clears. The ring buffers are emptied and every committed SDU is lost. The FCLK side discards the rest of an SDU that it was writing, up to its last beat. Keys are marked not loaded, the map pages are emptied, LCLK registers and counters return to their reset values. PLOAM slots that the lane owned stay owned and are sent once the lane runs again. ``s_axis_tready`` falls within about 5 ``fclk`` cycles of the reset and stays 0 until both sides of the buffer are out of reset and agree on the ring pointers, and ``bwm_open`` is 0 until the LCLK domain is out of reset. SDUs still in the input skid buffer may be kept or discarded, each whole.
    * - ``frst_n``
-     - The SDU being written is discarded. Committed SDUs stay and are sent. ``s_axis_tready`` is 0 from the reset until the FCLK side has taken the ring pointers again from the LCLK side. If the reset came within an SDU, the source must go on with that SDU when ``s_axis_tready`` returns, and its remaining beats are discarded up to the last one. If it came between SDUs, nothing is discarded, provided the previous SDU had been committed, which takes 2 to 3 ``fclk`` cycles after its last beat when its port has room. Complete SDUs still waiting in the input skid buffer behind a full port are discarded with the rest. ``MAX_SDU`` and the length counters return to their reset values.
+     - The SDU being written is discarded. Committed SDUs stay and are sent. ``s_axis_tready`` is 0 from the reset until the FCLK side has taken the ring pointers again from the LCLK side. If the reset came within an SDU, the source must go on with that SDU when ``s_axis_tready`` returns, and its remaining beats are discarded up to the last one. If it came between SDUs, nothing is discarded, provided the previous SDU had been committed, which takes 2 to 3 ``fclk`` cycles after its last beat when its port has room. A reset before that discards that SDU alone. Complete SDUs still waiting in the input skid buffer behind a full port are discarded with the rest. ``MAX_SDU`` and the length counters return to their reset values.
    * - ``prst_n``
-     - APB registers of the PCLK domain, the key staging and uncommitted PLOAM slots return to their reset values. Slots owned by the lane are kept. An APB access in progress is abandoned. The lanes keep running on their last configuration.
+     - APB registers of the PCLK domain, the key staging and uncommitted PLOAM slots return to their reset values. Slots owned by the lane are kept. An APB access in progress is abandoned, and a write in it may or may not take effect. The lanes keep running on their last configuration.
 
 No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` is 0, ``bwm_open`` is 0, and ``apb_pready`` stays 0 while the PCLK domain is in reset. An access that begins in the first cycle after a reset ends is served normally once the domain's own synchronized reset has ended.
 
