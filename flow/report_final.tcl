@@ -40,3 +40,47 @@ puts $file "design: [string trim $worst], [string trim $total]"
 close $file
 report_checks -path_delay $check -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 > $reports/final_paths_${mode}_$corner.txt
+
+# scan enable in capture
+# the fall of scan_en at each kind of pin that it reaches, against the bound in the capture constraints,
+# at both corners
+if {$mode eq "capture"} {
+  set kinds {}
+  foreach path [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -of_objects $pin]
+    set pin_name [get_property $pin lib_pin_name]
+    switch -glob [get_property $cell ref_name] {
+      SDFH* {set kind "scan flop $pin_name"}
+      ICG* {set kind "clock gate $pin_name"}
+      fake* {set kind "memory $pin_name"}
+      default {
+        set kind [expr {[string match *u_ctrl_sel* [get_full_name $cell]] ? "controller $pin_name" : "other $pin_name"}]
+      }
+    }
+    set arrival [get_property [lindex [get_property $path points] end] arrival]
+    set slack [get_property $path slack]
+    if {![dict exists $kinds $kind]} {
+      dict set kinds $kind [list 0 -1e9 1e9]
+    }
+    lassign [dict get $kinds $kind] count latest least
+    dict set kinds $kind [list [incr count] [expr {max($latest, $arrival)}] [expr {min($least, $slack)}]]
+  }
+  set file [open $reports/scan_enable_$corner.txt w]
+  puts $file "fall of scan_en in capture at the $corner corner, from the pin, against 2,411.25 ps less setup"
+  puts $file [format "%-22s %7s %17s %14s" pins count latest_arrival_ps least_slack_ps]
+  set worst 1e9
+  dict for {kind figures} $kinds {
+    lassign $figures count latest least
+    puts $file [format "%-22s %7d %17.1f %14.1f" $kind $count $latest $least]
+    set worst [expr {min($worst, $least)}]
+  }
+  if {[dict size $kinds] == 0} {
+    puts $file "scan enable: no path from scan_en"
+    close $file
+    exit 1
+  }
+  puts $file [format "scan enable: least slack %.1f ps over %d kinds of pin" $worst [dict size $kinds]]
+  close $file
+}

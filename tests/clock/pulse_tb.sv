@@ -62,6 +62,8 @@ module pulse_tb;
   int fclk_bad_widths = 0;
   realtime lclk_rise;
   realtime fclk_rise;
+  realtime lclk_first_rise;
+  realtime fclk_first_rise;
   realtime expected_width = SCLK_PERIOD / 2;
 
   function automatic bit width_matches(input realtime rise, input realtime width);
@@ -70,6 +72,9 @@ module pulse_tb;
   endfunction
 
   always @(posedge lclk_out) begin
+    if (lclk_pulses == 0) begin
+      lclk_first_rise = $realtime;
+    end
     lclk_pulses++;
     lclk_rise = $realtime;
   end
@@ -81,6 +86,9 @@ module pulse_tb;
   end
 
   always @(posedge fclk_out) begin
+    if (fclk_pulses == 0) begin
+      fclk_first_rise = $realtime;
+    end
     fclk_pulses++;
     fclk_rise = $realtime;
   end
@@ -124,6 +132,7 @@ module pulse_tb;
     int lclk_expected = select_lclk ? (double_pulse ? 2 : 1) : 0;
     int fclk_expected = select_fclk ? (double_pulse ? 2 : 1) : 0;
     realtime chosen_period = select_lclk ? LCLK_PERIOD : FCLK_PERIOD;
+    realtime fall;
     string label = $sformatf("capture lclk=%0b fclk=%0b double=%0b offset=%0.3f", select_lclk, select_fclk, double_pulse, offset);
 
     capture_lclk = select_lclk;
@@ -132,8 +141,20 @@ module pulse_tb;
     #(offset);
     clear_counts();
     scan_en = 1'b0;
+    fall = $realtime;
     expected_width = select_lclk ? LCLK_PERIOD / 2 : FCLK_PERIOD / 2;
     #(WAIT_CYCLES * chosen_period);
+
+    // the capture constraints give scan_en three periods of the chosen clock from its fall to
+    // the first capture edge
+    if (lclk_expected > 0 && lclk_pulses > 0) begin
+      check(lclk_first_rise - fall >= 3 * LCLK_PERIOD,
+            $sformatf("%s: first lclk_out pulse %0.1f ps after scan_en fell", label, lclk_first_rise - fall));
+    end
+    if (fclk_expected > 0 && fclk_pulses > 0) begin
+      check(fclk_first_rise - fall >= 3 * FCLK_PERIOD,
+            $sformatf("%s: first fclk_out pulse %0.1f ps after scan_en fell", label, fclk_first_rise - fall));
+    end
     check(lclk_pulses == lclk_expected && lclk_bad_widths == 0,
           $sformatf("%s: lclk_out gave %0d pulses (%0d bad), %0d expected", label, lclk_pulses, lclk_bad_widths, lclk_expected));
     check(fclk_pulses == fclk_expected && fclk_bad_widths == 0,
