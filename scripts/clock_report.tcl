@@ -3,22 +3,31 @@ source flow/clock_domains.tcl
 
 set stage $::env(STAGE)
 set mode $::env(MODE)
+set corner $::env(CORNER)
 set insertion_limit 350.0
 set skew_limit 80.0
 set slew_limit 60.0
 
+# one corner a session, because with several loaded the generated scan clocks take the slow
+# corner's latency up to their source pins at the other corners too
 read_db $results/$stage.odb
-define_corners slow typical fast
-foreach corner {slow typical fast} variable {SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES} {
-  foreach lib $::env($variable) {
-    read_liberty -corner $corner $lib
-  }
+foreach lib $::env([dict get {slow SLOW_LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES} $corner]) {
+  read_liberty $lib
 }
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_constraints constraints/weft_tc_$mode.sdc
 set_propagated_clock [all_clocks]
+
+# planted fault for the report's own test: clock cells and wires made faster on the early side only,
+# which widens the spread between the earliest and latest arrivals
+set report_dir $reports
+if {[info exists ::env(PLANTED_EARLY_DERATE)]} {
+  set_timing_derate -early -clock $::env(PLANTED_EARLY_DERATE)
+  set report_dir $reports/planted
+  file mkdir $report_dir
+}
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "extracted from $::env(SPEF)"
@@ -93,18 +102,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# arrival of each clock's rising source edge, midway between early and late, by corner
-proc arrivals {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+# early and late arrival of each clock's rising source edge, with the derates of the constraints
+proc arrivals {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
   set found {}
   foreach {all clock early late} [regexp -all -inline {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
-    dict set found $clock [expr {($early + $late) / 2}]
+    dict set found $clock [list $early $late]
   }
   return $found
 }
 
-proc sink_slew {pin corner} {
-  with_output_to_variable text [list report_slews -scenes $corner -digits 3 $pin]
+proc sink_slew {pin} {
+  with_output_to_variable text [list report_slews -digits 3 $pin]
   set worst 0.0
   foreach {all early late} [regexp -all -inline {[\^v] (-?[0-9.]+):(-?[0-9.]+)} $text] {
     set worst [expr {max($worst, $late)}]
@@ -112,13 +121,14 @@ proc sink_slew {pin corner} {
   return $worst
 }
 
-set file [open $reports/clock_${stage}_$mode.txt w]
+set file [open $report_dir/clock_${stage}_${mode}_$corner.txt w]
 set lines [list \
-  "clock trees of $stage in mode $mode, parasitics $parasitics" \
-  "arrival of the rising source edge at each sink, midway between early and late, from the clock's port" \
+  "clock trees of $stage in mode $mode at the $corner corner, parasitics $parasitics" \
+  "arrivals of the rising source edge at each sink from the clock's port, with the derates of the constraints" \
+  "insertion is the latest late arrival, skew the latest late less the earliest early arrival" \
   [format "limits: insertion %.0f ps and skew %.0f ps at every corner, sink slew %.0f ps at typical" \
     $insertion_limit $skew_limit $slew_limit] \
-  [format "%-6s %-14s %-8s %6s %11s %11s %9s %9s  %s" domain clock corner sinks first_ps insertion_ps skew_ps slew_ps verdict]]
+  [format "%-6s %-14s %-8s %6s %11s %11s %9s %9s  %s" domain clock corner sinks early_ps insertion_ps skew_ps slew_ps verdict]]
 set faults 0
 foreach domain [lsort -unique [dict values $clock_roots]] {
   if {![dict exists $sinks $domain]} {
@@ -131,14 +141,14 @@ foreach domain [lsort [dict keys $sinks]] {
   set table {}
   set slews {}
   foreach pin $pins {
-    foreach corner {slow typical fast} {
-      dict for {clock time} [arrivals $pin $corner] {
-        dict lappend table "$clock $corner" $time
-      }
+    dict for {clock times} [arrivals $pin] {
+      dict lappend table $clock $times
     }
-    lappend slews [sink_slew $pin typical]
+    if {$corner eq "typical"} {
+      lappend slews [sink_slew $pin]
+    }
   }
-  set worst_slew [tcl::mathfunc::max {*}$slews]
+  set worst_slew [expr {[llength $slews] ? [tcl::mathfunc::max {*}$slews] : 0.0}]
   if {[dict exists $idle $domain]} {
     lappend lines "$domain: [dict get $idle $domain] sinks behind gates held off in $mode"
   }
@@ -146,11 +156,10 @@ foreach domain [lsort [dict keys $sinks]] {
     lappend lines "$domain: no clock arrives at its [llength $pins] sinks"
     incr faults
   }
-  foreach key [lsort [dict keys $table]] {
-    lassign $key clock corner
-    set times [dict get $table $key]
-    set first [tcl::mathfunc::min {*}$times]
-    set last [tcl::mathfunc::max {*}$times]
+  foreach clock [lsort [dict keys $table]] {
+    set times [dict get $table $clock]
+    set first [tcl::mathfunc::min {*}[lmap pair $times {lindex $pair 0}]]
+    set last [tcl::mathfunc::max {*}[lmap pair $times {lindex $pair 1}]]
     set skew [expr {$last - $first}]
     set notes {}
     if {$last > $insertion_limit} {
@@ -177,7 +186,7 @@ foreach domain [lsort [dict keys $sinks]] {
       [llength $times] $first $last $skew $slew_text $verdict]
   }
 }
-lappend lines "clock trees in $mode: [expr {$faults ? "$faults faults" : "every limit met"}]"
+lappend lines "clock trees in $mode at $corner: [expr {$faults ? "$faults faults" : "every limit met"}]"
 foreach line $lines {
   puts $line
   puts $file $line
