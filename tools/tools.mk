@@ -139,13 +139,25 @@ pulse-count-sdf:
 	  echo "$$corner: $$(tail -n 1 $(PULSE_DIR)/sdf/run_$$corner.log)"; \
 	done; exit $$failed
 
-# insertion and skew of every tree in every mode, from the extracted layout or the clock tree stage
+# insertion and skew of every tree in every mode, from the extracted layout or the clock tree stage,
+# one session a mode and corner. then the functional trees at the slow corner with the early clock
+# derate lowered to 0.70, which must fail on skew
+CLOCK_CORNERS := slow typical fast
+clock_session = STAGE=$(CLOCK_STAGE) MODE=$(1) CORNER=$(2) SPEF=$(if $(filter final,$(CLOCK_STAGE)),$(RESULTS)/final.spef) \
+  $(LAYOUT) scripts/clock_report.tcl
 clock-report: scripts/clock_report.tcl
-	@failed=0; for mode in $(BACKEND_MODES); do \
-	  STAGE=$(CLOCK_STAGE) MODE=$$mode SPEF=$(if $(filter final,$(CLOCK_STAGE)),$(RESULTS)/final.spef) \
-	    $(LAYOUT) scripts/clock_report.tcl > $(LOGS)/clock_$(CLOCK_STAGE)_$$mode.log 2>&1 || failed=1; \
-	  tail -n 1 $(LOGS)/clock_$(CLOCK_STAGE)_$$mode.log; \
-	done; exit $$failed
+	@failed=0; for mode in $(BACKEND_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  $(call clock_session,$$mode,$$corner) > $(LOGS)/clock_$(CLOCK_STAGE)_$${mode}_$$corner.log 2>&1 || failed=1; \
+	  tail -n 1 $(LOGS)/clock_$(CLOCK_STAGE)_$${mode}_$$corner.log; \
+	done; done; \
+	if PLANTED_EARLY_DERATE=0.70 $(call clock_session,func,slow) \
+	    > $(LOGS)/clock_$(CLOCK_STAGE)_planted.log 2>&1; then \
+	  echo "planted early derate: the clock report passed, so it cannot fail"; failed=1; \
+	elif grep -q "skew over" $(REPORTS)/planted/clock_$(CLOCK_STAGE)_func_slow.txt; then \
+	  echo "planted early derate: failed on skew, as it must"; \
+	else \
+	  echo "planted early derate: failed without a skew fault"; tail -n 5 $(LOGS)/clock_$(CLOCK_STAGE)_planted.log; failed=1; \
+	fi; exit $$failed
 
 # setup at the slow corner and hold at the fast one, one session each
 final-timing: flow/report_final.tcl
@@ -153,7 +165,8 @@ final-timing: flow/report_final.tcl
 	  MODE=$$mode CORNER=$$corner $(LAYOUT) flow/report_final.tcl > $(LOGS)/final_timing_$${mode}_$$corner.log 2>&1 \
 	    || { tail -n 20 $(LOGS)/final_timing_$${mode}_$$corner.log; exit 1; }; \
 	  tail -n 1 $(REPORTS)/final_timing_$${mode}_$$corner.txt | sed "s/^/$$mode $$corner: /"; \
-	done; done
+	done; done; \
+	for corner in slow fast; do tail -n 1 $(REPORTS)/scan_enable_$$corner.txt | sed "s/^/capture $$corner: /"; done
 
 # hand-off views of the routed block
 VIEWS_DIR ?= build/views
