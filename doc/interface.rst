@@ -20,7 +20,7 @@ Clocks and resets
    * - ``sclk``
      - Scan shift clock, 100 MHz, test modes only. Held low in functional operation.
    * - ``lrst_n``, ``frst_n``, ``prst_n``
-     - Active-low resets of the LCLK, FCLK and PCLK domains. Each may be asserted and released at any time, independently. A reset must be held for at least 4 cycles of its own clock. At power-up the three resets must overlap, since the state that two domains share (the ingress in-packet flag and the PLOAM ownership toggles) is cleared only by a joint reset.
+     - Active-low resets of the LCLK, FCLK and PCLK domains. Each may be asserted and released at any time, independently. A reset must be held for at least 4 cycles of its own clock. At power-up the three resets must overlap, with ``lrst_n`` asserted at least one ``pclk`` cycle before ``prst_n`` is released, since the state that two domains share (the ingress in-packet flag and the PLOAM ownership toggles) is cleared only by a joint reset. Resets that come close without overlapping may also count as joint: a PCLK reset that begins less than 25 to 35 ns after an LCLK reset ends (depending on the clocks' phases) frees the PLOAM slots that the lane owned, and an LCLK reset that begins less than about 6 ``fclk`` cycles after an FCLK reset ends clears the ingress in-packet flag, so the source starts with a new SDU as after a joint reset.
 
 All three functional clocks must run while their domain is used. A reset of one domain alone leaves the other two domains running, with the effects listed in `Resets`_.
 
@@ -209,7 +209,7 @@ Lane start, stop and frame phase
 
 A lane runs while its bit in ``LANE_CTRL`` is 1. When the bit is set the lane starts at the first byte of codeword k = ``FRAME_PHASE`` (0 to 626). With k = 0 it starts with a whole PHY frame and ``sof``. With k > 0 the first frame is partial: the synchronization block, the framing header and the codewords before k are not sent, and XGEM frames fill the region from offset 216k. The superframe counter is 0 in the frame in which the lane starts and counts up by one at each later ``sof``. If the lane starts after the first full frame's freeze point, that header is frozen when the lane starts.
 
-When the bit is cleared the lane stops taking SDUs, completes any SDU already begun, fills the rest with idle XGEM frames and stops at the end of the last PHY frame whose header had been frozen, so a frozen map or PLOAM message is always sent. A frame that must carry the rest of a cut SDU is frozen and sent even when the bit was cleared before its freeze point. SDUs still waiting stay in the buffer. The first byte of a started lane leaves about 40 lane cycles after the ``LANE_CTRL`` write has reached the LCLK domain, and at most 2 lane cycles after the APB write completes.
+When the bit is cleared the lane stops taking SDUs, completes any SDU already begun, fills the rest with idle XGEM frames and stops at the end of the last PHY frame whose header had been frozen, so a frozen map or PLOAM message is always sent. A frame that must carry the rest of a cut SDU is frozen and sent even when the bit was cleared before its freeze point. SDUs still waiting stay in the buffer. If the bit is set again before the freeze point at which the lane would stop, the lane runs on. If it is set after that point, the lane takes no new SDU, stops at the end of that frame and then starts anew. The first byte of a started lane leaves about 40 lane cycles after the ``LANE_CTRL`` write has reached the LCLK domain, or 64 lane cycles after an LCLK reset ends if that is later, and at most 2 lane cycles after the APB write completes.
 
 Throughput
 ~~~~~~~~~~
@@ -291,7 +291,7 @@ APB
      - 1
      - out
 
-The port follows AMBA APB4 with registered inputs and outputs, so every access has at least one wait state. ``apb_prdata`` and ``apb_pslverr`` keep the values of the last completed access until the next one completes. Accesses to registers in the LCLK or FCLK domain wait for a synchronized handshake, about 10 ``pclk`` cycles. Write strobes select the bytes written. An access with ``apb_paddr[1:0]`` other than 0 is to an unmapped address. An access to an unmapped address, a write to a read-only register, and any access to a register of a domain that is in reset, or enters reset during the access, completes with ``apb_pslverr`` = 1 and no effect.
+The port follows AMBA APB4 with registered inputs and outputs, so every access has at least one wait state. ``apb_prdata`` and ``apb_pslverr`` keep the values of the last completed access until the next one completes. Accesses to registers in the LCLK or FCLK domain wait for a synchronized handshake, about 10 ``pclk`` cycles. Write strobes select the bytes written. An access with ``apb_paddr[1:0]`` other than 0 is to an unmapped address. An access to an unmapped address, a write to a read-only register, and any access to a register of a domain that is in reset, or enters reset during the access, completes with ``apb_pslverr`` = 1 and no effect. The access counts from the ``pclk`` edge that samples its setup phase. A reset of the target domain asserted less than 24 ns before ``apb_pready`` rises cannot reach the PCLK domain in time, and the access may then complete with ``apb_pslverr`` = 0. The reset still clears the register, so a write in it has no lasting effect, and a read returns the value from before the reset.
 
 Registers
 ~~~~~~~~~
@@ -464,7 +464,7 @@ Where requests meet
    * - PLOAM commit at a frame start
      - Taken by the next frame whose header is not yet frozen. The order is free within the window given in `Framing header`_.
    * - APB access during another domain's reset
-     - ``apb_pslverr`` and no effect for that domain's registers. PCLK registers are unaffected.
+     - ``apb_pslverr`` and no effect for that domain's registers, except for a reset asserted less than 24 ns before ``apb_pready`` as `APB`_ describes. PCLK registers are unaffected.
    * - SDU with a key not loaded since the last LCLK reset, or key index 3
      - Discarded at the scheduler and counted as `Revisions`_ describes.
    * - Register write from APB against a lane's own use of it
@@ -479,11 +479,11 @@ Resets
    * - Reset alone
      - Effect
    * - ``lrst_n``
-     - Lanes stop and ``LANE_CTRL`` clears. The ring buffers are emptied and every committed SDU is lost. The FCLK side discards the rest of an SDU that it was writing, up to its last beat. Keys are marked not loaded, the map pages are emptied, LCLK registers and counters return to their reset values. PLOAM slots that the lane owned stay owned and are sent once the lane runs again. ``s_axis_tready`` falls within about 5 ``fclk`` cycles of the reset and stays 0 until both sides of the buffer are out of reset and agree on the ring pointers, and ``bwm_open`` is 0 until the LCLK domain is out of reset. SDUs still in the input skid buffer may be kept or discarded, each whole.
+     - Lanes stop and ``LANE_CTRL`` clears. The ring buffers are emptied and every committed SDU is lost. The FCLK side discards the rest of an SDU that it was writing, up to its last beat. Keys are marked not loaded, the map pages are emptied, LCLK registers and counters return to their reset values. PLOAM slots that the lane owned stay owned and are sent once the lane runs again, unless a PCLK reset counts as joint with this one as `Clocks and resets`_ describes. ``s_axis_tready`` falls within about 5 ``fclk`` cycles of the reset and stays 0 until both sides of the buffer are out of reset and agree on the ring pointers, and ``bwm_open`` is 0 until the LCLK domain is out of reset. SDUs still in the input skid buffer may be kept or discarded, each whole.
    * - ``frst_n``
      - The SDU being written is discarded. Committed SDUs stay and are sent. ``s_axis_tready`` is 0 from the reset until the FCLK side has taken the ring pointers again from the LCLK side. If the reset came within an SDU, the source must go on with that SDU when ``s_axis_tready`` returns, and its remaining beats are discarded up to the last one. If it came between SDUs, nothing is discarded, provided the previous SDU had been committed, which takes 2 to 3 ``fclk`` cycles after its last beat when its port has room. A reset before that discards that SDU alone. Complete SDUs still waiting in the input skid buffer behind a full port are discarded with the rest. ``MAX_SDU`` and the length counters return to their reset values.
    * - ``prst_n``
-     - APB registers of the PCLK domain, the key staging and uncommitted PLOAM slots return to their reset values. Slots owned by the lane are kept. An APB access in progress is abandoned, and a write in it may or may not take effect. The lanes keep running on their last configuration.
+     - APB registers of the PCLK domain, the key staging and uncommitted PLOAM slots return to their reset values. Slots owned by the lane are kept, unless the reset counts as joint with an LCLK reset as `Clocks and resets`_ describes. An APB access in progress is abandoned, and a write in it may or may not take effect. The lanes keep running on their last configuration.
 
 No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` is 0, ``bwm_open`` is 0, and ``apb_pready`` stays 0 while the PCLK domain is in reset. An access that begins in the first cycle after a reset ends is served normally once the domain's own synchronized reset has ended.
 

@@ -2,6 +2,7 @@ module aes_round_unit (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         test_mode,
   input  logic         entry,
   input  logic         entry_valid,
   input  logic         entry_port,
@@ -216,8 +217,22 @@ module aes_round_unit (
   end
 
 `ifndef SYNTHESIS
+  // the checks stay off from test_mode until the next reset, since test mode leaves no functional state
+  logic since_test;
+  logic checks_off;
+
+  always_ff @(posedge clk or posedge test_mode) begin
+    if (test_mode) begin
+      since_test <= 1'b1;
+    end else if (!rst_n) begin
+      since_test <= 1'b0;
+    end
+  end
+
+  assign checks_off = rst_n !== 1'b1 || test_mode !== 1'b0 || since_test !== 1'b0;
+
   // a new block may only replace one that has finished its tenth round
-  entry_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry |-> !mid_valid || mid_last)
+  entry_check: assert property (@(posedge clk) disable iff (checks_off) entry |-> !mid_valid || mid_last)
     else $error("aes_round_unit: entry while a block is mid-flight");
 `endif
 

@@ -15,6 +15,8 @@ module apb_regs #(
   output logic                  apb_pslverr,
 
   input  logic                  lclk_in_reset,
+  output logic                  transfer_open,
+  output logic                  joint_clear,
 
   output logic [127:0]          key_staging,
   output logic [1:0][1:0][383:0] ploam_msg,
@@ -30,6 +32,7 @@ module apb_regs #(
   input  logic                  lclk_acknowledge_error,
   input  logic [31:0]           lclk_acknowledge_data,
   input  logic                  lclk_ready,
+  input  logic                  lclk_transfer_reset,
 
   output logic                  fclk_request,
   output logic [9:0]            fclk_request_address,
@@ -39,7 +42,8 @@ module apb_regs #(
   input  logic                  fclk_acknowledge,
   input  logic                  fclk_acknowledge_error,
   input  logic [31:0]           fclk_acknowledge_data,
-  input  logic                  fclk_ready
+  input  logic                  fclk_ready,
+  input  logic                  fclk_transfer_reset
 );
 
   localparam logic [11:0] ID = 12'h000;
@@ -69,6 +73,13 @@ module apb_regs #(
     pstrb_q <= apb_pstrb;
   end
 
+  // open from the setup phase at the pins until the cycle after the
+  // completion, so that the targets can tell a reset in the transfer from
+  // one that ended before it
+  always_ff @(posedge clk) begin
+    transfer_open <= apb_psel && !(apb_penable && apb_pready);
+  end
+
   logic access_phase;
   logic setup_phase;
   assign access_phase = psel_q && penable_q;
@@ -94,11 +105,13 @@ module apb_regs #(
   logic        lclk_error;
   logic [31:0] lclk_read_data;
   logic        lclk_target_ready;
+  logic        lclk_target_reset;
   logic        fclk_start;
   logic        fclk_done;
   logic        fclk_error;
   logic [31:0] fclk_read_data;
   logic        fclk_target_ready;
+  logic        fclk_target_reset;
 
   reg_bridge_initiator #(
     .ADDRESS_WIDTH (10)
@@ -114,6 +127,7 @@ module apb_regs #(
     .error             (lclk_error),
     .read_data         (lclk_read_data),
     .target_ready      (lclk_target_ready),
+    .target_reset      (lclk_target_reset),
     .request           (lclk_request),
     .request_address   (lclk_request_address),
     .request_write     (lclk_request_write),
@@ -122,7 +136,8 @@ module apb_regs #(
     .acknowledge       (lclk_acknowledge),
     .acknowledge_error (lclk_acknowledge_error),
     .acknowledge_data  (lclk_acknowledge_data),
-    .ready             (lclk_ready)
+    .ready             (lclk_ready),
+    .transfer_reset    (lclk_transfer_reset)
   );
 
   reg_bridge_initiator #(
@@ -140,6 +155,7 @@ module apb_regs #(
     .error             (fclk_error),
     .read_data         (fclk_read_data),
     .target_ready      (fclk_target_ready),
+    .target_reset      (fclk_target_reset),
     .request           (fclk_request),
     .request_address   (fclk_request_address),
     .request_write     (fclk_request_write),
@@ -148,12 +164,16 @@ module apb_regs #(
     .acknowledge       (fclk_acknowledge),
     .acknowledge_error (fclk_acknowledge_error),
     .acknowledge_data  (fclk_acknowledge_data),
-    .ready             (fclk_ready)
+    .ready             (fclk_ready),
+    .transfer_reset    (fclk_transfer_reset)
   );
 
   // PLOAM slot ownership
   logic [1:0][1:0] release_sync;
+  logic [1:0][1:0] release_seen;
   logic [1:0][1:0] owned;
+  logic            joint;
+  logic            joint_last;
 
   sync_bit #(
     .WIDTH  (4),
@@ -164,7 +184,20 @@ module apb_regs #(
     .q   (release_sync)
   );
 
-  assign owned = ploam_commit_toggle ^ release_sync;
+  // a joint reset is decided here alone: the commit toggles clear at once,
+  // and joint_clear clears the release toggles in the LCLK domain, which is
+  // in reset or holds its lanes back until then
+  assign joint = !rst_n && lclk_in_reset;
+
+  always_ff @(posedge clk) begin
+    joint_clear <= joint;
+    joint_last <= joint_clear;
+  end
+
+  // the synchronized release toggles show the cleared ones two cycles after
+  // joint_clear, and are taken as cleared until then
+  assign release_seen = joint_clear || joint_last ? '0 : release_sync;
+  assign owned = ploam_commit_toggle ^ release_seen;
 
   // decode
   logic [11:0] byte_address;
@@ -237,11 +270,15 @@ module apb_regs #(
   state_t state;
   logic   new_access;
   logic   local_write;
+  logic   bridge_error;
 
   assign new_access = state == S_IDLE && access_phase;
   assign lclk_start = new_access && !abandoned && in_lclk;
   assign fclk_start = new_access && !abandoned && in_fclk;
   assign local_write = new_access && !abandoned && !in_lclk && !in_fclk && pwrite_q && !local_error;
+
+  // a target reset after the access was made has undone it
+  assign bridge_error = lclk_done ? (lclk_error || lclk_target_reset) : (fclk_error || fclk_target_reset);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -273,8 +310,12 @@ module apb_regs #(
         S_BRIDGE: begin
           if (lclk_done || fclk_done) begin
             apb_pready <= 1'b1;
-            apb_pslverr <= lclk_done ? lclk_error : fclk_error;
-            apb_prdata <= lclk_done ? lclk_read_data : fclk_read_data;
+            apb_pslverr <= bridge_error;
+            if (bridge_error) begin
+              apb_prdata <= '0;
+            end else begin
+              apb_prdata <= lclk_done ? lclk_read_data : fclk_read_data;
+            end
             state <= S_DONE;
           end
         end
@@ -315,7 +356,7 @@ module apb_regs #(
     for (int port = 0; port < 2; port++) begin
       for (int slot = 0; slot < 2; slot++) begin
         if (!rst_n) begin
-          if (!owned[port][slot]) begin
+          if (!owned[port][slot] || joint) begin
             ploam_msg[port][slot] <= '0;
           end
         end else if (local_write && in_ploam && ploam_port == 1'(port) && ploam_slot == 1'(slot)) begin

@@ -12,6 +12,8 @@ module fclk_regs (
   output logic        acknowledge_error,
   output logic [31:0] acknowledge_data,
   output logic        ready,
+  input  logic        transfer_open,
+  output logic        transfer_reset,
 
   output logic [12:0] max_sdu,
   input  logic [1:0]  length_drop
@@ -46,6 +48,8 @@ module fclk_regs (
     .acknowledge_error (acknowledge_error),
     .acknowledge_data  (acknowledge_data),
     .ready             (ready),
+    .transfer_open     (transfer_open),
+    .transfer_reset    (transfer_reset),
     .access            (access),
     .address           (address),
     .write             (write),

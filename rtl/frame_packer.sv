@@ -5,6 +5,7 @@ module frame_packer
   input  logic              rst_n,
   input  logic              joint_rst_n,
   input  logic              scan_en,
+  input  logic              test_mode,
 
   // configuration
   input  logic              lane_enable,
@@ -49,6 +50,7 @@ module frame_packer
   output logic [5:0]        front_cross,
   output logic              front_wrap,
   output logic [50:0]       front_sfc,
+  output logic              front_last,
   output logic              next_ready,
   output logic [10:0]       next_start,
 
@@ -321,10 +323,13 @@ module frame_packer
 
   // header freeze
   logic       freeze;
+  logic       enable_before;
   logic [7:0] freeze_entries;
   logic [1:0] freeze_count;
 
-  assign freeze = (freeze_point && (lane_enable || sdu_open))
+  // the scheduler may place a new sdu in the freeze cycle on the enable of
+  // the cycle before, and a fragment of it needs the next frame
+  assign freeze = (freeze_point && (lane_enable || enable_before || sdu_open))
                   || (state == LANE_FREEZE && (start_full || start_late));
   assign freeze_entries = commit_pending ? commit_entries : 8'd0;
   assign freeze_count = 2'(take_slots[0]) + 2'(take_slots[1]);
@@ -336,6 +341,22 @@ module frame_packer
       next_valid <= 1'b1;
     end else if (wrap || state == LANE_START && start_full || state == LANE_OFF) begin
       next_valid <= 1'b0;
+    end
+  end
+
+  // no frame follows once a freeze point has frozen nothing, so the
+  // scheduler takes no new sdu until the lane is off
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_before <= 1'b0;
+      front_last <= 1'b0;
+    end else begin
+      enable_before <= lane_enable;
+      if (freeze_point && !freeze) begin
+        front_last <= 1'b1;
+      end else if (state == LANE_OFF) begin
+        front_last <= 1'b0;
+      end
     end
   end
 
@@ -1091,22 +1112,36 @@ module frame_packer
   end
 
 `ifndef SYNTHESIS
-  byte_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) byte_pop |-> byte_valid)
+  // the checks stay off from test_mode until the next reset, since test mode leaves no functional state
+  logic since_test;
+  logic checks_off;
+
+  always_ff @(posedge clk or posedge test_mode) begin
+    if (test_mode) begin
+      since_test <= 1'b1;
+    end else if (!rst_n) begin
+      since_test <= 1'b0;
+    end
+  end
+
+  assign checks_off = rst_n !== 1'b1 || test_mode !== 1'b0 || since_test !== 1'b0;
+
+  byte_underflow: assert property (@(posedge clk) disable iff (checks_off) byte_pop |-> byte_valid)
     else $error("frame_packer: sdu byte taken while the stream has none");
 
-  queue_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  queue_empty: assert property (@(posedge clk) disable iff (checks_off)
     xgem_step && xgem_phase == XGEM_NEED |-> ready_valid)
     else $error("frame_packer: the queue of placed frames ran empty while the lane runs");
 
-  map_underrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  map_underrun: assert property (@(posedge clk) disable iff (checks_off)
     pick_source == SOURCE_MAP |-> map_buffered != 2'd0)
     else $error("frame_packer: map entry not fetched in time");
 
-  gap_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  gap_matches: assert property (@(posedge clk) disable iff (checks_off)
     state == LANE_RUN |-> (gap == 7'd0) == data_cycle)
     else $error("frame_packer: gap count out of step with the frame position");
 
-  header_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  header_matches: assert property (@(posedge clk) disable iff (checks_off)
     data_cycle |-> (header_phase != HEADER_DONE) == (offset < 18'(header_length)))
     else $error("frame_packer: header length out of step with the header bytes");
 `endif

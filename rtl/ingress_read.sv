@@ -2,6 +2,7 @@ module ingress_read (
   input  logic             lclk,
   input  logic             lrst_n,
   input  logic             scan_en,
+  input  logic             test_mode,
   input  logic             linked,
 
   input  logic [3:0]       commit_gray,
@@ -329,13 +330,27 @@ module ingress_read (
   end
 
 `ifndef SYNTHESIS
-  take_check: assert property (@(posedge lclk) disable iff (lrst_n !== 1'b1) desc_take |-> desc_valid)
+  // the checks stay off from test_mode until the next reset, since test mode leaves no functional state
+  logic since_test;
+  logic checks_off;
+
+  always_ff @(posedge lclk or posedge test_mode) begin
+    if (test_mode) begin
+      since_test <= 1'b1;
+    end else if (!lrst_n) begin
+      since_test <= 1'b0;
+    end
+  end
+
+  assign checks_off = lrst_n !== 1'b1 || test_mode !== 1'b0 || since_test !== 1'b0;
+
+  take_check: assert property (@(posedge lclk) disable iff (checks_off) desc_take |-> desc_valid)
     else $error("%m: desc_take while desc_valid is 0");
 
-  pop_check: assert property (@(posedge lclk) disable iff (lrst_n !== 1'b1) byte_pop |-> byte_valid)
+  pop_check: assert property (@(posedge lclk) disable iff (checks_off) byte_pop |-> byte_valid)
     else $error("%m: byte_pop while byte_valid is 0");
 
-  ring_overflow: assert property (@(posedge lclk) disable iff (lrst_n !== 1'b1) 10'(known_last + 10'd1 - free_pointer) <= 10'd512)
+  ring_overflow: assert property (@(posedge lclk) disable iff (checks_off) 10'(known_last + 10'd1 - free_pointer) <= 10'd512)
     else $error("%m: ring overflow, %0d words held", 10'(known_last + 10'd1 - free_pointer));
 `endif
 

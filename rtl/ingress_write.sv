@@ -2,6 +2,7 @@ module ingress_write (
   input  logic                  fclk,
   input  logic                  frst_n,
   input  logic                  scan_en,
+  input  logic                  test_mode,
 
   input  logic                  s_axis_tvalid,
   output logic                  s_axis_tready,
@@ -221,10 +222,23 @@ module ingress_write (
   logic       accepted;
   logic       in_packet;
   logic       both_reset;
+  logic [2:0] reset_tail;
   logic [3:0] pin_bytes;
 
   assign accepted = pin_valid && pin_ready;
-  assign both_reset = !frst_n && !lclk_up_seen;
+
+  // the LCLK reset arrives here up to 5 cycles later than this domain's own,
+  // so the own one counts for 6 cycles more, and an overlap at the pins is
+  // never missed; no beat is taken that soon, since the relink takes longer
+  always_ff @(posedge fclk) begin
+    if (!frst_n) begin
+      reset_tail <= '0;
+    end else if (reset_tail != 3'd6) begin
+      reset_tail <= reset_tail + 3'd1;
+    end
+  end
+
+  assign both_reset = (!frst_n || reset_tail != 3'd6) && !lclk_up_seen;
 
   always_ff @(posedge fclk) begin
     if (both_reset) begin
@@ -535,11 +549,25 @@ module ingress_write (
   end
 
 `ifndef SYNTHESIS
-  ring_overflow: assert property (@(posedge fclk) disable iff (frst_n !== 1'b1)
+  // the checks stay off from test_mode until the next reset, since test mode leaves no functional state
+  logic since_test;
+  logic checks_off;
+
+  always_ff @(posedge fclk or posedge test_mode) begin
+    if (test_mode) begin
+      since_test <= 1'b1;
+    end else if (!frst_n) begin
+      since_test <= 1'b0;
+    end
+  end
+
+  assign checks_off = frst_n !== 1'b1 || test_mode !== 1'b0 || since_test !== 1'b0;
+
+  ring_overflow: assert property (@(posedge fclk) disable iff (checks_off)
       write |-> 10'(beat_pointer - free_pointer[beat_port]) < 10'd512)
     else $error("%m: ring overflow on port %0d", beat_port);
 
-  slot_overflow: assert property (@(posedge fclk) disable iff (frst_n !== 1'b1)
+  slot_overflow: assert property (@(posedge fclk) disable iff (checks_off)
       commit |-> 4'(commit_count[beat_port] - release_count[beat_port]) < 4'd8)
     else $error("%m: descriptor overflow on port %0d", beat_port);
 `endif

@@ -4,6 +4,7 @@ module keystream_aligner
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         test_mode,
 
   // lane bytes from the packer
   input  logic         lane_valid,
@@ -101,6 +102,20 @@ module keystream_aligner
   end
 
 `ifndef SYNTHESIS
+  // the checks stay off from test_mode until the next reset, since test mode leaves no functional state
+  logic since_test;
+  logic checks_off;
+
+  always_ff @(posedge clk or posedge test_mode) begin
+    if (test_mode) begin
+      since_test <= 1'b1;
+    end else if (!rst_n) begin
+      since_test <= 1'b0;
+    end
+  end
+
+  assign checks_off = rst_n !== 1'b1 || test_mode !== 1'b0 || since_test !== 1'b0;
+
   logic [3:0] expected_tag;
   logic [7:0] check_clock;
   logic [2:0] peak;
@@ -129,17 +144,17 @@ module keystream_aligner
     end
   end
 
-  four_blocks: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count < 3'(DEPTH) || pop)
+  four_blocks: assert property (@(posedge clk) disable iff (checks_off) push |-> count < 3'(DEPTH) || pop)
     else $error("keystream_aligner: more than four keystream blocks held");
 
-  block_present: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lane_valid && lane_encrypt |-> count != 3'd0)
+  block_present: assert property (@(posedge clk) disable iff (checks_off) lane_valid && lane_encrypt |-> count != 3'd0)
     else $error("keystream_aligner: payload byte without its keystream block");
 
-  block_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> tags[read_index] == expected_tag)
+  block_order: assert property (@(posedge clk) disable iff (checks_off) pop |-> tags[read_index] == expected_tag)
     else $error("keystream_aligner: keystream block out of order (tag %0d, expected %0d)",
                 tags[read_index], expected_tag);
 
-  placement_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  placement_latency: assert property (@(posedge clk) disable iff (checks_off)
     lane_valid && lane_watch |-> latency <= 8'(PLACEMENT_LATENCY))
     else $error("keystream_aligner: first payload byte %0d cycles after placement", latency);
 `endif

@@ -4,6 +4,7 @@ module keystream_engine #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         test_mode,
   output logic [1:0]   slot_soon,
   input  logic [1:0]   req_valid,
   input  logic [127:0] req_block [2],
@@ -71,6 +72,7 @@ module keystream_engine #(
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
+      .test_mode    (test_mode),
       .entry        (unit_entry[unit]),
       .entry_valid  (req_valid[unit_port[unit]]),
       .entry_port   (unit_port[unit]),
@@ -132,6 +134,20 @@ module keystream_engine #(
   end
 
 `ifndef SYNTHESIS
+  // the checks stay off from test_mode until the next reset, since test mode leaves no functional state
+  logic since_test;
+  logic checks_off;
+
+  always_ff @(posedge clk or posedge test_mode) begin
+    if (test_mode) begin
+      since_test <= 1'b1;
+    end else if (!rst_n) begin
+      since_test <= 1'b0;
+    end
+  end
+
+  assign checks_off = rst_n !== 1'b1 || test_mode !== 1'b0 || since_test !== 1'b0;
+
   // phase is an argument, so that the assertion samples it
   function automatic logic in_slot(input logic port, input logic [4:0] at);
     for (int unit = 0; unit < ROUND_UNITS; unit++) begin
@@ -143,7 +159,7 @@ module keystream_engine #(
   endfunction
 
   for (genvar port = 0; port < 2; port++) begin : g_slot_check
-    slot_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_valid[port] |-> in_slot(1'(port), phase))
+    slot_check: assert property (@(posedge clk) disable iff (checks_off) req_valid[port] |-> in_slot(1'(port), phase))
       else $error("keystream_engine: request on port %0d outside its slot (phase %0d)", port, $sampled(phase));
   end
 `endif

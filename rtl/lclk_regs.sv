@@ -12,6 +12,8 @@ module lclk_regs (
   output logic             acknowledge_error,
   output logic [31:0]      acknowledge_data,
   output logic             ready,
+  input  logic             transfer_open,
+  output logic             transfer_reset,
 
   output logic [1:0]       lane_enable,
   output logic [1:0][9:0]  frame_phase,
@@ -70,6 +72,8 @@ module lclk_regs (
     .acknowledge_error (acknowledge_error),
     .acknowledge_data  (acknowledge_data),
     .ready             (ready),
+    .transfer_open     (transfer_open),
+    .transfer_reset    (transfer_reset),
     .access            (access),
     .address           (address),
     .write             (write),

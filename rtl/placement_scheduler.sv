@@ -6,6 +6,7 @@ module placement_scheduler
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         test_mode,
   input  logic         lane_enable,
 
   // ingress head descriptor
@@ -43,6 +44,7 @@ module placement_scheduler
   input  logic [5:0]   front_cross,
   input  logic         front_wrap,
   input  logic [50:0]  front_sfc,
+  input  logic         front_last,
   input  logic         next_ready,
   input  logic [10:0]  next_start,
   output logic         sdu_open,
@@ -135,7 +137,7 @@ module placement_scheduler
   logic        cand_drop;
 
   assign cand_rest = rest_valid;
-  assign cand_valid = rest_valid || (desc_valid && lane_enable);
+  assign cand_valid = rest_valid || (desc_valid && lane_enable && !front_last);
   assign cand_len = rest_valid ? rest_left : desc_len;
   assign cand_port_id = rest_valid ? rest_port_id : desc_port_id;
   assign cand_onu = rest_valid ? rest_onu : desc_onu;
@@ -576,13 +578,30 @@ module placement_scheduler
   assign record = queue[read_index];
 
 `ifndef SYNTHESIS
-  own_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_valid |-> slot_now)
+  // the checks stay off from test_mode until the next reset, since test mode leaves no functional state
+  logic since_test;
+  logic checks_off;
+
+  always_ff @(posedge clk or posedge test_mode) begin
+    if (test_mode) begin
+      since_test <= 1'b1;
+    end else if (!rst_n) begin
+      since_test <= 1'b0;
+    end
+  end
+
+  assign checks_off = rst_n !== 1'b1 || test_mode !== 1'b0 || since_test !== 1'b0;
+
+  own_slot: assert property (@(posedge clk) disable iff (checks_off) req_valid |-> slot_now)
     else $error("placement_scheduler: keystream request outside the port's slot");
 
-  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count < 4'd8 || pop)
+  queue_overflow: assert property (@(posedge clk) disable iff (checks_off) push |-> count < 4'd8 || pop)
     else $error("placement_scheduler: record queue overflow");
 
-  pointer_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !front_run || front_start)
+  last_frame: assert property (@(posedge clk) disable iff (checks_off) front_last |-> !d_sdu && !rest_valid)
+    else $error("placement_scheduler: sdu placed or left open in a frame that no frame follows");
+
+  pointer_ahead: assert property (@(posedge clk) disable iff (checks_off || !front_run || front_start)
     lead != 13'd0 || !front_advance)
     else $error("placement_scheduler: the front reached the pointer");
 `endif

@@ -15,6 +15,7 @@ module reg_bridge_initiator #(
   output logic                     error,
   output logic [31:0]              read_data,
   output logic                     target_ready,
+  output logic                     target_reset,
 
   output logic                     request,
   output logic [ADDRESS_WIDTH-1:0] request_address,
@@ -24,7 +25,8 @@ module reg_bridge_initiator #(
   input  logic                     acknowledge,
   input  logic                     acknowledge_error,
   input  logic [31:0]              acknowledge_data,
-  input  logic                     ready
+  input  logic                     ready,
+  input  logic                     transfer_reset
 );
 
   typedef enum logic [1:0] {
@@ -53,6 +55,16 @@ module reg_bridge_initiator #(
     .clk (clk),
     .d   (ready),
     .q   (target_ready)
+  );
+
+  // reset of the target domain during the open transfer
+  sync_bit #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_sync_transfer_reset (
+    .clk (clk),
+    .d   (transfer_reset),
+    .q   (target_reset)
   );
 
   // request fields, held from start until the next start

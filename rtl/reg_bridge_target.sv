@@ -15,6 +15,8 @@ module reg_bridge_target #(
   output logic                     acknowledge_error,
   output logic [31:0]              acknowledge_data,
   output logic                     ready,
+  input  logic                     transfer_open,
+  output logic                     transfer_reset,
 
   output logic                     access,
   output logic [ADDRESS_WIDTH-1:0] address,
@@ -35,6 +37,7 @@ module reg_bridge_target #(
 
   state_t state;
   logic   request_sync;
+  logic   transfer_open_sync;
   logic   withdrawn;
   logic   refuse;
   logic   respond;
@@ -47,6 +50,26 @@ module reg_bridge_target #(
     .d   (request),
     .q   (request_sync)
   );
+
+  sync_bit #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_sync_transfer_open (
+    .clk (clk),
+    .d   (transfer_open),
+    .q   (transfer_open_sync)
+  );
+
+  // set by a reset and cleared only while no APB transfer is open, so that a
+  // reset at any time in the transfer refuses its request, or reaches the
+  // initiator beside the acknowledge when the access had already been made
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer_reset <= 1'b1;
+    end else if (!transfer_open_sync) begin
+      transfer_reset <= 1'b0;
+    end
+  end
 
   // request fields are held stable by the initiator while the request is up
   assign access = state == ACCESS;
@@ -75,7 +98,12 @@ module reg_bridge_target #(
         IDLE: begin
           withdrawn <= 1'b0;
           if (request_sync) begin
-            state <= ACCESS;
+            if (transfer_reset) begin
+              acknowledge <= 1'b1;
+              state <= ACKNOWLEDGE;
+            end else begin
+              state <= ACCESS;
+            end
           end
         end
 
@@ -109,10 +137,12 @@ module reg_bridge_target #(
     end
   end
 
-  // a request seen in reset, or still up when the reset ends, is refused
-  // with an error and no effect, and the acknowledge follows the request
-  // through the reset, so no access waits for the reset to end
-  assign refuse = (!rst_n || state == WAIT_IDLE) && request_sync && !acknowledge;
+  // a request seen in reset, still up when the reset ends, or arriving after
+  // a reset of its transfer is refused with an error and no effect, and the
+  // acknowledge follows the request through the reset, so no access waits
+  // for the reset to end
+  assign refuse = (!rst_n || state == WAIT_IDLE || (state == IDLE && transfer_reset))
+                  && request_sync && !acknowledge;
   assign respond = rst_n && access && access_done;
 
   always_ff @(posedge clk) begin

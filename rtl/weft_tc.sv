@@ -108,32 +108,55 @@ module weft_tc
     .rst_n_out (pclk_rst_n)
   );
 
-  // joint reset of the PLOAM toggles, both domains in reset
-  logic lclk_rst_n_seen;
-  logic pclk_rst_n_seen;
-  logic lclk_in_reset;
-  logic joint_rst_n;
+  // joint reset of the PLOAM toggles, decided in the PCLK domain alone
+  logic [5:0] lclk_settle;
+  logic       lclk_quiet;
+  logic       lclk_settled;
+  logic       lclk_quiet_seen;
+  logic       lclk_in_reset;
+  logic       joint_clear;
+  logic       joint_clear_seen;
+  logic       joint_rst_n;
+
+  // the LCLK reset stays visible as status for 16 cycles after it ends, so
+  // that the PCLK domain sees even the shortest one; the lanes wait 64
+  // cycles, until a joint decision taken on that reset has reached them
+  always_ff @(posedge lclk_core) begin
+    if (!lclk_rst_n) begin
+      lclk_settle <= '0;
+      lclk_quiet <= 1'b0;
+      lclk_settled <= 1'b0;
+    end else if (!lclk_settled) begin
+      lclk_settle <= lclk_settle + 6'd1;
+      if (lclk_settle == 6'd15) begin
+        lclk_quiet <= 1'b1;
+      end
+      if (lclk_settle == 6'd63) begin
+        lclk_settled <= 1'b1;
+      end
+    end
+  end
 
   sync_bit #(
     .WIDTH  (1),
     .STAGES (2)
-  ) u_sync_lclk_reset (
+  ) u_sync_lclk_quiet (
     .clk (pclk_core),
-    .d   (lclk_rst_n),
-    .q   (lclk_rst_n_seen)
+    .d   (lclk_quiet),
+    .q   (lclk_quiet_seen)
   );
 
   sync_bit #(
     .WIDTH  (1),
     .STAGES (2)
-  ) u_sync_pclk_reset (
+  ) u_sync_joint_clear (
     .clk (lclk_core),
-    .d   (pclk_rst_n),
-    .q   (pclk_rst_n_seen)
+    .d   (joint_clear),
+    .q   (joint_clear_seen)
   );
 
-  assign lclk_in_reset = !lclk_rst_n_seen;
-  assign joint_rst_n = lclk_rst_n || pclk_rst_n_seen;
+  assign lclk_in_reset = !lclk_quiet_seen;
+  assign joint_rst_n = !joint_clear_seen;
 
   // ingress
   logic [12:0]      max_sdu;
@@ -155,6 +178,7 @@ module weft_tc
     .lclk            (lclk_core),
     .lrst_n          (lclk_rst_n),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tready   (s_axis_tready),
     .s_axis_tdata    (s_axis_tdata),
@@ -193,6 +217,7 @@ module weft_tc
   logic                   lclk_acknowledge_error;
   logic [31:0]            lclk_acknowledge_data;
   logic                   lclk_ready;
+  logic                   lclk_transfer_reset;
   logic                   fclk_request;
   logic [9:0]             fclk_request_address;
   logic                   fclk_request_write;
@@ -202,6 +227,8 @@ module weft_tc
   logic                   fclk_acknowledge_error;
   logic [31:0]            fclk_acknowledge_data;
   logic                   fclk_ready;
+  logic                   fclk_transfer_reset;
+  logic                   transfer_open;
 
   logic [1:0]             lane_enable;
   logic [1:0][9:0]        frame_phase;
@@ -230,6 +257,8 @@ module weft_tc
     .apb_pready             (apb_pready),
     .apb_pslverr            (apb_pslverr),
     .lclk_in_reset          (lclk_in_reset),
+    .transfer_open          (transfer_open),
+    .joint_clear            (joint_clear),
     .key_staging            (key_staging),
     .ploam_msg              (ploam_msg),
     .ploam_commit_toggle    (ploam_commit_toggle),
@@ -243,6 +272,7 @@ module weft_tc
     .lclk_acknowledge_error (lclk_acknowledge_error),
     .lclk_acknowledge_data  (lclk_acknowledge_data),
     .lclk_ready             (lclk_ready),
+    .lclk_transfer_reset    (lclk_transfer_reset),
     .fclk_request           (fclk_request),
     .fclk_request_address   (fclk_request_address),
     .fclk_request_write     (fclk_request_write),
@@ -251,7 +281,8 @@ module weft_tc
     .fclk_acknowledge       (fclk_acknowledge),
     .fclk_acknowledge_error (fclk_acknowledge_error),
     .fclk_acknowledge_data  (fclk_acknowledge_data),
-    .fclk_ready             (fclk_ready)
+    .fclk_ready             (fclk_ready),
+    .fclk_transfer_reset    (fclk_transfer_reset)
   );
 
   lclk_regs u_lregs (
@@ -267,6 +298,8 @@ module weft_tc
     .acknowledge_error (lclk_acknowledge_error),
     .acknowledge_data  (lclk_acknowledge_data),
     .ready             (lclk_ready),
+    .transfer_open     (transfer_open),
+    .transfer_reset    (lclk_transfer_reset),
     .lane_enable       (lane_enable),
     .frame_phase       (frame_phase),
     .pon_id            (pon_id),
@@ -294,6 +327,8 @@ module weft_tc
     .acknowledge_error (fclk_acknowledge_error),
     .acknowledge_data  (fclk_acknowledge_data),
     .ready             (fclk_ready),
+    .transfer_open     (transfer_open),
+    .transfer_reset    (fclk_transfer_reset),
     .max_sdu           (max_sdu),
     .length_drop       (length_drop)
   );
@@ -340,6 +375,7 @@ module weft_tc
     .clk       (lclk_core),
     .rst_n     (lclk_rst_n),
     .scan_en   (scan_en),
+    .test_mode (test_mode),
     .slot_soon (slot_soon),
     .req_valid (req_valid),
     .req_block (req_block),
@@ -366,6 +402,7 @@ module weft_tc
   logic [1:0][5:0]   front_cross;
   logic [1:0]        front_wrap;
   logic [1:0][50:0]  front_sfc;
+  logic [1:0]        front_last;
   logic [1:0]        next_ready;
   logic [1:0][10:0]  next_start;
   logic [1:0]        sdu_open;
@@ -384,10 +421,12 @@ module weft_tc
 
   logic [1:0]        map_write;
   logic [1:0]        map_commit;
+  logic [1:0]        lane_run;
 
   // a write or commit goes to the port it names
   assign map_write = {bwm_valid_q && bwm_port_q, bwm_valid_q && !bwm_port_q};
   assign map_commit = {bwm_commit_q && bwm_port_q, bwm_commit_q && !bwm_port_q};
+  assign lane_run = lane_enable & {2{lclk_settled}};
 
   // port 0
   key_store u_key0 (
@@ -410,7 +449,8 @@ module weft_tc
     .clk                 (lclk_core),
     .rst_n               (lclk_rst_n),
     .scan_en             (scan_en),
-    .lane_enable         (lane_enable[0]),
+    .test_mode           (test_mode),
+    .lane_enable         (lane_run[0]),
     .desc_valid          (desc_valid[0]),
     .desc_len            (desc_len[0]),
     .desc_port_id        (desc_port_id[0]),
@@ -439,6 +479,7 @@ module weft_tc
     .front_cross         (front_cross[0]),
     .front_wrap          (front_wrap[0]),
     .front_sfc           (front_sfc[0]),
+    .front_last          (front_last[0]),
     .next_ready          (next_ready[0]),
     .next_start          (next_start[0]),
     .sdu_open            (sdu_open[0]),
@@ -452,7 +493,8 @@ module weft_tc
     .rst_n                (lclk_rst_n),
     .joint_rst_n          (joint_rst_n),
     .scan_en              (scan_en),
-    .lane_enable          (lane_enable[0]),
+    .test_mode            (test_mode),
+    .lane_enable          (lane_run[0]),
     .frame_phase          (frame_phase[0]),
     .pon_id               (pon_id[0]),
     .map_write            (map_write[0]),
@@ -483,6 +525,7 @@ module weft_tc
     .front_cross          (front_cross[0]),
     .front_wrap           (front_wrap[0]),
     .front_sfc            (front_sfc[0]),
+    .front_last           (front_last[0]),
     .next_ready           (next_ready[0]),
     .next_start           (next_start[0]),
     .lane_valid           (lane_valid[0]),
@@ -499,6 +542,7 @@ module weft_tc
     .clk            (lclk_core),
     .rst_n          (lclk_rst_n),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .lane_valid     (lane_valid[0]),
     .lane_sof       (lane_sof[0]),
     .lane_data      (lane_data[0]),
@@ -536,7 +580,8 @@ module weft_tc
     .clk                 (lclk_core),
     .rst_n               (lclk_rst_n),
     .scan_en             (scan_en),
-    .lane_enable         (lane_enable[1]),
+    .test_mode           (test_mode),
+    .lane_enable         (lane_run[1]),
     .desc_valid          (desc_valid[1]),
     .desc_len            (desc_len[1]),
     .desc_port_id        (desc_port_id[1]),
@@ -565,6 +610,7 @@ module weft_tc
     .front_cross         (front_cross[1]),
     .front_wrap          (front_wrap[1]),
     .front_sfc           (front_sfc[1]),
+    .front_last          (front_last[1]),
     .next_ready          (next_ready[1]),
     .next_start          (next_start[1]),
     .sdu_open            (sdu_open[1]),
@@ -578,7 +624,8 @@ module weft_tc
     .rst_n                (lclk_rst_n),
     .joint_rst_n          (joint_rst_n),
     .scan_en              (scan_en),
-    .lane_enable          (lane_enable[1]),
+    .test_mode            (test_mode),
+    .lane_enable          (lane_run[1]),
     .frame_phase          (frame_phase[1]),
     .pon_id               (pon_id[1]),
     .map_write            (map_write[1]),
@@ -609,6 +656,7 @@ module weft_tc
     .front_cross          (front_cross[1]),
     .front_wrap           (front_wrap[1]),
     .front_sfc            (front_sfc[1]),
+    .front_last           (front_last[1]),
     .next_ready           (next_ready[1]),
     .next_start           (next_start[1]),
     .lane_valid           (lane_valid[1]),
@@ -625,6 +673,7 @@ module weft_tc
     .clk            (lclk_core),
     .rst_n          (lclk_rst_n),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .lane_valid     (lane_valid[1]),
     .lane_sof       (lane_sof[1]),
     .lane_data      (lane_data[1]),

@@ -96,8 +96,8 @@ reason = "each reset pin is asynchronous and is synchronized in its own domain"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_lrst_sync.u_sync.stage*", "u_prst_sync.u_sync.stage*", "u_ingress.u_link.lclk_up"]
-reason = "a domain's synchronized reset, passed to another domain as status"
+from = ["lclk_quiet", "u_ingress.u_link.lclk_up"]
+reason = "the LCLK reset as status for the joint-reset decisions of the other domains: lclk_quiet stays low 16 lclk cycles past the reset, so that the PCLK domain sees even the shortest one, and lclk_up serves the FCLK side's in-packet flag, which counts its own reset 6 fclk cycles longer to meet it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -121,8 +121,18 @@ reason = "four-phase request and acknowledge of the register bridges"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_apb.transfer_open", "u_*regs.u_target.transfer_reset"]
+reason = "levels of the register bridges: the APB transfer open from its setup phase into each target, and the target's flag of a reset while it was open, read beside the acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_apb.ploam_commit_toggle", "u_packer*.ploam_release_toggle"]
 reason = "commit and release toggles of the PLOAM slots"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.joint_clear"]
+reason = "the joint reset as the PCLK domain alone decides it, a level of one pclk cycle or more, which clears the release toggles; the lanes wait until it has reached them"
 
 [[crossing]]
 scheme = "qualified"

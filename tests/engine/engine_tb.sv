@@ -29,6 +29,7 @@ module engine_bench #(
   keystream_engine #(.ROUND_UNITS(ROUND_UNITS)) dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (1'b0),
     .slot_soon (slot_soon),
     .req_valid (req_valid),
     .req_block (req_block),

@@ -67,6 +67,7 @@ module ingress_tb;
     .lclk            (lclk),
     .lrst_n          (lrst_n),
     .scan_en         (scan_en),
+    .test_mode       (1'b0),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tready   (s_axis_tready),
     .s_axis_tdata    (s_axis_tdata),

@@ -65,6 +65,7 @@ module lane_tb;
   ) u_engine (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (1'b0),
     .slot_soon (slot_soon),
     .req_valid (req_valid),
     .req_block (req_block),
@@ -94,6 +95,7 @@ module lane_tb;
     logic [5:0]         front_cross;
     logic               front_wrap;
     logic [50:0]        front_sfc;
+    logic               front_last;
     logic               next_ready;
     logic [10:0]        next_start;
     logic               lane_valid;
@@ -127,6 +129,7 @@ module lane_tb;
     ) u_scheduler (
       .clk                 (clk),
       .rst_n               (rst_n),
+      .test_mode           (1'b0),
       .lane_enable         (lane_enable[p]),
       .desc_valid          (desc_valid[p]),
       .desc_len            (desc_len[p]),
@@ -156,6 +159,7 @@ module lane_tb;
       .front_cross         (front_cross),
       .front_wrap          (front_wrap),
       .front_sfc           (front_sfc),
+      .front_last          (front_last),
       .next_ready          (next_ready),
       .next_start          (next_start),
       .sdu_open            (sdu_open),
@@ -169,6 +173,7 @@ module lane_tb;
       .rst_n                (rst_n),
       .joint_rst_n          (joint_rst_n),
       .scan_en              (1'b0),
+      .test_mode            (1'b0),
       .lane_enable          (lane_enable[p]),
       .frame_phase          (frame_phase[p]),
       .pon_id               (pon_id[p]),
@@ -200,6 +205,7 @@ module lane_tb;
       .front_cross          (front_cross),
       .front_wrap           (front_wrap),
       .front_sfc            (front_sfc),
+      .front_last           (front_last),
       .next_ready           (next_ready),
       .next_start           (next_start),
       .lane_valid           (lane_valid),
@@ -215,6 +221,7 @@ module lane_tb;
     keystream_aligner u_aligner (
       .clk            (clk),
       .rst_n          (rst_n),
+      .test_mode      (1'b0),
       .lane_valid     (lane_valid),
       .lane_sof       (lane_sof),
       .lane_data      (lane_data),
@@ -1232,6 +1239,52 @@ module lane_tb;
     finish_sdus(1, "start/stop");
   endtask
 
+  // the lane cleared in the cycle of its freeze point, while the scheduler
+  // places a fragment of a new sdu in that same cycle: the next frame is
+  // frozen and carries the rest
+  task automatic test_freeze_edge();
+    int delay = 120;
+    bit hit = 1'b0;
+    int first_frame = 0;
+    int first_stop = 0;
+
+    pon_expected[0] = '0;
+    pon_expected[1] = '0;
+    for (int attempt = 0; attempt < 16 && !hit; attempt++) begin
+      int placed = -1;
+      int freeze_at = -1;
+
+      reset_lanes(1'b0);
+      first_frame = frames[0].size();
+      first_stop = stops[0];
+      start_lane(0, FREEZE_CODEWORD);
+      for (int t = 0; freeze_at < 0; t++) begin
+        if (t == delay) begin
+          queue_sdu(0, 1000, 0, 0);
+        end
+        if (g_lane[0].u_scheduler.d_sdu && !g_lane[0].u_scheduler.e_rest) begin
+          placed = t;
+        end
+        if (g_lane[0].u_packer.freeze_point) begin
+          freeze_at = t;
+          hit = placed == t && g_lane[0].u_scheduler.e_fragment;
+          if (hit) begin
+            lane_enable[0] <= 1'b0;
+          end
+        end
+        @(negedge clk);
+      end
+      delay += placed >= 0 ? freeze_at - placed : -1;
+    end
+    check(hit, "freeze edge: a fragment of a new sdu is placed in the cycle of the freeze point");
+    wait_stopped(0, 2 * FRAME_CYCLES);
+    check(stops[0] - first_stop == 1 && frames[0].size() - first_frame == 2 && frames[0][first_frame + 1].full,
+          $sformatf("freeze edge: the lane runs through the frame frozen for the rest, then stops (%0d frames)",
+                    frames[0].size() - first_frame));
+    check_category(CHECK_LANE_STOPS_AT_A_FRAME_END);
+    finish_sdus(0, "freeze edge");
+  endtask
+
   task automatic test_map();
     logic [63:0] page [2][128];
     longint unsigned sof;
@@ -1510,6 +1563,7 @@ module lane_tb;
       "short": test_short();
       "region_end": test_region_end();
       "start_stop": test_start_stop();
+      "freeze_edge": test_freeze_edge();
       "map": test_map();
       "ploam": test_ploam();
       "keys": test_keys();

@@ -39,11 +39,13 @@ all=(
   "short 3"
   "region_end 3"
   "start_stop 3"
+  "freeze_edge 3"
   "map 3"
   "ploam 3"
   "keys 3"
   "crypt 2"
   "short 2"
+  "freeze_edge 2"
 )
 
 selected=()

@@ -60,6 +60,7 @@ module bridge_tb #(
   logic        lclk_acknowledge_error;
   logic [31:0] lclk_acknowledge_data;
   logic        lclk_ready;
+  logic        lclk_transfer_reset;
   logic        fclk_request;
   logic [9:0]  fclk_request_address;
   logic        fclk_request_write;
@@ -69,6 +70,8 @@ module bridge_tb #(
   logic        fclk_acknowledge_error;
   logic [31:0] fclk_acknowledge_data;
   logic        fclk_ready;
+  logic        fclk_transfer_reset;
+  logic        transfer_open;
 
   logic [1:0]       lane_enable;
   logic [1:0][9:0]  frame_phase;
@@ -97,6 +100,7 @@ module bridge_tb #(
     .apb_pready             (apb_pready),
     .apb_pslverr            (apb_pslverr),
     .lclk_in_reset          (lclk_in_reset),
+    .transfer_open          (transfer_open),
     .key_staging            (key_staging),
     .ploam_msg              (ploam_msg),
     .ploam_commit_toggle    (ploam_commit_toggle),
@@ -110,6 +114,7 @@ module bridge_tb #(
     .lclk_acknowledge_error (lclk_acknowledge_error),
     .lclk_acknowledge_data  (lclk_acknowledge_data),
     .lclk_ready             (lclk_ready),
+    .lclk_transfer_reset    (lclk_transfer_reset),
     .fclk_request           (fclk_request),
     .fclk_request_address   (fclk_request_address),
     .fclk_request_write     (fclk_request_write),
@@ -118,7 +123,8 @@ module bridge_tb #(
     .fclk_acknowledge       (fclk_acknowledge),
     .fclk_acknowledge_error (fclk_acknowledge_error),
     .fclk_acknowledge_data  (fclk_acknowledge_data),
-    .fclk_ready             (fclk_ready)
+    .fclk_ready             (fclk_ready),
+    .fclk_transfer_reset    (fclk_transfer_reset)
   );
 
   lclk_regs u_lregs (
@@ -134,6 +140,8 @@ module bridge_tb #(
     .acknowledge_error (lclk_acknowledge_error),
     .acknowledge_data  (lclk_acknowledge_data),
     .ready             (lclk_ready),
+    .transfer_open     (transfer_open),
+    .transfer_reset    (lclk_transfer_reset),
     .lane_enable       (lane_enable),
     .frame_phase       (frame_phase),
     .pon_id            (pon_id),
@@ -161,6 +169,8 @@ module bridge_tb #(
     .acknowledge_error (fclk_acknowledge_error),
     .acknowledge_data  (fclk_acknowledge_data),
     .ready             (fclk_ready),
+    .transfer_open     (transfer_open),
+    .transfer_reset    (fclk_transfer_reset),
     .max_sdu           (max_sdu),
     .length_drop       (length_drop)
   );

@@ -29,7 +29,7 @@ done
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(bridge_tb top_tb)
+  benches=(bridge_tb top_tb shift_tb lane_restart_tb reset_access_tb reset_overlap_tb)
 fi
 
 mkdir -p "$out"
@@ -48,9 +48,42 @@ for bench in "${benches[@]}"; do
     continue
   fi
 
-  timeout 300 "$out/$bench/V$bench" +verilator+rand+reset+2 +verilator+seed+"$seed" > "$log" 2>&1
+  # the error limit lets a bench run on through the violations that it plants
+  timeout 300 "$out/$bench/V$bench" +verilator+rand+reset+2 +verilator+seed+"$seed" \
+    +verilator+error+limit+100 > "$log" 2>&1
   status=$?
   grep -E '^(FAIL|stress)' "$log"
+
+  # an assertion may fail only inside the planted window, and every planted one must
+  read -r caught missed stray < <(awk '
+    /^PLANT expect / { expected[$3] = 0 }
+    /^PLANT open/ { open = 1 }
+    /^PLANT close/ { open = 0 }
+    /Assertion failed in / {
+      name = $0
+      sub(/.*Assertion failed in /, "", name)
+      sub(/: .*/, "", name)
+      if (open && name in expected) {
+        expected[name]++
+      } else if (!open) {
+        stray++
+        if (stray <= 10) print "FAIL: assertion outside the planted window: " $0 > "/dev/stderr"
+      }
+    }
+    END {
+      for (name in expected) {
+        if (expected[name] > 0) {
+          caught++
+        } else {
+          missed++
+          print "FAIL: planted violation not reported by " name > "/dev/stderr"
+        }
+      }
+      print caught + 0, missed + 0, stray + 0
+    }' "$log")
+  if [ $((caught + missed + stray)) -gt 0 ]; then
+    echo "$bench: $caught planted violations reported, $missed missed, $stray assertions outside the window"
+  fi
 
   result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
   if [ -z "$result" ]; then
@@ -60,8 +93,8 @@ for bench in "${benches[@]}"; do
   fi
   echo "$bench: $result"
   read -r bench_passed _ bench_failed _ <<< "$result"
-  passed=$((passed + bench_passed))
-  failed=$((failed + bench_failed))
+  passed=$((passed + bench_passed + caught))
+  failed=$((failed + bench_failed + missed + stray))
   if [ "$status" -ne 0 ] && [ "$bench_failed" -eq 0 ]; then
     echo "$bench: exit $status, see $log"
     failed=$((failed + 1))
