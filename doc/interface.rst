@@ -63,7 +63,7 @@ Ingress stream
      - in
      - Key index in ``[24:23]``, ONU in ``[22:16]``, XGEM port-ID in ``[15:0]``.
 
-``tdest`` and ``tuser`` are taken from the first beat of an SDU and ignored on the others. SDUs are not interleaved. The length of an SDU is 8 bytes for each beat before the last, plus the number of ones in the last beat's ``tkeep``. Each port stores SDUs in its own 4,096-byte ring, in which every SDU starts on an 8-byte word. An SDU is committed when its last beat has been written, and it is available to the scheduler at most 12 ``lclk`` cycles after that beat was written to the ring, which is 2 to 3 ``fclk`` cycles after it was accepted unless a beat for a full port waits before it.
+``tdest`` and ``tuser`` are taken from the first beat of an SDU and ignored on the others. SDUs are not interleaved. The length of an SDU is 8 bytes for each beat before the last, plus the number of ones in the last beat's ``tkeep``. Each port stores SDUs in its own 4,096-byte ring, in which every SDU starts on an 8-byte word. An SDU is committed when its last beat has been written, and it is available to the scheduler at most 12 ``lclk`` cycles after that beat was written to the ring, which is 2 to 3 ``fclk`` cycles after it was accepted unless it or a beat before it waits for a full port.
 
 ``s_axis_tready`` falls when the port that the waiting beat names has no free word in its ring, or no free descriptor (8 per port, each held from the SDU's first beat until its last word has been read or skipped). A full port therefore stalls the shared stream until its lane drains it, but a beat for the other port is never held up by a full port before it has arrived. The input skid buffer holds four beats, so up to four beats, the first of them for the full port, are accepted before ``s_axis_tready`` falls.
 
