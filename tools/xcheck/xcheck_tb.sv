@@ -277,6 +277,7 @@ module xcheck_tb;
 
     @(posedge lclk) window = RUN;
     repeat (RUN_CYCLES) @(posedge lclk);
+    sample_shared_state();
 
     // each reset once more, alone, with the other domains running
     window = LANE_RESET;
@@ -293,6 +294,38 @@ module xcheck_tb;
     report();
     $finish;
   end
+
+  // state that two domains share leaves the power-up reset known and cleared:
+  // no PLOAM slot owned on either side, and no SDU open at the ingress
+  logic [3:0] apb_owned;
+  logic [1:0] lane0_owned;
+  logic [1:0] lane1_owned;
+  logic       in_packet;
+
+  task automatic sample_shared_state();
+    apb_owned = dut.u_apb.owned;
+    lane0_owned = dut.u_packer0.owned;
+    lane1_owned = dut.u_packer1.owned;
+    in_packet = dut.u_ingress.u_write.in_packet;
+  endtask
+
+  function automatic void check_shared_state(ref int passed, ref int failed);
+    if (apb_owned === 4'b0000 && lane0_owned === 2'b00 && lane1_owned === 2'b00) begin
+      $display("pass no PLOAM slot owned after the power-up reset");
+      passed++;
+    end else begin
+      $display("FAIL PLOAM slots owned after the power-up reset: %b in the PCLK domain, %b and %b in the lanes",
+               apb_owned, lane1_owned, lane0_owned);
+      failed++;
+    end
+    if (in_packet === 1'b0) begin
+      $display("pass the ingress in-packet flag cleared by the power-up reset");
+      passed++;
+    end else begin
+      $display("FAIL the ingress in-packet flag is %b after the power-up reset", in_packet);
+      failed++;
+    end
+  endfunction
 
   // the domain of a gate from the period of its clock
   function automatic domain_t gate_domain(realtime period);
@@ -369,6 +402,7 @@ module xcheck_tb;
       end
     end
     check_gates(passed, failed);
+    check_shared_state(passed, failed);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0) begin
       $error("unknown outputs or gated clocks");
