@@ -132,9 +132,10 @@ gating-routed: $(RESULTS)/final.def $(RESULTS)/final.spef
 	BUILD_DIR=$(FLOW_DIR)/gating_routed_fault scripts/check_gating.sh --self-test $(RESULTS)/final.def $(RESULTS)/final.spef
 
 # back end: scan chains, clock trees, routing and the final layout
-# the clock trees take SLVT buffers, and setup and hold are repaired at the slow and fast corners together
+# the clock trees take SLVT buffers and the SRAM gates SLVT clock gates, and setup and hold are repaired at the slow and fast corners together
 corner_libs = $(subst _SS_,_$(1)_,$(STD_LIBS)) \
   $(LIB_DIR)/$(basename $(notdir $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_$(1)_nldm_*.lib.gz))) \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_$(1)_nldm_*.lib) \
   $(MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
 SLOW_LIB_FILES := $(call corner_libs,SS)
 FAST_LIB_FILES := $(call corner_libs,FF)

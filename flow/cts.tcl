@@ -63,9 +63,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the controllers stay where placement put them, beside the clock and test pins. left free, the
-# builder moved each one's output gates into its domain and left the scan gate by the pins, which
-# put 150 um of wire and 170 ps more into sclk's way to the trees
+# switches
+# the switch cells take their LVT twins, and each OR the next drive up for the root buffer it feeds.
+# in RVT the two cells took 62 ps of fclk's insertion at the slow corner. they are kept from the
+# repair below, which put the scan gates, untimed in func, back to RVT
+set switch_cells {u_func_gate AND2x2 u_scan_gate AND2x2 u_pclk_gate AND2x2 u_sclk_gate AND2x2 u_clock_or OR2x4}
+set switches {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_lclk_ctrl|u_fclk_ctrl|u_pclk_mux)\.(\w+)\.u_cell$} [$inst getName] -> switch part]
+      && [dict exists $switch_cells $part]} {
+    replace_cell [$inst getName] [dict get $switch_cells $part]_ASAP7_75t_L
+    lappend switches $inst
+  }
+}
+
+# the controllers stay where placement put them, beside their clock pins. left free, the builder
+# moved each one's output gates into its domain and left the scan gate by the pins, which put 150 um
+# of wire and 170 ps more into sclk's way to the trees
 set controller_cells {}
 foreach inst [$block getInsts] {
   if {[regexp {^(u_lclk_ctrl|u_fclk_ctrl|u_pclk_mux)\.} [$inst getName]]} {
@@ -82,6 +96,68 @@ set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx
 set root_buffer BUFx16f_ASAP7_75t_SL
 set tool_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -apply_ndr none {*}$tool_options
+set tree_masters [concat $tree_buffers $root_buffer]
+
+# loads below a net, through tree buffers, and the buffers passed
+proc tree_loads {net} {
+  set loads {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] in $::tree_masters} {
+      lassign [tree_loads [[$inst findITerm Y] getNet]] below passed
+      lappend loads {*}$below
+      lappend buffers $inst {*}$passed
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return [list $loads $buffers]
+}
+
+# port trees
+# the builder gave each clock port a root buffer and leaf buffers in front of the controller and the
+# test mux, which stand beside the pins. the leaf took 55 ps of fclk's insertion at the slow corner,
+# so the root buffer drives their few pins itself
+foreach port {lclk fclk pclk} {
+  set loads [[[$block findBTerm $port] getNet] getITerms]
+  set root [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || [[$root getMaster] getName] ni $tree_masters} {
+    puts "$port: no root buffer of the builder's"
+    continue
+  }
+  set root_net [[$root findITerm Y] getNet]
+  lassign [tree_loads $root_net] port_loads leaves
+  foreach iterm $port_loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  foreach leaf $leaves {
+    set leaf_net [[$leaf findITerm Y] getNet]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+  puts "$port: [$root getName] drives [llength $port_loads] pins, [llength $leaves] leaf buffers removed"
+}
+
+# lockup latches
+# each latch hangs on the leaf of the flop that launches into it. the builder had placed one on
+# fclk 16 ps ahead of every register
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
+  set launching [[driver_of [[$inst findITerm D] getNet]] getInst]
+  set leaf [[$launching findITerm CLK] getNet]
+  set clock [$inst findITerm CLK]
+  $clock disconnect
+  $clock connect $leaf
+  puts "[$inst getName] hangs on [$leaf getName] with [$launching getName]"
+}
+
 
 # each SRAM clock pin hangs from the net above the leaf buffer nearest to it, so that it sits as deep
 # in its tree as the registers. the SRAM's gate takes the place of that leaf and moves beside the
@@ -140,15 +216,20 @@ proc late_arrival {pin} {
   return $late
 }
 
-set tree_masters [concat $tree_buffers $root_buffer]
 set dbu [$block getDefUnits]
 set macro_buffers 0
 set parent_arrivals {}
+set macro_gate_cell ICGx8DC_ASAP7_75t_SL
+set macro_gates {}
 estimate_parasitics -placement
 foreach {iterm net} $macro_clocks {
   set inst [$iterm getInst]
   set gated [is_clock_gate $inst]
   if {$gated} {
+    # an SRAM's gate hangs one level above the registers and reaches its SRAM some 10 ps after them
+    # in LVT, so it takes the SLVT twin of the largest drive, 8 ps quicker at the slow corner
+    replace_cell [$inst getName] $macro_gate_cell
+    lappend macro_gates $inst
     foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
       if {[[[$load getInst] getMaster] isBlock]} {
         set target $load
@@ -236,6 +317,34 @@ foreach bterm [$block getBTerms] {
   puts "[$bterm getName] gets a port buffer $buffer"
 }
 
+# sclk on its way to the fclk controller
+# the fclk controller stands by the fclk pin on the west edge, 220 um from the sclk pin, so sclk gets
+# a repeater at least every 60 um on its way there
+set repeater_spacing 60.0
+set sclk_buffer [[lindex [[[$block findBTerm sclk] getNet] getITerms] 0] getInst]
+set far_pins {}
+foreach iterm [[[$sclk_buffer findITerm Y] getNet] getITerms] {
+  if {[string match u_fclk_ctrl.* [[$iterm getInst] getName]]} {
+    lappend far_pins $iterm
+  }
+}
+lassign [$sclk_buffer getLocation] start_x start_y
+set end_x [expr {[tcl::mathop::+ {*}[lmap iterm $far_pins {lindex [$iterm getAvgXY] 1}]] / [llength $far_pins]}]
+set end_y [expr {[tcl::mathop::+ {*}[lmap iterm $far_pins {lindex [$iterm getAvgXY] 2}]] / [llength $far_pins]}]
+set length [expr {double(abs($end_x - $start_x) + abs($end_y - $start_y)) / $dbu}]
+set segments [expr {int(ceil($length / $repeater_spacing))}]
+set loads [lmap iterm $far_pins {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+for {set step [expr {$segments - 1}]} {$step >= 1} {incr step -1} {
+  set x [expr {($start_x + ($end_x - $start_x) * $step / double($segments)) / $dbu}]
+  set y [expr {($start_y + ($end_y - $start_y) * $step / double($segments)) / $dbu}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $loads -location [list $x $y] \
+    -buffer_name sclk_repeater_$step -net_name sclk_repeater_net_$step
+  set repeater [[driver_of [[lindex $far_pins 0] getNet]] getInst]
+  set far_pins [list [$repeater findITerm A]]
+  set loads [get_pins "[$repeater getName]/A"]
+}
+puts [format "sclk: %d repeaters over %.1f um to the fclk controller" [expr {$segments - 1}] $length]
+
 # non-default rule on every clock net
 # the kit's width tables allow no width between one and five times the least, so the rule keeps
 # the least width and doubles the spacing
@@ -255,7 +364,7 @@ estimate_parasitics -placement
 set gate_slew_aim 50.0
 set gate_sizes {}
 foreach inst [$block getInsts] {
-  if {![is_clock_gate $inst]} {
+  if {![is_clock_gate $inst] || $inst in $macro_gates} {
     continue
   }
   set output [get_pins "[$inst getName]/GCLK"]
@@ -277,6 +386,9 @@ dict for {master count} $gate_sizes {
 
 foreach inst $controller_cells {
   $inst setPlacementStatus PLACED
+}
+foreach inst $switches {
+  $inst setDoNotTouch 1
 }
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -16,6 +16,29 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# clock controllers
+# each controller stands just inside the core beside its functional clock pin, and legalization
+# finds its cells sites there. left to the placer, the fclk controller went to the test pins on the
+# south edge, 100 um from the fclk pin on the west edge, and fclk crossed that distance twice
+set controller_pins {u_lclk_ctrl lclk u_fclk_ctrl fclk u_pclk_mux pclk}
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+dict for {controller port} $controller_pins {
+  set pin [lindex [[$block findBTerm $port] getBPins] 0]
+  set box [$pin getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[string match "$controller.*" [$inst getName]]} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts [format "%s: %d cells moved beside %s at %.2f %.2f" $controller $moved $port \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
