@@ -276,7 +276,7 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(RESULTS)/final.odb $(RESULTS)/final.spef constraint
 
 # proofs that surviving mutants of the sign-off mutant check change no port, from reset
 MUTANT_DIR := build/mutant_proof
-MUTANTS ?= 95 102
+MUTANTS ?= 96
 
 $(MUTANT_DIR)/signoff/mutants/mutants.csv: $(RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only mutants --out $(MUTANT_DIR)/signoff

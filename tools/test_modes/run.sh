@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tools/test_modes/run.sh [--mutant 22] [--planted] [case]
+# usage: tools/test_modes/run.sh [--mutant 23] [--planted] [case]
 # --mutant runs the bench on a copy of the rtl in which u_fclk_ctrl carries that sign-off mutant, and passes only if
 # some case fails. --planted runs it on a copy whose key SRAM gate opens in shift, and passes only if the key SRAM
 # clock check fails
@@ -45,8 +45,8 @@ while [ $# -gt 0 ]; do
   esac
 done
 case $mutant in
-  ""|22) ;;
-  *) fail "no mutant $mutant, only 22" ;;
+  ""|23) ;;
+  *) fail "no mutant $mutant, only 23" ;;
 esac
 
 out=${BUILD_DIR:-${BUILD_ROOT:-$root/build}/test_modes${mutant:+_mutant$mutant}${planted:+_planted}}
