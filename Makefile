@@ -241,7 +241,7 @@ release:
 
 # the test-mode simulation on the two mutant check survivors that only the test-mode rules can show
 test-mode-mutants: build/mutant_proof/signoff/mutants/mutants.csv
-	tools/test_modes/run.sh --mutant 22
+	tools/test_modes/run.sh --mutant 23
 
 # a released commit rebuilt from its own files in build/releases/COMMIT, with its make signoff (or
 # RELEASE_TARGET) run there in a clean environment, outside CI: make rebuild-release RELEASE=e5cf23d

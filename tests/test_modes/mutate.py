@@ -8,7 +8,7 @@ from pathlib import Path
 
 # the sign-off change text and the source edits that make it, in u_fclk_ctrl alone
 MUTANTS = {
-    22: {
+    23: {
         "change": "rtl/clock_latch.sv:8: u_fclk_ctrl.u_ctrl_sel_scan_enable.clk inverted at pin CLK of "
                   "u_fclk_ctrl.u_ctrl_sel_scan_enable.u_cell",
         "controller": [("clock_latch u_ctrl_sel_scan_enable", "clock_latch_fclk u_ctrl_sel_scan_enable")],
