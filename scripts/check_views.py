@@ -17,6 +17,8 @@ SUPPLIES = {"VDD": ("POWER", "primary_power"), "VSS": ("GROUND", "primary_ground
 # test modes the apb domain runs on sclk
 DATA_CLOCKS = {"func": ("lclk", "fclk", "pclk"), "shift": ("lclk", "fclk", "sclk"), "capture": ("lclk", "fclk", "sclk")}
 TEST_MODES = ("shift", "capture")
+# the clocks of the chains' ends in each test mode
+SCAN_CLOCKS = {"shift": ("sclk",), "capture": ("lclk", "fclk", "sclk")}
 SCAN_PORTS = 16
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 SIZE_TOLERANCE = 0.001
@@ -347,20 +349,34 @@ def check_liberty(mode, corner, library, lef_pins, clocks, checker):
     checker.result(f"{view} clock arcs", not faults and clocks,
                    f"{', '.join(clocks.values())} clock pins with their arcs" if not faults else "; ".join(faults))
 
-    # every chain's ends against the scan clock, with a late and an early clock-to-output arc
+    # every chain's ends against the clock of their flops, with a late and an early clock-to-output arc.
+    # in shift that is sclk; in capture the controllers' scan enables are held at 0, so each end is
+    # timed on the clock that captures its flop, lclk, fclk or, in the PCLK domain, sclk
     if mode in TEST_MODES:
         faults = []
         for bit in range(SCAN_PORTS):
             scan_in = pins.get(f"scan_in[{bit}]")
             scan_out = pins.get(f"scan_out[{bit}]")
-            kinds = {timing.attributes.get("timing_type") for timing in arcs(scan_in, related="sclk")} if scan_in else set()
-            lacking = {"setup_rising", "hold_rising"} - kinds
-            if lacking:
-                faults.append(f"scan_in[{bit}] lacks {', '.join(sorted(lacking))}")
-            delays = arcs(scan_out, related="sclk", kind="rising_edge") if scan_out else []
-            if {"sdf_cond" in timing.attributes for timing in delays} != {True, False}:
-                faults.append(f"scan_out[{bit}] lacks a late or an early arc")
-        checker.result(f"{view} scan arcs", not faults, f"scan_in and scan_out [{SCAN_PORTS - 1}:0] timed on sclk"
+            in_clocks = SCAN_CLOCKS[mode]
+            if scan_in:
+                related = {timing.attributes.get("related_pin") for timing in arcs(scan_in)} & set(in_clocks)
+                in_clocks = sorted(related) or in_clocks[:1]
+            for clock in in_clocks:
+                kinds = {timing.attributes.get("timing_type") for timing in arcs(scan_in, related=clock)} \
+                    if scan_in else set()
+                lacking = {"setup_rising", "hold_rising"} - kinds
+                if lacking:
+                    faults.append(f"scan_in[{bit}] lacks {', '.join(sorted(lacking))} on {clock}")
+            out_clocks = {timing.attributes.get("related_pin") for timing in arcs(scan_out, kind="rising_edge")
+                          } & set(SCAN_CLOCKS[mode]) if scan_out else set()
+            if not out_clocks:
+                faults.append(f"scan_out[{bit}] has no arc from {' or '.join(SCAN_CLOCKS[mode])}")
+            for clock in sorted(out_clocks):
+                delays = arcs(scan_out, related=clock, kind="rising_edge")
+                if {"sdf_cond" in timing.attributes for timing in delays} != {True, False}:
+                    faults.append(f"scan_out[{bit}] lacks a late or an early arc on {clock}")
+        checker.result(f"{view} scan arcs", not faults,
+                       f"scan_in and scan_out [{SCAN_PORTS - 1}:0] timed on {' or '.join(SCAN_CLOCKS[mode])}"
                        if not faults else f"{len(faults)} ports, first {faults[0]}")
     return cell
 
@@ -505,7 +521,7 @@ def run(args):
         if len(table) < len(CORNERS):
             continue
         order = []
-        watched = ("tx0_data[0]", "lclk") if mode == "func" else ("scan_out[0]", "sclk")
+        watched = {"func": ("tx0_data[0]", "lclk"), "shift": ("scan_out[0]", "sclk"), "capture": ("tx0_data[0]", "lclk")}[mode]
         for key in (f"clock to {watched[0]}, late", f"clock to {watched[0]}, early", f"insertion {watched[1]}, late"):
             values = [table[corner][key][1] for corner in CORNERS]
             if None in values or not values[0] > values[1] > values[2]:
@@ -538,12 +554,18 @@ def spoil(source, target, edit):
         file.write(spoiled)
 
 
-def without_hold(text):
+def without_hold(text, clock="sclk"):
     start = text.index('pin("scan_in[3]")')
     end = text.index("\n    pin(", start)
-    pin = re.sub(r'\n      timing\(\) \{\n        related_pin : "sclk";\n        timing_type : hold_rising;.*?\n      \}(?=\n)',
+    pin = re.sub(r'\n      timing\(\) \{\n        related_pin : "' + clock + r'";\n        timing_type : hold_rising;.*?\n      \}(?=\n)',
                  "", text[start:end], flags=re.S)
     return text[:start] + pin + text[end:]
+
+
+def without_any_hold(text):
+    for clock in SCAN_CLOCKS["capture"]:
+        text = without_hold(text, clock)
+    return text
 
 
 def self_test(args):
@@ -566,6 +588,8 @@ def self_test(args):
          lambda text: text.replace("library (", "/* written 2026-12-20 09:14:03 */\nlibrary (", 1)),
         ("the shift model without the sclk hold arcs of scan_in[3]", f"{TOP}_shift_ss.lib", "FAIL  shift_ss scan arcs",
          without_hold),
+        ("the capture model without the hold arcs of scan_in[3]", f"{TOP}_capture_ss.lib", "FAIL  capture_ss scan arcs",
+         without_any_hold),
         ("a capture model under the functional model's name", f"{TOP}_capture_tt.lib", "FAIL  capture_tt library name",
          lambda text: text.replace(f"library ({TOP}_capture_tt)", f"library ({TOP}_tt)", 1)),
     ]

@@ -20,6 +20,12 @@ TIMEOUT = 1800
 WORKERS = 2
 THREADS = 2
 
+# ports left out of the comparison in a mode, with the reason. in capture, scan_en is bounded only by a
+# set_max_delay from its pin to every pin behind it (three lclk periods less setup), which the model
+# writer turns into setup arcs against whatever clocks those pins have, and which no clocked arc of the
+# netlist matches; the integration notes give the bound and the block's own arrival instead
+NOT_COMPARED = {"capture": {"scan_en": "bounded by a set_max_delay from the pin, which no clocked arc carries"}}
+
 # the self-test's fault: the late clock-to-output arc of one port, 5% slower
 SPOILED = {"func": ("tx0_data[0]", "lclk"), "shift": ("scan_out[0]", "sclk"), "capture": ("apb_prdata[0]", "sclk")}
 SCALE = 1.05
@@ -146,12 +152,18 @@ def read_paths(path):
     return found
 
 
-def compare(corner, model_file, netlist_file, out_file):
+def compare(corner, model_file, netlist_file, out_file, mode):
     model = read_paths(model_file)
     netlist = read_paths(netlist_file)
     rows = []
     flagged = []
+    left_out = NOT_COMPARED.get(mode, {})
+    for port, reason in sorted(left_out.items()):
+        count = len({key for key in set(model) | set(netlist) if key[0] == port})
+        print(f"{corner}: {count} figures of {port} not compared: {reason}")
     for key in sorted(set(model) | set(netlist)):
+        if key[0] in left_out:
+            continue
         ours, theirs = model.get(key), netlist.get(key)
         if ours is None or theirs is None:
             flagged.append((key, None, None, None, "no path in the " + ("model" if ours is None else "netlist")))
@@ -201,7 +213,7 @@ def run(args):
         out_dir = os.path.join(args.out, corner)
         try:
             flagged, rows = compare(corner, os.path.join(out_dir, "paths_model.txt"),
-                                    os.path.join(out_dir, "paths_netlist.txt"), os.path.join(out_dir, "figures.txt"))
+                                    os.path.join(out_dir, "paths_netlist.txt"), os.path.join(out_dir, "figures.txt"), args.mode)
         except (OSError, ValueError, KeyError, IndexError) as error:
             print(f"error: the {corner} reports could not be read: {error}")
             return 1
@@ -274,9 +286,9 @@ def self_test(args):
         print(f"self-test: {failure}")
         return 1
     try:
-        before, _ = compare(f"{corner} clean", clean, netlist, os.path.join(out_dir, "figures_clean.txt"))
+        before, _ = compare(f"{corner} clean", clean, netlist, os.path.join(out_dir, "figures_clean.txt"), args.mode)
         after, _ = compare(f"{corner} spoiled", os.path.join(out_dir, "paths_model.txt"), netlist,
-                           os.path.join(out_dir, "figures.txt"))
+                           os.path.join(out_dir, "figures.txt"), args.mode)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"self-test: the reports could not be read: {error}")
         return 1
