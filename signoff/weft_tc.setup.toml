@@ -89,6 +89,13 @@ modes = ["func"]
 reason = "in func scan_en is low and nothing outside reads scan_out, which repeats the last flop of its chain; the tester strobes it only in shift, where that flop runs on sclk"
 
 [[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["capture"]
+reason = "in capture the controllers' scan-enable latches hold 0, so the last flop of an LCLK or FCLK chain runs on its functional clock for the capture pulse; scan_out repeats that flop and the tester strobes it only in shift, after scan_en has risen again and the flop runs on sclk"
+
+[[crossing]]
 scheme = "reset"
 from = ["lrst_n", "frst_n", "prst_n"]
 to = ["u_lrst_sync.u_sync.sample", "u_frst_sync.u_sync.sample", "u_prst_sync.u_sync.sample"]
