@@ -17,8 +17,9 @@ foreach corner $corners {
     }
     read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
-  # the clock trees are built from SLVT buffers
+  # the clock trees are built from SLVT buffers, and the SRAMs' clock gates are SLVT
   read_liberty -corner $corner $nldm/asap7sc7p5t_INVBUF_SLVT_${corner}_nldm_220122.lib.gz
+  read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_SLVT_${corner}_nldm_220123.lib
   # the memories have a typical view only, which serves both corners
   foreach macro $macros {
     read_liberty -corner $corner $nldm/$macro.lib
