@@ -41,7 +41,7 @@ The plan was reviewed by reading, before any design work, by passes that were gi
      - An FCLK reset that flushes the ring cuts a payload after its header has announced it. After an LCLK reset the write side commits the rest of a cut SDU as a whole one. A PCLK reset clears a PLOAM message that the lane is reading.
      - medium
      - An FCLK reset discards only the SDU being written, the rest of a cut SDU is discarded up to its last beat, and a committed PLOAM slot belongs to the lane until sent.
-     - ``test=lrst``, ``test=frst``, ``test=prst``, each with an access in the first cycle after the reset
+     - ``test=lrst``, ``test=frst``, ``test=prst``, each with an access in the first cycle after the reset; since release 2.1, ``tests/top/reset_overlap_tb.sv`` for overlapping LCLK and PCLK resets and power-up, the four-state run's check that no PLOAM slot is owned after power-up, and ``tests/top/reset_access_tb.sv`` for an APB access that a domain reset meets (release 2.1's run record)
    * - R7
      - A 4,097-byte SDU fills the 512-word ring without TLAST, no descriptor exists, and ``s_axis_tready`` stays low for both ports.
      - medium
@@ -167,9 +167,9 @@ Clock gating for power was reviewed in one pass by reading its section of the pl
      - ``ICGx4`` in the tree takes about 48 ps more than the buffer it replaces at SS, which would take FCLK's insertion from 307 to about 355 ps.
      - low
      - Tree gates are the drive-compensated ``ICGx5p33DC`` to ``ICGx8DC``, with their 5.8 fF clock pins in the load of the level above.
-     - the own clock report after the clock tree stage and on the routed layout, with FCLK at 326 ps and LCLK at 298 ps at SS in ``func``
+     - the own clock report after the clock tree stage and on the routed layout in every mode and corner; in release 2.1, judged on the latest late arrival, FCLK at 226.6 ps and LCLK at 297.3 ps at SS in ``func`` (release 2.1's run record, run 22)
    * - P5
      - The plan held a gate enable forced high to be equivalent. With its multiplexer gone, a gated ``KEY3_DROP0`` whose enable is held high counts every cycle, and the bench reads it, so that mutant is caught. Any survivor counts against the mutant check's bars, which the locked bench cannot answer in this job.
      - low
      - A mutant is replaced only where a proof shows it changes no output. Each new survivor is listed with its mutant and the reason.
-     - the sign-off mutant check of release 2.0 (27 of 30 and 19 of 20 caught) and the survivors' rows in release 2.0's run record; the counters' increment stays in their enables, and the bench fails with ``KEY3_DROP0``'s enable held high
+     - the sign-off mutant check of release 2.1 (27 of 30 and 19 of 20 caught) and the survivors' rows in release 2.1's run record; the counters' increment stays in their enables, and the bench fails with ``KEY3_DROP0``'s enable held high

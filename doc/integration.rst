@@ -5,14 +5,17 @@ Weft-TC is delivered as one hard block, ``weft_tc``, which serves two PON ports.
 
 Release 1.1 is revision 2 of the register map (Weft-TC interface, Revisions), made as an ECO on release 1.0's routed layout. It keeps the die, the pins and their order, the clocks, resets, modes and budgets of release 1.0.
 
-Release 2.0 is a new layout of revision 2 with clock gating for power (Weft-TC design plan, Clock gating). Software sees no difference: the register map and ``ID`` (0x57540002) are release 1.1's. For the chip it changes the following, and the line card, outline, pin and power figures below are release 2.0's, from run 19 (commit daeb63f):
+Release 2.0 is a new layout of revision 2 with clock gating for power (Weft-TC design plan, Clock gating). Software sees no difference: the register map and ``ID`` (0x57540002) are release 1.1's.
 
-- The die is 214.704 x 134.19 um (28,811 um2), re-derived at 56% in 1.6:1 because the gated cells fill release 1.0's die to only 54.64%. The pins keep their edges, layers and order, and their positions move with the outline (Outline, pins and layers). The block's abstract must therefore be placed anew.
-- The block draws 31.1 mW at SS in the workload run instead of 105.9 mW, 21.1 mW of it in the SRAMs, which are now clocked only in cycles that access them (Power and IR drop).
-- The clock trees are 326 ps (FCLK) and 298 ps (LCLK) deep at SS in ``func``, against 307 and 292 ps, and the timing models of all three modes are rebuilt from the new layout in ``views/``.
-- In ``shift`` no SRAM is clocked, and every register behind a clock gate shifts on every ``sclk`` pulse, so the chains and the test protocol are unchanged. The chains hold 808 or 809 flops each.
+Release 2.1 repairs release 2.0's behaviour at a lane restart, at overlapping resets and at an APB access that meets a domain reset, as the interface document now states, and is laid out anew. It keeps the ports, register map, ``ID``, modes and budgets. For the chip it changes the following, and the line card, outline, pin, clock and power figures below are release 2.1's, from the layout that runs 22 to 24 built alike (run 24 is ``make signoff`` of commit fcc46ce) unless a row says otherwise:
 
-Release 1.0's and 1.1's views stay in their commits, and the other figures in this document are release 1.0's unless a row says otherwise.
+- The die is 214.542 x 133.92 um (28,731 um2), derived again by the floorplan at 56.5% from the new synthesis (release 2.0: 214.704 x 134.19 um). The pins keep their edges, layers and order, and their positions move with the outline (Outline, pins and layers). The block's abstract must therefore be placed anew.
+- The block draws 31.2 mW at SS in the workload run, 21.1 mW of it in the SRAMs, which are clocked only in cycles that access them (Power and IR drop).
+- Insertion and skew are now given as the latest late arrival and as the latest late less the earliest early arrival, with the block's derates (Clocks): 297 ps (LCLK) and 227 ps (FCLK) at SS in ``func``, the FCLK controller now standing beside its pin.
+- In capture, ``scan_en`` has a timing bound of three ``lclk`` periods from its pin, and the capture models carry it (Timing models).
+- In ``shift`` no SRAM is clocked, and every register behind a clock gate shifts on every ``sclk`` pulse, so the chains and the test protocol are unchanged. The chains hold 810 or 811 flops each.
+
+Release 1.0's, 1.1's and 2.0's views stay in their commits, and the other figures in this document are release 1.0's unless a row says otherwise.
 
 Line card
 ---------
@@ -27,13 +30,13 @@ Line card
      - 2 (``tx0_``, ``tx1_``)
      - 16
    * - Die area
-     - 28,811 um2
-     - 230,488 um2, without channels
+     - 28,731 um2
+     - 229,848 um2, without channels
    * - Power at SS, workload run
-     - 31.1 mW (estimate; release 1.1 105.9 mW)
-     - 249 mW (estimate; release 1.1 847 mW)
+     - 31.2 mW (estimate; release 1.1 105.9 mW)
+     - 250 mW (estimate; release 1.1 847 mW)
    * - Scan chains
-     - 16 of 808 or 809 flops
+     - 16 of 810 or 811 flops
      - 128
    * - SRAMs
      - 12
@@ -44,7 +47,7 @@ Both lanes of an instance run on its ``lclk``, so the two PON ports that share a
 Outline, pins and layers
 ------------------------
 
-The block is 214.704 x 134.19 um (1.600:1, 28,811 um2) with the core 2.16 um inside the die on every side (release 1.0 and 1.1: 218.214 x 136.35 um). The abstract has class BLOCK and its origin at the south-west corner. Signal pins are 0.024 um wide and 0.084 um deep, on M4 on the west and east edges and on M5 on the south edge. Nothing is placed on the north edge. Positions are along the edge, from the south-west corner, in um.
+The block is 214.542 x 133.92 um (1.602:1, 28,731 um2) with the core 2.16 um inside the die on every side (release 2.0: 214.704 x 134.19 um; release 1.0 and 1.1: 218.214 x 136.35 um). The abstract has class BLOCK and its origin at the south-west corner. Signal pins are 0.024 um wide and 0.084 um deep, on M4 on the west and east edges and on M5 on the south edge. Nothing is placed on the north edge. Positions are along the edge, from the south-west corner, in um.
 
 .. list-table::
    :header-rows: 1
@@ -66,61 +69,61 @@ The block is 214.704 x 134.19 um (1.600:1, 28,811 um2) with the core 2.16 um ins
      - west
      - M4
      - 39.18
-     - 96.16
+     - 95.87
    * - ``bwm_data``
      - 64
      - east
      - M4
      - 46.33
-     - 87.85
+     - 87.61
    * - ``bwm_count``, ``bwm_commit``, ``bwm_addr``
      - 16
      - east
      - M4
-     - 55.07
-     - 59.96
+     - 55.02
+     - 59.87
    * - ``tx1_valid``, ``tx1_sof``, ``tx1_data``
      - 10
      - east
      - M4
-     - 60.44
-     - 66.73
+     - 60.40
+     - 66.64
    * - ``tx0_valid``, ``tx0_sof``, ``tx0_data``
      - 10
      - east
      - M4
-     - 67.45
-     - 73.74
+     - 67.31
+     - 73.55
    * - ``lrst_n``, ``bwm_valid``, ``bwm_port``, ``bwm_open``
      - 5
      - east
      - M4
-     - 74.22
-     - 75.56
+     - 74.08
+     - 75.37
    * - ``apb_paddr``, ``apb_penable``, ``apb_prdata``, ``apb_pready``, ``apb_psel``, ``apb_pslverr``, ``apb_pstrb``, ``apb_pwdata``, ``apb_pwrite``
      - 85
      - south
      - M5
      - 70.86
-     - 138.88
+     - 138.78
    * - ``lclk``
      - 1
      - south
      - M5
-     - 107.34
-     - 107.34
+     - 107.29
+     - 107.29
    * - ``pclk``, ``prst_n``
      - 2
      - south
      - M5
-     - 140.22
-     - 141.61
+     - 140.12
+     - 141.47
    * - ``scan_en``, ``scan_in``, ``scan_out``, ``sclk``, ``test_capture_double``, ``test_capture_fclk``, ``test_capture_lclk``, ``test_mode``
      - 38
      - south
      - M5
-     - 142.96
-     - 193.16
+     - 142.81
+     - 192.97
 
 The ``bwm_data`` pins are interleaved with the lane and control pins of the east edge, and ``lclk`` stands among the ``apb_pwdata`` pins, below the engine column at the middle of the south edge. Release 1.0's document gave 117 APB pins and 39 test pins, which counted wrongly: the port list has 85 and 38. The exact position of every pin is in the LEF abstract.
 
@@ -141,29 +144,29 @@ Clocks
    * - ``lclk``
      - transmit PLL of the instance's SerDes
      - 1244.16 MHz
-     - 284 ps
-     - 179 ps
-     - 18 ps
+     - 297.3 ps
+     - 190.7 ps
+     - 72.2 ps
    * - ``fclk``
      - traffic manager
      - 1000 MHz
-     - 307 ps
-     - 202 ps
-     - 27 ps
+     - 226.6 ps
+     - 145.6 ps
+     - 54.1 ps
    * - ``pclk``
      - system
      - 100 MHz
-     - 205 ps
-     - 131 ps
-     - 18 ps
+     - 226.9 ps
+     - 141.7 ps
+     - 38.8 ps
    * - ``sclk``
      - tester, test modes only
      - up to 100 MHz
-     - 276 ps (LCLK domain), 257 ps (FCLK), 213 ps (PCLK)
-     - 177 ps (LCLK domain), 166 ps (FCLK), 136 ps (PCLK)
-     - 27 ps
+     - 305.6 ps (LCLK domain), 308.5 ps (FCLK), 239.2 ps (PCLK)
+     - 193.6 ps (LCLK domain), 199.7 ps (FCLK), 150.8 ps (PCLK)
+     - 71.1 ps (LCLK domain), 63.3 ps (FCLK), 41.0 ps (PCLK)
 
-Insertion is measured in run 09 from the clock pin to the flops' clock pins on the extracted layout, the clock controller included, and is held to at most 350 ps so that the block balances with its neighbours. The chip balances its own port registers against these arrivals. The three functional clocks are asynchronous to one another, and every crossing inside the block is synchronized. ``sclk`` is stopped low in functional operation and is never related to the functional clocks.
+Insertion is the latest late arrival at any sink, from the clock pin through the clock controller, and skew the latest late less the earliest early arrival, both on the extracted layout of run 22 with the block's 5% derates on cells and nets (``make clock-report``, every mode and corner). The earliest early arrivals at SS are 225.1 ps (``lclk``), 172.5 ps (``fclk``) and 188.1 ps (``pclk``), and in shift 234.5, 245.2 and 198.1 ps for ``sclk`` at the LCLK, FCLK and PCLK sinks. Insertion is held to at most 350 ps so that the block balances with its neighbours. The chip balances its own port registers against these arrivals. The three functional clocks are asynchronous to one another, and every crossing inside the block is synchronized. ``sclk`` is stopped low in functional operation and is never related to the functional clocks.
 
 Port budgets
 ------------
@@ -213,7 +216,7 @@ The LCLK and FCLK domains each have a clock controller, and the PCLK domain a te
      - Ports
      - Effect
    * - enter
-     - ``test_mode`` and ``scan_en`` rise together, or ``test_mode`` first, while ``lclk`` and ``fclk`` are high and ``pclk`` and ``sclk`` are low
+     - ``test_mode`` and ``scan_en`` rise together, or ``test_mode`` first, while ``lclk`` and ``fclk`` are high and ``pclk`` and ``sclk`` are low, with ``test_mode`` at least 200 ps before ``fclk`` falls at the pin
      - The LCLK and FCLK domains see no further edge of their own clock. The PCLK domain runs on ``sclk``.
    * - shift
      - ``test_mode`` and ``scan_en`` at 1, ``sclk`` pulses
@@ -233,7 +236,7 @@ The LCLK and FCLK domains each have a clock controller, and the PCLK domain a te
 Power and IR drop
 -----------------
 
-The supply is one domain at 0.7 V nominal (0.63 V at SS). Release 2.0 draws 31.1 mW at SS in the testbench's workload run, 21.1 mW of it in the 12 SRAMs, each counted at its typical view's power plus 1.5 mW, and 9.9 mW in the cells. Release 1.1 drew 105.9 mW. Eight instances on a line card draw 249 mW.
+The supply is one domain at 0.7 V nominal (0.63 V at SS). Release 2.1 draws 31.2 mW at SS in the testbench's workload run, 21.1 mW of it in the 12 SRAMs, each counted at its typical view's power plus 1.5 mW, and 10.1 mW in the cells (run 23). Release 2.0 drew 31.1 mW and release 1.1 105.9 mW. Eight instances on a line card draw 250 mW. The groups below are release 2.0's (run 19) and were not broken down again for release 2.1, whose total differs by 0.2 mW.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +268,7 @@ The supply is one domain at 0.7 V nominal (0.63 V at SS). Release 2.0 draws 31.1
 
 The SRAM figures are their typical views' power, which with gating is charged only on the edges that reach them. The units' rows count their flops, gates and macros, and the flat netlist files the rest of the logic under the top.
 
-The chip feeds the block along all four edges of its core ring, where the chip's mesh meets the block's M6 and M7 straps. Fed at those points, the block's own static drop at SS is 2.01% of 0.63 V on VDD and 2.03% on VSS. The specification gives the block 2.5% per rail. Drops at the block and chip levels add, so the chip's grid must deliver the supply to the block's edges within the chip's total budget less the block's 2.5%. A chip that drops vias from M8 onto the M7 straps over the whole block feeds it better than the check assumes. The feed points that the check used are in the sign-off configuration's feed-point list.
+The chip feeds the block along all four edges of its core ring, where the chip's mesh meets the block's M6 and M7 straps. Fed at those points, the block's own static drop at SS is 0.79% of 0.63 V on VDD and 0.84% on VSS (release 2.1, the sign-off IR check on run 23's layout; release 1.1: 2.01% and 2.03%). The specification gives the block 2.5% per rail. Drops at the block and chip levels add, so the chip's grid must deliver the supply to the block's edges within the chip's total budget less the block's 2.5%. A chip that drops vias from M8 onto the M7 straps over the whole block feeds it better than the check assumes. The feed points that the check used are in the sign-off configuration's feed-point list.
 
 Hand-off views
 --------------
@@ -354,17 +357,22 @@ The shift and capture models let the chip time the block's scan and test ports i
    * - ``lclk``, ``fclk``, ``sclk``
      -
      - clock tree late and early, minimum period, minimum pulse width
-   * - ``test_mode``, ``scan_en``, ``test_capture_lclk``, ``test_capture_fclk``, ``test_capture_double``, ``pclk``
+   * - ``scan_en``
+     - ``lclk``, ``fclk`` and ``sclk``, capture model only
+     - setup (the bound of three ``lclk`` periods from the pin)
+   * - ``test_mode``, ``test_capture_lclk``, ``test_capture_fclk``, ``test_capture_double``, ``pclk``
      -
      - none
 
-In its shift and capture modes the chip reads the matching model at each corner in place of the functional one, with ``sclk`` as the block's scan clock, and times ``scan_in`` and ``scan_out`` against the tester or the compressor. The early ``sclk`` clock tree arc (24 ps at SS, against 278 ps late) is that of the scan-enable latches in the two clock controllers, which ``sclk`` reaches ahead of its clock tree. The flops are clocked close to the late figure.
+In its shift and capture modes the chip reads the matching model at each corner in place of the functional one, with ``sclk`` as the block's scan clock. The early ``sclk`` clock tree arc (24 ps at SS, against 284 ps late in shift and 218 ps in capture) is that of the scan-enable latches in the two clock controllers, which ``sclk`` reaches ahead of its clock tree. The flops are clocked close to the late figure.
 
-The shift and capture models are equal apart from their names, but for the last digit (0.01 ps) of a few hold tables of ``scan_in[0]``, ``scan_in[4]`` and ``scan_in[5]`` at FF. The two modes differ only in the value of ``scan_en``, and that value changes no port path in the timer. The kit's scan flop has setup and hold arcs on D and SI that do not depend on SE, so both data inputs of every flop are checked whatever ``scan_en`` holds, and ``sclk_lane`` and ``sclk_ingress`` are defined at the scan input of each clock switch's OR, behind the gate that ``scan_en`` controls. Each model therefore also holds arcs that its mode does not use, such as the functional inputs against ``sclk`` in shift and ``scan_in`` in capture. Such an arc can only add a check at the chip.
+In the shift model every chain's ends are timed against ``sclk``, and the chip times ``scan_in`` and ``scan_out`` against the tester or the compressor. The capture model holds the controllers' scan-enable latches at 0, as they are once ``scan_en`` has fallen, so each chain's ends are timed against the clock that captures their flops: ``lclk`` or ``fclk`` where the chain starts or ends in the LCLK or FCLK domain, ``sclk`` in the PCLK domain. These arcs matter at the chip only for the capture pulse itself, since the chains are loaded and unloaded in shift. The kit's scan flop has setup and hold arcs on D and SI that do not depend on SE, so both data inputs of every flop are checked, and each model therefore also holds arcs that its mode does not use, such as the functional inputs against ``sclk`` in shift. Such an arc can only add a check at the chip.
 
 The model relates the arcs of ``sclk_lane`` and ``sclk_ingress`` to ``sclk`` and cannot carry the clock groups that make each of them exclusive with the functional clock of its switch. The functional ports of the lane and ingress domains therefore have setup and clock-to-output arcs against ``sclk`` that the block's own timing leaves out. At the chip they add checks between the functional clocks and ``sclk``, which can be cut by false paths on these ports in the test modes or kept as a pessimism.
 
-``test_mode``, ``scan_en`` and the capture selects have no arcs, because every mode holds them constant by case analysis, and neither the models nor the block's own timing check them against a clock. The chip must hold them by case analysis in its test modes as well, and keep to the rules of Test access for them by the order of its test sequence, which no timing model can show.
+In capture, ``scan_en`` is bounded from its pin: its fall must reach every scan flop's SE pin, every register gate's test enable, the SRAM enables and the controllers' synchronizers within three ``lclk`` periods less setup (2,411.25 ps, ``set_max_delay`` with the clock latency ignored), since a controller passes the first capture pulse at the fourth rising edge of its clock after it sees ``scan_en`` fall. Inside the block the latest arrival is 1,470.7 ps at SS (at the register gates' test enables) and the least slack 845.9 ps; at FF the least slack is 1,658.1 ps (``reports/scan_enable_slow.txt`` and ``_fast.txt`` of the final timing). The capture models carry this bound as setup arcs of ``scan_en`` against ``lclk``, ``fclk`` and ``sclk``, which the model comparison leaves out because no clocked path of the netlist matches them; the chip should instead give ``scan_en`` its own bound from the tester's pin to the block's pin, within the 845.9 ps that the block leaves at SS. The chip's test sequence must still keep the ordering rules of Test access for ``scan_en``, which no timing check can show.
+
+``test_mode`` and the capture selects have no arcs in any model, and ``scan_en`` none in the functional and shift models, because those modes hold them constant by case analysis. The chip must hold them by case analysis in its matching modes as well, and keep to the rules of Test access for them by the order of its test sequence.
 
 Committed views
 ~~~~~~~~~~~~~~~

@@ -255,7 +255,7 @@ Clocks, resets and modes
      - south
      - every scan flop in ``shift``
 
-Each domain resets synchronously from its own pin through ``sync_reset``. The state that a crossing owns jointly (the ingress in-packet flag and the PLOAM commit and release toggles) is cleared only when both domains are in reset, so that a reset of one domain alone neither cuts nor repeats a packet or message.
+Each domain resets synchronously from its own pin through ``sync_reset``. The state that a crossing owns jointly (the ingress in-packet flag and the PLOAM commit and release toggles) is cleared only by a joint reset, so that a reset of one domain alone neither cuts nor repeats a packet or message, and one domain alone decides whether a reset is joint, so that the two halves of a pair are cleared together or not at all. For the PLOAM toggles the PCLK domain decides: at a pclk edge where its own reset and the LCLK reset's status are both seen, it clears its commit toggles and raises ``joint_clear``, which the LCLK domain synchronizes and uses to clear the release toggles. The LCLK reset's status (``lclk_quiet``) stays low for 16 lclk cycles after the reset ends, so that the PCLK domain sees even a 4-cycle reset, and the lanes do not start until 64 lclk cycles after an LCLK reset (``lclk_settled``), by which time a decision taken on that reset has reached them. For the in-packet flag the FCLK side decides, and counts its own reset for 6 fclk cycles longer, since the LCLK reset's status reaches it up to 5 cycles late. The price is a near-miss band: resets that come just after one another without overlapping may count as joint, as the interface document states.
 
 The modes are ``func``, ``shift`` and ``capture``. Each clock controller is a glitch-free switch of instantiated AND and OR cells. The functional clock's enable is registered on its falling edge and comes from a register, so a gating check is inferred and lies within one clock. The ``sclk`` enable is a latch that is transparent while ``sclk`` is low, so the first ``sclk`` pulse after ``scan_en`` rises already shifts. ``test_mode`` low forces the functional enable on and the scan enable off without any clock. The controllers' select flops and latches stay off the scan chains.
 
@@ -299,11 +299,11 @@ The enable of a register gate is the condition under which its bank loads in tha
 
 The enable must be stable at the gate's clock pin, which lies upstream of the bank's sinks by the gate's sub-tree, so an enable path has about 100 ps less than a flop-to-flop path. Deep load conditions (the scheduler's descriptor take, the ingress read side's byte pop) are left ungated.
 
-Each SRAM's gate takes the place of the buffer that the clock tree script hangs beside the macro: its clock pin is fed from the net above the register leaf nearest to the macro, so that the macro sits as deep in its tree as the registers. A register gate stays in the tree, and the tree builder balances its branch against the ungated sinks of its domain. Every gate is one of the kit's drive-compensated cells in LVT (``ICGx5p33DC``, ``ICGx6p67DC`` or ``ICGx8DC``), each the smallest that keeps a 50 ps edge at SS on its load: 101 are ``ICGx5p33DC`` and the 20 SRAM gates ``ICGx8DC``. ``ICGx4`` and the smaller gates are not used, since at SS they add about 48 ps over the buffer they replace, which would take FCLK past 350 ps. The flops behind one gate are stitched next to each other, because neighbours in a chain on different sub-trees cost hold buffers on the scan path.
+Each SRAM's gate takes the place of the buffer that the clock tree script hangs beside the macro: its clock pin is fed from the net above the register leaf nearest to the macro, so that the macro sits as deep in its tree as the registers. A register gate stays in the tree, and the tree builder balances its branch against the ungated sinks of its domain. Every register gate is one of the kit's drive-compensated cells in LVT (``ICGx5p33DC``, ``ICGx6p67DC`` or ``ICGx8DC``), the smallest that keeps a 50 ps edge at SS on its load, and all 101 are ``ICGx5p33DC``. The 20 SRAM gates are ``ICGx8DC`` in SLVT: an SRAM's gate hangs one level above the registers, and in LVT it would reach its macro some 10 ps after them, where SLVT is 8 ps quicker at SS. ``ICGx4`` and the smaller gates are not used, since at SS they add about 48 ps over the buffer they replace. The flops behind one gate are stitched next to each other, because neighbours in a chain on different sub-trees cost hold buffers on the scan path.
 
 In ``shift`` the test enable of every register gate is ``scan_en``, so every chain shifts at full length, and ``capture`` exercises the functional enables. The SRAM gates take chip enable with ``scan_en`` already masked and have their test enable tied low, so no macro is clocked in ``shift``.
 
-The budgets of the gating, against release 1.1 and the routed layout of release 2.0 (run 19):
+The budgets of the gating, against release 1.1 and the routed layout of release 2.1 (run 22, which runs 23 and 24 repeat). Insertion there is the latest late arrival and skew the latest late less the earliest early arrival, with the constraints' 5% derates, as `Clock trees`_ describes; release 1.1's figures and the budgets were taken on the mean of the early and late arrivals, which reads some 15 ps lower at SS:
 
 .. list-table::
    :header-rows: 1
@@ -311,37 +311,98 @@ The budgets of the gating, against release 1.1 and the routed layout of release 
    * - Item
      - Release 1.1
      - Budget
-     - Release 2.0
+     - Release 2.1
    * - ``fclk`` insertion at SS, limit 350 ps
      - 307 ps
      - a drive-compensated gate in place of one buffer level, +5 to +13 ps
-     - 326 ps
+     - 226.6 ps
    * - ``lclk`` insertion at SS
      - 292 ps
      - +5 to +13 ps
-     - 298 ps
+     - 297.3 ps
    * - skew per domain, limit 80 ps
      - 27 ps at most
      - gated and ungated sinks balanced together
-     - 33 ps at most
+     - 72.2 ps at most (``lclk``; 54.1 ps ``fclk``, 38.8 ps ``pclk``)
    * - cells after synthesis
      - 52,005
      - fewer, since a gated bank loses its multiplexers
-     - 47,108
+     - 46,886
    * - routed utilization
      - 56.96%
      - between 55% and 57%
-     - 56.41% of a re-derived die
+     - 56.05% of a re-derived die
    * - block power, workload at SS
      - 105.9 mW
      - at most 70 mW
-     - 31.1 mW
+     - 31.22 mW
    * - cells' power
      - 24.6 mW (revision 2 without gates)
      - at least 20% lower, at most 19.66 mW
-     - 9.9 mW
+     - 10.09 mW
 
-Against revision 2 built without gates (run 16: 296 ps on FCLK and 269 ps on LCLK), the trees grew by 30 and 29 ps, more than the budget's 5 to 13 ps, and the limit still holds with 24 ps to spare on FCLK. The SRAM gates' clock pins and wire first took FCLK to 354 ps, and resizing the tree buffers above those gates to restore their arrival brought it to 326 ps. Had that not sufficed, FCLK's register banks would have stayed ungated.
+Against revision 2 built without gates (run 16: 296 ps on FCLK and 269 ps on LCLK as mean arrivals), release 2.0's trees grew by 30 and 29 ps, more than the budget's 5 to 13 ps. The tree work of `Clock trees`_ then took most of that back on FCLK, whose controller had stood 100 um from its pin. Had the limits not held, FCLK's register banks would have stayed ungated.
+
+Clock trees
+-----------
+
+The tree builder builds one tree for each functional clock from its controller's output, with SLVT buffers (``BUFx4`` to ``BUFx12f``, a ``BUFx16f`` root), at most 50 ps of skew and 50 ps of slew as its own aims, and clock wires priced on M5. The flow then mends what the builder leaves:
+
+- Each controller stands just inside the core beside its functional clock pin, moved there after global placement and legalized: ``lclk``'s at the middle of the south edge, ``fclk``'s on the west edge and ``pclk``'s on the south edge. ``sclk`` reaches the FCLK controller over 220 um, and gets a ``BUFx12f`` repeater at least every 60 um on the way.
+- The switch cells of each controller are the LVT ``AND2x2`` and, for the output, ``OR2x4``, and are kept from the timing repair, which sees the test-mode gates as untimed in ``func``.
+- The builder puts a root and a leaf buffer between each clock port and its controller. The root buffer drives the controller's pins itself, and the leaf is removed.
+- Each lockup latch hangs on the leaf net of the flop that launches into it.
+- Each SRAM's gate is hung on the net above the register leaf nearest to its macro, as `Clock gating`_ describes, and the tree buffer that drives that net is resized so that its output, and the registers behind it, arrive about where they did before the gate's clock pin loaded it.
+
+Every limit is judged on the extracted layout with the constraints' 5% derates: insertion as the latest late arrival at any sink, from the clock's port, and skew as the latest late less the earliest early arrival, in every mode and at every corner (``make clock-report``, which also runs a planted early derate of 0.70 that must fail on skew). At SS in run 22:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Sinks
+     - Earliest early, ps
+     - Insertion, ps
+     - Skew, ps
+   * - ``func`` and ``capture``
+     - ``lclk``
+     - 9,300
+     - 225.1
+     - 297.3
+     - 72.2
+   * - ``func`` and ``capture``
+     - ``fclk``
+     - 1,751
+     - 172.5
+     - 226.6
+     - 54.1
+   * - ``func``
+     - ``pclk``
+     - 1,932
+     - 188.1
+     - 226.9
+     - 38.8
+   * - ``shift``
+     - ``sclk`` at the LCLK sinks
+     - 9,288
+     - 234.5
+     - 305.6
+     - 71.1
+   * - ``shift``
+     - ``sclk`` at the FCLK sinks
+     - 1,743
+     - 245.2
+     - 308.5
+     - 63.3
+   * - ``shift`` and ``capture``
+     - ``sclk`` at the PCLK sinks
+     - 1,932
+     - 198.1
+     - 239.2
+     - 41.0
+
+In ``shift`` the sinks behind the SRAM gates (12 on LCLK, 8 on FCLK) are held off and not counted. The 5% derates alone spread each domain's arrivals by some 25 to 30 ps, so ``lclk``'s skew, over a tree of 9,300 sinks that the builder balanced to about 45 ps, is the figure with the least margin.
 
 Timing budgets
 --------------
@@ -453,7 +514,7 @@ The grid is sized for the current that the sign-off check draws at SS in the wor
 
 The M6 and M7 straps act as one sheet held at the supply on all four edges, and the drop at its centre is the sum of the sheet's Fourier series. The M7 pitch is the widest on the track grid that keeps the total within the limit (34.4% per rail is needed). M7 at a tenth per rail, as first planned, would drop 48.4 mV. The sheet's drop depends on the current and the aspect and hardly on the size, so the smaller die keeps the strap widths and pitches of run 07. Wider M6 straps would feed the west and east edges better, but they overflowed global routing beside the key SRAMs (run 05). The M2 rails give every grid V1 cut a continuous M2 wire, which the deck's corner-to-corner rule for V1 cuts needs. Over the engine column the M7 straps take 590 of its 708 tracks, which are reserved before placement, and no signal is routed on M7. Each SRAM gets M5 straps every 2.16 um to reach its M4 supply pins, and the grid's M6 to M7 vias use a cut pitch of 0.34 by 0.08 um.
 
-The derivation assumes an even load, while the ingress SRAMs draw about 98 mA in the west third. The sign-off check on the routed block gives the drop that counts: 2.01% on VDD and 2.03% on VSS in run 08, fed at 456 and 454 points on the ring's M7 straps, which ``make feed-points`` writes from the routed layout. Both rest on the SRAMs' typical views, so they are estimates.
+The derivation assumes an even load, while the ingress SRAMs draw about 98 mA in the west third. The sign-off check on the routed block gives the drop that counts: 2.01% on VDD and 2.03% on VSS in run 08, fed at 456 and 454 points on the ring's M7 straps, which ``make feed-points`` writes from the routed layout. Release 2.1's layout, which draws about a third of that current, drops 0.79% and 0.84%, fed at 448 and 446 points. Both rest on the SRAMs' typical views, so they are estimates.
 
 Power
 -----
@@ -495,4 +556,4 @@ The baseline of release 2.0 is revision 2 built with release 1.1's flow and no c
 
 Nearly all of the cells' power is clock power: every one of the 12,941 flops takes about 1.2 uW for its clock pin alone, at 1,244 or 1,000 MHz, whether it loads or not. By unit, the ingress buffer's flops take 3.30 mW, the engine's 3.43 mW, each packer's 1.28 mW, each scheduler's 0.81 mW, each aligner's 0.58 mW and the LCLK register file's 0.52 mW. The largest banks are the ingress write side's slot table (768 flops, 0.70 mW), the round units' state, keys and middle stage (0.59, 0.53 and 0.51 mW), the aligners' block buffers (512 flops, 0.56 mW each), the schedulers' queues (0.31 mW each), the key flags (0.30 mW each), the counters (0.30 mW) and the ingress read and queue words (0.29 mW each). These are the banks that release 2.0 gates. ``scripts/power_units.py`` gives these sums from the check's instance table.
 
-Release 2.0 must draw at most 70 mW, and its cells at least 20% less than the baseline's, at most 19.66 mW. Both are goals of the sign-off configuration, set before its sign-off run. On the same workload release 2.0 draws 31.07 mW, of which the cells take 9.93 mW, 59.6% less than the baseline's (run 19). The flops' clock power falls from 13.92 to 4.28 mW and the trees' from 5.61 to 3.16 mW, since the tree below each gate toggles only while it is open, and the gates themselves take 0.14 mW. Leakage rises by 0.13 mW, with the 121 gates and more SLVT cells (742 against 441 in the baseline). The SRAMs fall from 81.23 to 21.13 mW, of which 18 mW is the check's fixed 1.5 mW for each, because their views are now charged only on the edges that the gates pass. The largest remaining banks are the round units' state, keys and middle stage (0.26, 0.23 and 0.22 mW), which load in most cycles under the workload's traffic, and the ingress read side's current words and the pin registers, which stay ungated.
+Release 2.0 must draw at most 70 mW, and its cells at least 20% less than the baseline's, at most 19.66 mW. Both are goals of the sign-off configuration, set before its sign-off run, and release 2.1 keeps them: it draws 31.22 mW, of which the cells take 10.09 mW (run 23; clock 3.26, sequential 4.29, combinational 2.54 and SRAMs 21.13 mW). The figures below are release 2.0's. On the same workload release 2.0 draws 31.07 mW, of which the cells take 9.93 mW, 59.6% less than the baseline's (run 19). The flops' clock power falls from 13.92 to 4.28 mW and the trees' from 5.61 to 3.16 mW, since the tree below each gate toggles only while it is open, and the gates themselves take 0.14 mW. Leakage rises by 0.13 mW, with the 121 gates and more SLVT cells (742 against 441 in the baseline). The SRAMs fall from 81.23 to 21.13 mW, of which 18 mW is the check's fixed 1.5 mW for each, because their views are now charged only on the edges that the gates pass. The largest remaining banks are the round units' state, keys and middle stage (0.26, 0.23 and 0.22 mW), which load in most cycles under the workload's traffic, and the ingress read side's current words and the pin registers, which stay ungated.

@@ -318,11 +318,55 @@ The three timing modes are set in ``constraints/weft_tc_func.sdc``, ``weft_tc_sh
      - ``lclk``, ``fclk``, ``sclk``, and ``sclk_lane`` and ``sclk_ingress`` generated at the scan input of each controller's OR
    * - ``capture``
      - 1
-     - 0
+     - 0 at the controllers' ``sclk`` latches; the pin is timed
      - 1
      - as in ``shift``
 
 In the test modes ``pclk`` is not defined, and the PCLK domain is timed on ``sclk`` through the test mux. Each functional clock and the ``sclk`` copy at its own switch are logically exclusive. The capture selects are all set to 1 in both test modes because each controller reads only its own select, and setting both times the pulse logic of both controllers in one mode. On a tester at most one of ``test_capture_lclk`` and ``test_capture_fclk`` is 1.
+
+In ``capture`` the case analysis holds the output of each controller's ``sclk`` latch at 0, which is what the latch holds once ``scan_en`` has fallen with ``sclk`` stopped low, and leaves the ``scan_en`` pin free. Its fall must reach every pin it drives before the first capture pulse: the SE pins of the 12,961 scan flops, the test enables of the 101 register gates, the 20 SRAM gates' enables, the SRAM enable masks and the controllers' own inputs of ``scan_en``. A controller passes that pulse at the fourth rising edge of its clock after the fall, so ``set_max_delay 2411.25 -ignore_clock_latency -from [get_ports scan_en]`` bounds each of these paths by three ``lclk`` periods less the endpoint's setup, which is also less than three ``fclk`` periods. Hold from ``scan_en`` is cut, since it changes only while ``sclk`` is stopped and the functional clocks are held off at the switches. The final timing of run 22 reports the bound in ``reports/scan_enable_slow.txt`` and ``_fast.txt``, by kind of pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Latest arrival at SS, ps
+     - Least slack at SS, ps
+   * - register gates' test enables (SE)
+     - 101
+     - 1,470.7
+     - 845.9
+   * - scan flops' SE
+     - 12,961
+     - 1,470.3
+     - 873.3
+   * - SRAM gates' enables (ENA)
+     - 20
+     - 1,188.4
+     - 1,153.1
+   * - register files' read enables
+     - 8
+     - 1,188.8
+     - 1,172.5
+   * - register files' write enables
+     - 8
+     - 985.9
+     - 1,375.3
+   * - controllers' inputs of scan_en (D)
+     - 4
+     - 822.5
+     - 1,588.8
+   * - SRAMs' chip enables
+     - 4
+     - 701.8
+     - 1,659.4
+   * - SRAMs' write enables
+     - 4
+     - 626.5
+     - 1,734.8
+
+At FF the least slack is 1,658.1 ps. The ``scan_en`` net is buffered as a tree like any other high-fanout net; its latest arrival of about 1.47 ns at SS comes from that tree's depth over 13,000 loads. ``tests/clock/pulse_tb.sv`` checks the other side of the bound: the first capture pulse comes no earlier than three clock periods after ``scan_en`` falls at the controller.
 
 Test protocol
 -------------
@@ -380,7 +424,7 @@ The ordering rules are those of Weft-TC interface, Test modes. The table gives t
    * - Rule
      - Reason in the circuit
    * - ``test_mode`` rises with ``scan_en`` or before it, while ``lclk`` and ``fclk`` are high and ``pclk`` and ``sclk`` are low.
-     - The functional enable closes at the next falling edge, so the high phase in progress ends normally and no further rising edge follows. The PCLK test mux switches at once, so a high ``pclk`` would be cut short. With ``sclk`` low, the ``sclk`` enable opens between pulses.
+     - The functional enable closes at the next falling edge, so the high phase in progress ends normally and no further rising edge follows. ``test_mode`` releases the enable flop's reset, which must come before that falling edge: it reaches the FCLK controller, which stands by the ``fclk`` pin on the west edge, 167 ps after the pin at SS and 86 ps at FF, so ``test_mode`` must rise at least 200 ps before ``fclk`` falls. The PCLK test mux switches at once, so a high ``pclk`` would be cut short. With ``sclk`` low, the ``sclk`` enable opens between pulses.
    * - ``test_mode`` falls only while all four clocks are low, and at least 200 ps before the next rising edge of ``lclk`` and ``fclk``.
      - The reset forces the functional enable on, and the test mux switches at once. A clock that is high at that moment would give a short pulse. On the routed block at SS the enable reaches the LCLK switch 126 ps after ``test_mode`` falls at its pin (47 ps in the port buffer and 80 ps from the flop's reset to its output), while ``lclk`` reaches it 16 ps after its pin, so a rising edge less than 110 ps after the fall is cut short. For FCLK the figure is 58 ps.
    * - ``scan_en`` and the capture selects change only while ``sclk`` is stopped low.
@@ -435,7 +479,7 @@ The pulse-count simulation on the RTL, the test-mode simulation and the gating c
 
 The test-mode simulation checks the entry and exit rules on the whole RTL, and breaks each ordering rule once, from a fresh joint reset, to show the outcome that the interface states for it. Its monitors on the three switch outputs attribute each pulse to the functional clock or to ``sclk`` by the gate that passed it, and flag a pulse that is shorter or longer than half the period of its clock by more than 10 ps, a pulse joined with the other clock, or an unknown level. The models give every flop and latch output 50 ps and every gate none, so pulse widths are model figures, and the bench keeps ``test_mode`` 100 ps from any clock edge to suit them. The two 8-cycle rules are decided in the simulation by where ``scan_en`` falls against the clock, while in silicon a time near one cycle can go either way. Violations of the entry and exit rules were simulated on LCLK and PCLK. The clock testbenches still raise ``test_mode`` at one fixed phase of the clocks.
 
-In release 1.0 and 1.1 the test-mode simulation killed the mutant check's survivors 19 and 21, both in the FCLK controller's ``sclk`` enable. Release 2.0's draw keeps the second of them as survivor 22 (``tools/test_modes/run.sh --mutant 22``, on a copy of the RTL in which only ``u_fclk_ctrl`` carries the mutant), and the first is not drawn. Mutant 19, which ignores ``test_mode`` at the latch input, fails the case in which ``scan_en`` rises before ``test_mode`` with ``sclk`` pulsing. Mutant 21, whose latch is transparent while ``sclk`` is high, fails five cases, the legal sequence among them, with ``sclk`` pulses of 4,950 ps or 50 ps and unknown levels at the FCLK switch. The sign-off mutant check runs the sign-off testbench only, which never pulses ``sclk`` with ``scan_en`` at 1, so it still counts such a mutant as a survivor.
+In release 1.0 and 1.1 the test-mode simulation killed the mutant check's survivors 19 and 21, both in the FCLK controller's ``sclk`` enable. Release 2.1's draw keeps the second of them as survivor 23 (release 2.0's 22; ``tools/test_modes/run.sh --mutant 23``, on a copy of the RTL in which only ``u_fclk_ctrl`` carries the mutant), and the first is not drawn. Mutant 19, which ignores ``test_mode`` at the latch input, fails the case in which ``scan_en`` rises before ``test_mode`` with ``sclk`` pulsing. Mutant 21, whose latch is transparent while ``sclk`` is high, fails five cases, the legal sequence among them, with ``sclk`` pulses of 4,950 ps or 50 ps and unknown levels at the FCLK switch. The sign-off mutant check runs the sign-off testbench only, which never pulses ``sclk`` with ``scan_en`` at 1, so it still counts such a mutant as a survivor.
 
 Pulse count on the routed netlist
 ---------------------------------
@@ -488,19 +532,21 @@ The target then runs the same bench on a copy of the netlist with ``test_capture
    * - zero delay
      - 11 of 11
      - 401.9 ps and 500.0 ps
-     - 13 s
+     - 17 s
    * - zero delay, capture selects swapped
-     - 7 of 11, so the run fails as required
+     - 7 of 11 (4 windows fail), so the run fails as required
      - not applicable
-     - 11 s
+     - not recorded
    * - SS delays
-     - 11 of 11
-     - 418.7 ps and 522.0 ps
-     - 240 s
+     - 10 of 11: the load fails
+     - 414.3 ps and 512.7 ps
+     - 311 s
    * - FF delays
-     - 11 of 11
-     - 411.1 ps and 511.7 ps
-     - 226 s
+     - 10 of 11: the load fails
+     - 404.9 ps and 503.0 ps
+     - 313 s
+
+The figures are those of run 23's layout. With extracted delays the first window, the load after entry into test mode, fails at both corners: the FCLK domain sees 812 rising edges instead of 811, the first being one more functional pulse (512.7 ps wide at SS). The bench raises ``test_mode`` 350 ps after ``fclk`` rose and as little as 30 ps before it falls, and ``test_mode`` reaches the reset of the FCLK controller's enable flop 167 ps after its pin at SS (86 ps at FF), since that controller now stands by the ``fclk`` pin on the west edge, 220 um from the test pins. The flop therefore misses the falling edge of the high phase in progress and closes one cycle later. The interface document asks since release 2.1 for ``test_mode`` to rise at least 200 ps before ``fclk`` falls; the bench keeps its 30 ps guard, so this run stays a listed miss until ``test_mode`` reaches the controller sooner. Every later window, captures and unloads, passes at both corners.
 
 Edges are counted on the nets at their drivers and not at each pin, so interconnect delay between a leaf buffer and its pins is not seen. Test mode is entered at one phase of the clocks only, and ``test_mode`` never falls. Captured values are not predicted, and setup and hold are not checked in the delayed runs.
 

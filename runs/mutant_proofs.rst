@@ -1,7 +1,7 @@
 Proofs of mutant survivors 95 and 102
 ======================================
 
-The sign-off mutant check leaves four survivors. Its own proof gives up after about a minute on a design of this size, so it keeps 95 and 102 as survivors although no bench run sees them. ``make mutant-proof`` applies each of them to a copy of the RTL, synthesizes the copy with the flow's synthesis settings, and runs the equivalence checker against a reference written from the unmutated RTL, at every port of ``weft_tc`` (ROUND_UNITS=2), from a reset of the three domains. The proof script, in ``tools/``, exits 0 only when the checker exits 0.
+These proofs were made on release 1.1's RTL. The sign-off mutant check leaves four survivors. Its own proof gives up after about a minute on a design of this size, so it keeps 95 and 102 as survivors although no bench run sees them. ``make mutant-proof`` applies each of them to a copy of the RTL, synthesizes the copy with the flow's synthesis settings, and runs the equivalence checker against a reference written from the unmutated RTL, at every port of ``weft_tc`` (ROUND_UNITS=2), from a reset of the three domains. The proof script, in ``tools/``, exits 0 only when the checker exits 0.
 
 .. list-table::
    :header-rows: 1
@@ -74,3 +74,5 @@ The script fails on the caught mutant 100 with a trace at the packer's level. At
 Not covered: outputs during the eight reset rounds are not compared, and glitches on clocks and resets are not looked for. ``test_mode`` is 0 only during reset, and every input is free after it. The mutants are applied to the RTL source by a script of the project. That they are the sign-off check's mutants rests on the bench, which passes all twelve runs on both copies as the check found, and fails three runs on the caught mutant 100; a proof of the copies against the check's own mutated netlist ended with no answer, because that netlist has lost its register names. The sign-off mutant check still counts 95 and 102 as survivors.
 
 Survivors 19 and 21, in the FCLK controller's scan-enable latch, stay listed as survivors until a test of the test-mode entry and exit rules can observe them.
+
+On release 2.1's RTL (b9ed9a0) the packer compare of survivor 95 is drawn as mutant 96, and 102 is set aside by the check's own rule. ``make mutant-proof`` (``MUTANTS = 96``) ended with no answer there: the search for a relation used up its share of the 1,800 s budget (exit 2 after 1,513 s, "no relation between the registers was found"), while the netlist was proved equal to the mutant as written in 22 s. Survivor 96 is therefore unproved on release 2.1's RTL, and its proof stands for release 1.1's.
