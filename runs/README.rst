@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run of the flow with the files of the named commit. Runs 01, 02, 07 to 15, 17 and 19 started from a clean checkout; the records of the others say how they were built. Timing is setup at SS with 5% OCV; hold is at FF. A record beside this file gives the paths, the diagnosis and what followed for each run that decided something.
+Each row is a run of the flow with the files of the named commit. Runs 01, 02, 07 to 15, 17, 19, 20, 23 and 24 started from a clean checkout; the records of the others say how they were built. Timing is setup at SS with 5% OCV; hold is at FF. A record beside this file gives the paths, the diagnosis and what followed for each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,47 @@ Each row is a run of the flow with the files of the named commit. Runs 01, 02, 0
      - not reached
      - the same layout as run 19
      - ``16_release_2_0.rst``
+   * - 21
+     - 65afd82 with the clock-tree work of 2cf99d5, working tree
+     - global route; stopped at the flow's gate before detailed routing
+     - -89.3 (HEC halves of the packer, a chain of 20 XOR cells)
+     - not read
+     - +14.6
+     - 0
+     - not reached
+     - die 214.54 x 133.92 um
+     - ``21_release_2_1.rst``
+   * - 22
+     - b9ed9a0 with the flow of 2cf99d5, working tree
+     - routed, GDS, views; sign-off slack, electrical and clock checks pass
+     - +30.6 flow's own; +38.75 sign-off (every mode)
+     - 0
+     - +4.5 (shift, capture), +6.1 (func) flow's own; +6.4 and +8.2 sign-off
+     - 0
+     - 0 router
+     - 56.05% routed
+     - ``21_release_2_1.rst``
+   * - 23
+     - ec30f28, clean checkout, ``make signoff`` with ``--record``
+     - release 2.1 to GDS and views; SIGNOFF FAIL on the IR check alone (28 passed), whose feed points were release 2.0's; own checks: 4 failed (feed points, the routed gating check's script, views, pulse count with delays); 31.22 mW, cells 10.09 mW
+     - +38.75 (every mode)
+     - 0
+     - +6.4 (shift, capture); +8.2 (func)
+     - 0
+     - 0 router, 0 deck markers; IR not judged
+     - the same layout as run 22
+     - ``21_release_2_1.rst``
+   * - 24
+     - fcc46ce, clean checkout, ``make signoff`` with ``--record``
+     - release 2.1 to GDS and views; SIGNOFF PASS; its figures recorded in ``runs/signoff.csv``
+     - as run 23
+     - 0
+     - as run 23
+     - 0
+     - IR 0.79% (VDD), 0.84% (VSS) in the IR check alone on the same layout
+     - the same layout as run 22
+     - ``21_release_2_1.rst``
 
-The RTL of release 1.0 was frozen at commit 36604cc, which every run from 03 to 15 used; the ECO of runs 12 to 15 applied its ``eco/rtl.patch`` to a copy of it. Release 2.0 changed the RTL for the power report's reason (run 16): revision 2 merged in 489b80d and the clock gates in 295e21b, which runs 18 to 20 used. A later RTL change needs a reason from a report, a review or a failing test, and starts a new run.
+The RTL of release 1.0 was frozen at commit 36604cc, which every run from 03 to 15 used; the ECO of runs 12 to 15 applied its ``eco/rtl.patch`` to a copy of it. Release 2.0 changed the RTL for the power report's reason (run 16): revision 2 merged in 489b80d and the clock gates in 295e21b, which runs 18 to 20 used. A later RTL change needs a reason from a report, a review or a failing test, and starts a new run. Release 2.1 changed the RTL for the repairs of issue 23's failing tests (65afd82) and for run 21's setup miss (b9ed9a0), which runs 22 and 23 used.
 
 The checks of the project's own scripts on bad inputs are in ``own_checks.rst``.
