@@ -117,6 +117,18 @@ unit-tests:
 	scripts/run_unit_tests.sh $(UNIT_TESTS)
 	tools/test_modes/run.sh --planted
 
+# the near-miss bands of the joint resets, measured at random clock phases against the interface document's
+# figures, then the same with the first band's sure part claimed 3 ns too long, which the sweep must refute
+.PHONY: reset-bands
+reset-bands:
+	tests/top/run.sh reset_bands_tb
+	@mkdir -p build/reset_bands_planted
+	@BUILD_DIR=build/reset_bands_planted BENCH_ARGS=+planted tests/top/run.sh reset_bands_tb \
+	  > build/reset_bands_planted/run.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL: PCLK reset after an LCLK reset' build/reset_bands_planted/run.log; then \
+	    echo "planted band: refuted, as it must be"; \
+	  else echo "planted band: not refuted (exit $$status), see build/reset_bands_planted/run.log"; exit 1; fi
+
 # the four-state reset run, then the same with a key memory's gate enabled from a register without reset,
 # which must be caught
 xcheck:
@@ -202,7 +214,7 @@ check-final-floorplan: $(RESULTS)/final.def $(SYNTH_NETLIST)
 
 # the project's own checks of what the sign-off command does not measure; every one runs, and any failure fails
 OWN_CHECKS := check-final-floorplan check-vt check-scan scan-shift pulse-count pulse-count-sdf clock-report gating \
-  gating-routed check-feed-points check-taps check-route views xcheck unit-tests
+  gating-routed check-feed-points check-taps check-route views xcheck unit-tests reset-bands
 OWN_CHECK_LOGS ?= build/own_checks
 own-checks:
 	@mkdir -p $(OWN_CHECK_LOGS)

@@ -41,7 +41,7 @@ The plan was reviewed by reading, before any design work, by passes that were gi
      - An FCLK reset that flushes the ring cuts a payload after its header has announced it. After an LCLK reset the write side commits the rest of a cut SDU as a whole one. A PCLK reset clears a PLOAM message that the lane is reading.
      - medium
      - An FCLK reset discards only the SDU being written, the rest of a cut SDU is discarded up to its last beat, and a committed PLOAM slot belongs to the lane until sent.
-     - ``test=lrst``, ``test=frst``, ``test=prst``, each with an access in the first cycle after the reset; since release 2.1, ``tests/top/reset_overlap_tb.sv`` for overlapping LCLK and PCLK resets and power-up, the four-state run's check that no PLOAM slot is owned after power-up, and ``tests/top/reset_access_tb.sv`` for an APB access that a domain reset meets (release 2.1's run record)
+     - ``test=lrst``, ``test=frst``, ``test=prst``, each with an access in the first cycle after the reset; since release 2.1, ``tests/top/reset_overlap_tb.sv`` for overlapping LCLK and PCLK resets and power-up, the four-state run's check that no PLOAM slot is owned after power-up, ``tests/top/reset_access_tb.sv`` for an APB access that a domain reset meets (release 2.1's run record), and ``tests/top/reset_bands_tb.sv`` (``make reset-bands``) for the near-miss bands of resets that come close without overlapping
    * - R7
      - A 4,097-byte SDU fills the 512-word ring without TLAST, no descriptor exists, and ``s_axis_tready`` stays low for both ports.
      - medium

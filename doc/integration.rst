@@ -200,7 +200,7 @@ Minimum input and output delays are 0, so the chip must hold every input for the
 Resets
 ------
 
-``lrst_n``, ``frst_n`` and ``prst_n`` are active low, one for each domain, and asynchronous at the pins. Each is synchronized inside its domain, so it can be asserted at any time and released without a timing relation to the clock. A reset must be held for at least 4 cycles of its own clock while that clock runs. At power-up the three must overlap, because the state that two domains share is cleared only by a joint reset. A reset of one domain alone leaves the other two running, with the effects given in the interface document, section Resets. After a scan test the three resets are asserted together, as at power-up, before functional traffic starts.
+``lrst_n``, ``frst_n`` and ``prst_n`` are active low, one for each domain, and asynchronous at the pins. Each is synchronized inside its domain, so it can be asserted at any time and released without a timing relation to the clock. A reset must be held for at least 4 cycles of its own clock while that clock runs. At power-up the three must overlap, with ``lrst_n`` asserted at least two ``pclk`` cycles before ``prst_n`` is released, because the state that two domains share is cleared only by a joint reset. A reset of one domain alone leaves the other two running, with the effects given in the interface document, section Resets. After a scan test the three resets are asserted together, as at power-up, before functional traffic starts.
 
 Test access
 -----------

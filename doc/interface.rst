@@ -20,7 +20,7 @@ Clocks and resets
    * - ``sclk``
      - Scan shift clock, 100 MHz, test modes only. Held low in functional operation.
    * - ``lrst_n``, ``frst_n``, ``prst_n``
-     - Active-low resets of the LCLK, FCLK and PCLK domains. Each may be asserted and released at any time, independently. A reset must be held for at least 4 cycles of its own clock. At power-up the three resets must overlap, with ``lrst_n`` asserted at least one ``pclk`` cycle before ``prst_n`` is released, since the state that two domains share (the ingress in-packet flag and the PLOAM ownership toggles) is cleared only by a joint reset. Resets that come close without overlapping may also count as joint: a PCLK reset that begins less than 25 to 35 ns after an LCLK reset ends (depending on the clocks' phases) frees the PLOAM slots that the lane owned, and an LCLK reset that begins less than about 6 ``fclk`` cycles after an FCLK reset ends clears the ingress in-packet flag, so the source starts with a new SDU as after a joint reset.
+     - Active-low resets of the LCLK, FCLK and PCLK domains. Each may be asserted and released at any time, independently. A reset must be held for at least 4 cycles of its own clock. At power-up the three resets must overlap, with ``lrst_n`` asserted at least two ``pclk`` cycles before ``prst_n`` is released, since the state that two domains share (the ingress in-packet flag and the PLOAM ownership toggles) is cleared only by a joint reset. The LCLK reset reaches the PCLK domain's decision only through its own synchronizer, a status flop and a two-flop synchronizer in ``pclk``, so in operation too an LCLK reset that begins less than about two ``pclk`` cycles before a PCLK reset ends may not count as joint, and the PLOAM slots that the lane owned then stay owned. Resets that come close without overlapping may also count as joint, depending on the clocks' phases. A PCLK reset that begins less than 3.5 ns after an LCLK reset ends frees the PLOAM slots that the lane owned, one that begins 3.5 to 15 ns after it may or may not, and a later one leaves them owned. An LCLK reset that begins less than 1.5 ``fclk`` cycles after an FCLK reset ends clears the ingress in-packet flag, so the source starts with a new SDU as after a joint reset; one that begins 4.5 ``fclk`` cycles or more after it leaves the flag set, so the source goes on with the cut SDU as `Resets`_ states; and one that begins 1.5 to 4.5 ``fclk`` cycles after it may or may not clear the flag, which the source cannot see. An LCLK reset must therefore not begin 1.5 to 4.5 ``fclk`` cycles after an FCLK reset that cut an SDU ends: there either a new SDU is discarded as the rest of the cut one, or the rest of the cut one is taken as a new SDU.
 
 All three functional clocks must run while their domain is used. A reset of one domain alone leaves the other two domains running, with the effects listed in `Resets`_.
 
@@ -209,7 +209,7 @@ Lane start, stop and frame phase
 
 A lane runs while its bit in ``LANE_CTRL`` is 1. When the bit is set the lane starts at the first byte of codeword k = ``FRAME_PHASE`` (0 to 626). With k = 0 it starts with a whole PHY frame and ``sof``. With k > 0 the first frame is partial: the synchronization block, the framing header and the codewords before k are not sent, and XGEM frames fill the region from offset 216k. The superframe counter is 0 in the frame in which the lane starts and counts up by one at each later ``sof``. If the lane starts after the first full frame's freeze point, that header is frozen when the lane starts.
 
-When the bit is cleared the lane stops taking SDUs, completes any SDU already begun, fills the rest with idle XGEM frames and stops at the end of the last PHY frame whose header had been frozen, so a frozen map or PLOAM message is always sent. A frame that must carry the rest of a cut SDU is frozen and sent even when the bit was cleared before its freeze point. SDUs still waiting stay in the buffer. If the bit is set again before the freeze point at which the lane would stop, the lane runs on. If it is set after that point, the lane takes no new SDU, stops at the end of that frame and then starts anew. The first byte of a started lane leaves about 40 lane cycles after the ``LANE_CTRL`` write has reached the LCLK domain, or 64 lane cycles after an LCLK reset ends if that is later, and at most 2 lane cycles after the APB write completes.
+When the bit is cleared the lane stops taking SDUs, completes any SDU already begun, fills the rest with idle XGEM frames and stops at the end of the last PHY frame whose header had been frozen, so a frozen map or PLOAM message is always sent. A frame that must carry the rest of a cut SDU is frozen and sent even when the bit was cleared before its freeze point. SDUs still waiting stay in the buffer. If the bit is set again before the freeze point at which the lane would stop, the lane runs on. If it is set after that point, the lane takes no new SDU, stops at the end of that frame and then starts anew. The first byte of a started lane leaves about 40 lane cycles after the later of the ``LANE_CTRL`` write reaching the LCLK domain and the end of the 64 lane cycles that follow an LCLK reset, and at most 2 lane cycles after the APB write completes.
 
 Throughput
 ~~~~~~~~~~

@@ -255,7 +255,7 @@ Clocks, resets and modes
      - south
      - every scan flop in ``shift``
 
-Each domain resets synchronously from its own pin through ``sync_reset``. The state that a crossing owns jointly (the ingress in-packet flag and the PLOAM commit and release toggles) is cleared only by a joint reset, so that a reset of one domain alone neither cuts nor repeats a packet or message, and one domain alone decides whether a reset is joint, so that the two halves of a pair are cleared together or not at all. For the PLOAM toggles the PCLK domain decides: at a pclk edge where its own reset and the LCLK reset's status are both seen, it clears its commit toggles and raises ``joint_clear``, which the LCLK domain synchronizes and uses to clear the release toggles. The LCLK reset's status (``lclk_quiet``) stays low for 16 lclk cycles after the reset ends, so that the PCLK domain sees even a 4-cycle reset, and the lanes do not start until 64 lclk cycles after an LCLK reset (``lclk_settled``), by which time a decision taken on that reset has reached them. For the in-packet flag the FCLK side decides, and counts its own reset for 6 fclk cycles longer, since the LCLK reset's status reaches it up to 5 cycles late. The price is a near-miss band: resets that come just after one another without overlapping may count as joint, as the interface document states.
+Each domain resets synchronously from its own pin through ``sync_reset``. The state that a crossing owns jointly (the ingress in-packet flag and the PLOAM commit and release toggles) is cleared only by a joint reset, so that a reset of one domain alone neither cuts nor repeats a packet or message, and one domain alone decides whether a reset is joint, so that the two halves of a pair are cleared together or not at all. For the PLOAM toggles the PCLK domain decides: at a pclk edge where its own reset and the LCLK reset's status are both seen, it clears its commit toggles and raises ``joint_clear``, which the LCLK domain synchronizes and uses to clear the release toggles. The LCLK reset's status (``lclk_quiet``) stays low for 16 lclk cycles after the reset ends, so that the PCLK domain sees even a 4-cycle reset, and the lanes do not start until 64 lclk cycles after an LCLK reset (``lclk_settled``), by which time a decision taken on that reset has reached them. For the in-packet flag the FCLK side decides, and counts its own reset for 6 fclk cycles longer, since the LCLK reset's status reaches it up to 5 cycles late. The price is a near-miss band: resets that come just after one another without overlapping may count as joint, as the interface document states. Its figures follow from the synchronizer depths above, and ``tests/top/reset_bands_tb.sv`` (``make reset-bands``) sweeps each band at random clock phases, requires every try inside a band's sure part to count as joint and none beyond its end, and prints the counts between.
 
 The modes are ``func``, ``shift`` and ``capture``. Each clock controller is a glitch-free switch of instantiated AND and OR cells. The functional clock's enable is registered on its falling edge and comes from a register, so a gating check is inferred and lies within one clock. The ``sclk`` enable is a latch that is transparent while ``sclk`` is low, so the first ``sclk`` pulse after ``scan_en`` rises already shifts. ``test_mode`` low forces the functional enable on and the scan enable off without any clock. The controllers' select flops and latches stay off the scan chains.
 

@@ -257,6 +257,6 @@ Each row is a run of the flow with the files of the named commit. Runs 01, 02, 0
      - the same layout as run 22
      - ``21_release_2_1.rst``
 
-The RTL of release 1.0 was frozen at commit 36604cc, which every run from 03 to 15 used; the ECO of runs 12 to 15 applied its ``eco/rtl.patch`` to a copy of it. Release 2.0 changed the RTL for the power report's reason (run 16): revision 2 merged in 489b80d and the clock gates in 295e21b, which runs 18 to 20 used. A later RTL change needs a reason from a report, a review or a failing test, and starts a new run. Release 2.1 changed the RTL for the repairs of issue 23's failing tests (65afd82) and for run 21's setup miss (b9ed9a0), which runs 22 and 23 used.
+The RTL of release 1.0 was frozen at commit 36604cc, which every run from 03 to 15 used; the ECO of runs 12 to 15 applied its ``eco/rtl.patch`` to a copy of it. Release 2.0 changed the RTL for the power report's reason (run 16): revision 2 merged in 489b80d and the clock gates in 295e21b, which runs 18 to 20 used. A later RTL change needs a reason from a report, a review or a failing test, and starts a new run. Release 2.1 changed the RTL for the repairs of release 2.0's failing tests at a lane restart, overlapping resets, APB accesses that meet a reset and test mode (65afd82) and for run 21's setup miss (b9ed9a0), which runs 22 and 23 used.
 
 The checks of the project's own scripts on bad inputs are in ``own_checks.rst``.

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # usage: tests/top/run.sh [bench ...]
+# BENCH_ARGS, if set, is passed to each bench's run (a planted fault, say)
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -50,7 +51,7 @@ for bench in "${benches[@]}"; do
 
   # the error limit lets a bench run on through the violations that it plants
   timeout 300 "$out/$bench/V$bench" +verilator+rand+reset+2 +verilator+seed+"$seed" \
-    +verilator+error+limit+100 > "$log" 2>&1
+    +verilator+error+limit+100 ${BENCH_ARGS:-} > "$log" 2>&1
   status=$?
   grep -E '^(FAIL|stress)' "$log"
 

@@ -34,7 +34,7 @@ Release 2.1's sign-off, from `runs/21_release_2_1.rst`:
 | Clock sink slew at TT | <= 60 ps | 36.7 ps | 36.9 ps |
 | `scan_en` in capture | at-speed capture closed at full rate | its fall reaches every SE pin, gate test enable and SRAM enable within three lclk periods less setup: least slack 845.9 ps at SS, 1,658.1 ps at FF (latest arrival 1,470.7 ps) | not timed |
 | Clock-gating checks | pass in every mode | the 54 switch rows and a row of every gate's enable per mode and corner, 60 in all, pass on the routed layout at SS and FF (own check, after 92a29cd, on run 23's layout); the sign-off slack check includes each gate's own setup and hold | the 54 switch rows and a row of every gate's enable per mode and corner, 60 in all, pass at SS and FF |
-| Programmed pulse count | exactly as programmed | 1 or 2 pulses in the chosen domain only, counted at the switches' outputs and on the ungated tree, on the routed netlist zero-delay and with extracted SS and FF delays; 811 per load and unload | 1 or 2 pulses in the chosen domain only; 809 per load and unload |
+| Programmed pulse count | exactly as programmed | zero-delay on the routed netlist: 1 or 2 pulses in the chosen domain only, counted at the switches' outputs and on the ungated tree, 811 per load and unload, all 11 windows pass; with extracted SS and FF delays 10 of 11 windows pass and the load after entry into test mode fails (the FCLK domain sees 812 edges, not 811; a listed miss, below) | 1 or 2 pulses in the chosen domain only; 809 per load and unload |
 | SLVT share | <= 25% of cells | 1.24% (652 of 52,538 logic cells) | 1.37% (742 of 54,005 logic cells) |
 | Outline | 1.6:1 at 56%, die at most 30,000 um2 | die 214.54 x 133.92 um, 1.602:1, 28,731 um2, derived again from the new synthesis; 56.05% of the core after routing | 214.70 x 134.19 um, 28,811 um2; 56.41% |
 | Routing layers | M1 to M7 | M1 to M7, 0 router violations | M1 to M7, 0 router violations |
@@ -50,11 +50,11 @@ The block is flat, so timing across a hierarchy does not apply. Power, IR drop a
 
 ## What is closed and what is open
 
-Closed in release 2.1 (issue 23 of the work list): a lane set again after the freeze point at which it would stop takes no new SDU and starts anew, where it cut an SDU and lost its rest; the PCLK domain alone decides a joint LCLK and PCLK reset, so PLOAM ownership no longer flips and no slot is owned after power-up; an APB access that a reset of its target domain meets ends with `apb_pslverr`; the design's assertions stay off in test mode until the joint reset; `scan_en` is timed in capture to every pin it reaches and meets its bound at every corner; the clock report judges insertion and skew on early and late arrivals in every mode and corner, and every limit is met. Each repair has a test that fails on release 2.0 and passes now. The interface document states the lane restart, the near-miss bands of the joint reset, the power-up overlap of one `pclk` cycle and the APB window, and the ingress availability clause is corrected (issues 24 and 27). Closed before: releases 1.0 and 1.1, and release 2.0's clock gating, power goals and views, which release 2.1 keeps.
+Closed in release 2.1: a lane set again after the freeze point at which it would stop takes no new SDU and starts anew, where it cut an SDU and lost its rest; the PCLK domain alone decides a joint LCLK and PCLK reset, so PLOAM ownership no longer flips and no slot is owned after power-up; an APB access that a reset of its target domain meets ends with `apb_pslverr`; the design's assertions stay off in test mode until the joint reset; `scan_en` is timed in capture to every pin it reaches and meets its bound at every corner; the clock report judges insertion and skew on early and late arrivals in every mode and corner, and every limit is met. Each repair has a test that fails on release 2.0 and passes now. The interface document states the lane restart, the near-miss bands of the joint reset, the power-up overlap of two `pclk` cycles, the lane start after an LCLK reset and the APB window, and its clause on when the ingress takes data is corrected; `make reset-bands` measures the near-miss bands at random clock phases and holds the document's figures. Closed before: releases 1.0 and 1.1, and release 2.0's clock gating, power goals and views, which release 2.1 keeps.
 
-Open: release 2.1 is signed off by run 24 (SIGNOFF PASS of fcc46ce), but own checks are open. Own checks listed as misses: the routed gating check's self-test (see run 24 above), and the pulse count with extracted delays, in which the FCLK domain sees one more functional pulse when `test_mode` rises less than about 170 ps before `fclk` falls, since `test_mode` now reaches the FCLK controller 167 ps after its pin at SS (the interface document asks for 200 ps; the bench keeps its 30 ps guard), and the view check's model comparison (the hold of `scan_in[9]` 1.05 ps off). The release run (`make release`) of release 2.1 has not been made. The mutant proof of survivor 96 ended undecided on release 2.1's RTL. Nothing stands in `signoff/pending`.
+Open: release 2.1 is signed off by run 24 (SIGNOFF PASS of fcc46ce), but own checks are open. Own checks listed as misses: the routed gating check's self-test (see run 24 above), and the pulse count with extracted delays, in which the FCLK domain sees one more functional pulse when `test_mode` rises less than about 170 ps before `fclk` falls, since `test_mode` now reaches the FCLK controller 167 ps after its pin at SS (the interface document asks for 200 ps; the bench keeps its 30 ps guard), and the view check's model comparison (the hold of `scan_in[9]` 1.05 ps off). The own check `reset-bands` came after run 24 and has not run in a `make signoff`; `make reset-bands` passes on release 2.1's RTL, which it measures. The release run (`make release`) of release 2.1 has not been made. The mutant proof of survivor 96 ended undecided on release 2.1's RTL. Nothing stands in `signoff/pending`.
 
-Listed misses and weaknesses: the view check fails on one figure of the model comparison in shift and capture (the hold of `scan_in[9]` against `sclk` at SS, 1.05 ps apart against a tolerance of 1.01 ps), and leaves `scan_en` out of it in capture, where the model writer turns the `set_max_delay` bound into setup arcs that no clocked path matches (the integration notes give the bound instead); the mutant check's survivor 10, a redundant term in the FCLK register bridge, is reasoned harmless but not proved, and the proof of survivor 96 on release 2.1's RTL ended undecided; a reset of the target domain asserted less than about 24 ns before `apb_pready` can end an access with `apb_pslverr` = 0, though the reset undoes a write; resets that come within 25 to 35 ns (PCLK after LCLK) or about 6 `fclk` cycles (LCLK after FCLK) of each other without overlapping count as joint, as the interface document states; hold at FF in shift and capture is +6.4 ps, about half of release 2.0's margin; LCLK's skew, 72.2 ps of 80, is the clock figure with the least margin, since the 5% derates alone spread each domain by 25 to 30 ps; the gated units were compared with their ungated versions by random simulation, not by proof; the key SRAMs' hold checks from `sclk` in capture are removed on the strength of the switch's and the gates' logic and of the test-mode simulation's assertion; the model comparison releases the gates' test enables on its netlist side to work round its timer; the SRAMs' power rests on their typical-only views; the pulse count counts at the switches and on the ungated tree, not behind the gates; the die and the pin positions changed again, so the abstract must be placed anew at the chip; and, from earlier releases, the DRC deck judges only the windows that the check samples, the hand-off views have not been read by a parent design, and the test-mode models carry no arcs for the inputs held by case analysis. `doc/design_review.rst` lists each review finding with the test or run that covers it.
+Listed misses and weaknesses: the view check fails on one figure of the model comparison in shift and capture (the hold of `scan_in[9]` against `sclk` at SS, 1.05 ps apart against a tolerance of 1.01 ps), and leaves `scan_en` out of it in capture, where the model writer turns the `set_max_delay` bound into setup arcs that no clocked path matches (the integration notes give the bound instead); the mutant check's survivor 10, a redundant term in the FCLK register bridge, is reasoned harmless but not proved, and the proof of survivor 96 on release 2.1's RTL ended undecided; a reset of the target domain asserted less than about 24 ns before `apb_pready` can end an access with `apb_pslverr` = 0, though the reset undoes a write; resets that come close without overlapping may count as joint, as the interface document states: a PCLK reset that begins less than 3.5 ns after an LCLK reset ends always does, and one 3.5 to 15 ns after it may; an LCLK reset that begins less than 1.5 `fclk` cycles after an FCLK reset ends always does, and one 1.5 to 4.5 cycles after it may, which the source cannot see, so the document forbids that band after an FCLK reset that cut an SDU; an LCLK reset that begins less than about two `pclk` cycles before a PCLK reset ends may not count as joint; hold at FF in shift and capture is +6.4 ps, about half of release 2.0's margin; LCLK's skew, 72.2 ps of 80, is the clock figure with the least margin, since the 5% derates alone spread each domain by 25 to 30 ps; the gated units were compared with their ungated versions by random simulation, not by proof; the key SRAMs' hold checks from `sclk` in capture are removed on the strength of the switch's and the gates' logic and of the test-mode simulation's assertion; the model comparison releases the gates' test enables on its netlist side to work round its timer; the SRAMs' power rests on their typical-only views; the pulse count counts at the switches and on the ungated tree, not behind the gates; the die and the pin positions changed again, so the abstract must be placed anew at the chip; and, from earlier releases, the DRC deck judges only the windows that the check samples, the hand-off views have not been read by a parent design, and the test-mode models carry no arcs for the inputs held by case analysis. `doc/design_review.rst` lists each review finding with the test or run that covers it.
 
 The mutant check catches 27 of 30 mutants and 19 of 20 in control logic, against bars of 26 and 14. Its survivors are listed with the reason for each in release 2.1's run record (10: a redundant refuse term in the FCLK register bridge; 11: a counter bit that the bench never reaches; 23: the FCLK controller's `sclk` latch, which the test-mode simulation kills; 96: a packer compare proved harmless in release 1.1). Coverage is 97.9% of lines and 97.1% of branches.
 
@@ -70,8 +70,9 @@ The mutant check catches 27 of 30 mutants and 19 of 20 in control logic, against
 | `make backend` | Scan stitching, clock trees, routing, the final layout and GDS, with the scan, clock and timing reports |
 | `make views` | The hand-off views of the routed layout in `build/views`, their consistency check, and the comparison of the timing models with the routed netlist in all three modes, each with its self-test |
 | `make update-views` | Copies the built LEF and Liberty models of all three modes into `views/` |
-| `make own-checks` | The project's own checks on the routed layout: floorplan, pins and layers, SLVT share, chains, scan shift, pulse counts (zero-delay and with extracted delays), trees, gating checks on the synthesized and the routed design, feed points, taps, routing, views, four-state reset and the unit tests |
+| `make own-checks` | The project's own checks on the routed layout: floorplan, pins and layers, SLVT share, chains, scan shift, pulse counts (zero-delay and with extracted delays), trees, gating checks on the synthesized and the routed design, feed points, taps, routing, views, four-state reset, the unit tests and the reset bands |
 | `make feed-points` | Rewrites the IR-drop feed points in `signoff/feed_points.toml` from the routed layout |
+| `make reset-bands` | The near-miss bands of the joint resets, swept at random clock phases against the interface document's figures (about a minute), then the same with the first band's sure part claimed 3 ns too long, which must fail |
 | `make unit-tests` | The unit tests under `tests/`, the test-mode simulation, and the latter on a key SRAM gate that opens in shift, which must fail |
 | `make equivalence` | Equivalence of the placed netlist with the RTL |
 | `make mutant-proof` | The proof that the mutant check's survivor 96 changes no port from reset (on release 2.1's RTL it ended undecided; see the run record) |
