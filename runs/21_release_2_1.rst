@@ -282,3 +282,8 @@ After the release: the near-miss bands measured
 -----------------------------------------------
 
 The figures of the bullet on the near-miss bands above were wrong, and the interface document had taken them over. ``tests/top/reset_bands_tb.sv`` (``make reset-bands``, on the RTL of this release, which the documents' correction does not change) sweeps each band with 12 tries at random clock phases for each step: a PCLK reset of 6 cycles 0 to 20 ns after an LCLK reset of 5 cycles ends, in 0.5 ns steps; an LCLK reset that begins 2 to 30 ns before PCLK and FCLK resets end; and an LCLK reset of 5 cycles 0 to 8 ns after an FCLK reset of 5 cycles that cut an SDU ends, in 0.25 ns steps. With seeds 1 and 7 a PCLK reset up to 4.5 ns after the LCLK reset freed the lane's slot in every try, 5 to 13.5 ns in some, and from 14 ns in none; an LCLK reset 12 ns or more before the PCLK reset ended was joint in every try, 2 to 10 ns in some; and an LCLK reset up to 2.5 ns after the FCLK reset cleared the in-packet flag in every try, 2.75 to 4.25 ns in some, and from 4.5 ns in none. The synchronizer depths give the bounds that the interface document now states (less than 3.5 ns sure and 15 ns never; two ``pclk`` cycles of lead at power-up; less than 1.5 ``fclk`` cycles sure and 4.5 never), and the bench requires all tries inside each sure part to be joint and none beyond each end. The first byte of a lane after an LCLK reset leaves about 40 lane cycles after the 64 that follow the reset, as the document now says: the lanes wait for ``lclk_settled``, 64 cycles after the reset, before their usual start begins. This bench does not measure that figure.
+
+After the release: the routed gating check's self-test
+------------------------------------------------------
+
+The self-test's list of rows that its planted fault must fail still held the scan gates' rows in capture. Since 5151d71 the capture constraints hold each controller's ``sclk`` latch output at 0, so those gates pass no clock in capture and have no gating check to fail; the check's own table of clocked gates already gave them a clock in shift alone. The list now expects them in shift alone. ``scripts/check_gating.sh --self-test`` on run 24's routed layout and parasitics then reported ``the planted fault failed the 20 rows expected and no others`` (exit 0); the check itself is unchanged.

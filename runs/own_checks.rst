@@ -105,3 +105,6 @@ Every check that the project writes was run once on a deliberately bad input, in
    * - shift hold stage's check of the gates held open (``flow/shift_hold.tcl``)
      - one gate's clock arc disabled with ``set_disable_timing``
      - ``1 of 101 clock gates held open in shift pass no rising edge``, exit 1
+   * - reset bands (``make reset-bands``)
+     - the first band's sure part claimed as less than 6.5 ns in place of 3.5 ns (``+planted``), run in every ``make reset-bands``
+     - ``FAIL: PCLK reset after an LCLK reset, 5.00 ns: joint in 11 of 12 tries, expected all`` and one more step, exit 1

@@ -41,7 +41,9 @@ mkdir -p "$out" || fail "cannot make $out"
 # The self-test times a copy of the constraints in which each enable register's clock
 # arrives late, as an ideal latency that replaces the tree's. The functional enable then
 # misses its gating setup check by several hundred ps in every mode, and the scan enable,
-# whose latch opens on the falling edge of sclk, by over 1 ns in shift and capture. The
+# whose latch opens on the falling edge of sclk, by over 1 ns in shift, the one mode in
+# which that gate passes a clock (capture holds the latch's output at 0, as in the table of
+# clocked gates in check_gating.tcl, so there the gate has no check to fail). The
 # integrated clock gates' own clocks arrive 1 ns late too, so that every enable they time
 # misses its hold check in func and capture. With parasitics, the net into the LCLK
 # functional gate is also left out of a copy of them.
@@ -83,7 +85,7 @@ set_clock_latency 1000 [get_pins [lmap gate [get_cells -hierarchical * -filter {
     for mode in "${modes[@]}"; do
       for corner in SS FF; do
         expected["$switch u_func_gate $mode $corner"]="negative setup slack"
-        [ "$mode" != func ] && expected["$switch u_scan_gate $mode $corner"]="negative setup slack"
+        [ "$mode" = shift ] && expected["$switch u_scan_gate $mode $corner"]="negative setup slack"
       done
     done
   done

@@ -52,7 +52,7 @@ The block is flat, so timing across a hierarchy does not apply. Power, IR drop a
 
 Closed in release 2.1: a lane set again after the freeze point at which it would stop takes no new SDU and starts anew, where it cut an SDU and lost its rest; the PCLK domain alone decides a joint LCLK and PCLK reset, so PLOAM ownership no longer flips and no slot is owned after power-up; an APB access that a reset of its target domain meets ends with `apb_pslverr`; the design's assertions stay off in test mode until the joint reset; `scan_en` is timed in capture to every pin it reaches and meets its bound at every corner; the clock report judges insertion and skew on early and late arrivals in every mode and corner, and every limit is met. Each repair has a test that fails on release 2.0 and passes now. The interface document states the lane restart, the near-miss bands of the joint reset, the power-up overlap of two `pclk` cycles, the lane start after an LCLK reset and the APB window, and its clause on when the ingress takes data is corrected; `make reset-bands` measures the near-miss bands at random clock phases and holds the document's figures. Closed before: releases 1.0 and 1.1, and release 2.0's clock gating, power goals and views, which release 2.1 keeps.
 
-Open: release 2.1 is signed off by run 24 (SIGNOFF PASS of fcc46ce), but own checks are open. Own checks listed as misses: the routed gating check's self-test (see run 24 above), and the pulse count with extracted delays, in which the FCLK domain sees one more functional pulse when `test_mode` rises less than about 170 ps before `fclk` falls, since `test_mode` now reaches the FCLK controller 167 ps after its pin at SS (the interface document asks for 200 ps; the bench keeps its 30 ps guard), and the view check's model comparison (the hold of `scan_in[9]` 1.05 ps off). The own check `reset-bands` came after run 24 and has not run in a `make signoff`; `make reset-bands` passes on release 2.1's RTL, which it measures. The release run (`make release`) of release 2.1 has not been made. The mutant proof of survivor 96 ended undecided on release 2.1's RTL. Nothing stands in `signoff/pending`.
+Open: release 2.1 is signed off by run 24 (SIGNOFF PASS of fcc46ce), but own checks are open. The routed gating check's self-test, which failed in run 24 (see above), expected the scan gates' rows to fail in capture, where the capture constraints hold those gates without a clock; it now expects them in shift alone, as the check's own table of clocked gates has it, and passes on run 24's layout with the 20 rows expected. Own checks listed as misses: the pulse count with extracted delays, in which the FCLK domain sees one more functional pulse when `test_mode` rises less than about 170 ps before `fclk` falls, since `test_mode` now reaches the FCLK controller 167 ps after its pin at SS (the interface document asks for 200 ps; the bench keeps its 30 ps guard), and the view check's model comparison (the hold of `scan_in[9]` 1.05 ps off). The own check `reset-bands` came after run 24 and has not run in a `make signoff`; `make reset-bands` passes on release 2.1's RTL, which it measures. The release run (`make release`) of release 2.1 has not been made. The mutant proof of survivor 96 ended undecided on release 2.1's RTL. Nothing stands in `signoff/pending`.
 
 Listed misses and weaknesses: the view check fails on one figure of the model comparison in shift and capture (the hold of `scan_in[9]` against `sclk` at SS, 1.05 ps apart against a tolerance of 1.01 ps), and leaves `scan_en` out of it in capture, where the model writer turns the `set_max_delay` bound into setup arcs that no clocked path matches (the integration notes give the bound instead); the mutant check's survivor 10, a redundant term in the FCLK register bridge, is reasoned harmless but not proved, and the proof of survivor 96 on release 2.1's RTL ended undecided; a reset of the target domain asserted less than about 24 ns before `apb_pready` can end an access with `apb_pslverr` = 0, though the reset undoes a write; resets that come close without overlapping may count as joint, as the interface document states: a PCLK reset that begins less than 3.5 ns after an LCLK reset ends always does, and one 3.5 to 15 ns after it may; an LCLK reset that begins less than 1.5 `fclk` cycles after an FCLK reset ends always does, and one 1.5 to 4.5 cycles after it may, which the source cannot see, so the document forbids that band after an FCLK reset that cut an SDU; an LCLK reset that begins less than about two `pclk` cycles before a PCLK reset ends may not count as joint; hold at FF in shift and capture is +6.4 ps, about half of release 2.0's margin; LCLK's skew, 72.2 ps of 80, is the clock figure with the least margin, since the 5% derates alone spread each domain by 25 to 30 ps; the gated units were compared with their ungated versions by random simulation, not by proof; the key SRAMs' hold checks from `sclk` in capture are removed on the strength of the switch's and the gates' logic and of the test-mode simulation's assertion; the model comparison releases the gates' test enables on its netlist side to work round its timer; the SRAMs' power rests on their typical-only views; the pulse count counts at the switches and on the ungated tree, not behind the gates; the die and the pin positions changed again, so the abstract must be placed anew at the chip; and, from earlier releases, the DRC deck judges only the windows that the check samples, the hand-off views have not been read by a parent design, and the test-mode models carry no arcs for the inputs held by case analysis. `doc/design_review.rst` lists each review finding with the test or run that covers it.
 
