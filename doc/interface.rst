@@ -20,7 +20,7 @@ Clocks and resets
    * - ``sclk``
      - Scan shift clock, 100 MHz, test modes only. Held low in functional operation.
    * - ``lrst_n``, ``frst_n``, ``prst_n``
-     - Active-low resets of the LCLK, FCLK and PCLK domains. Each may be asserted and released at any time, independently. A reset must be held for at least 4 cycles of its own clock. At power-up the three resets must overlap, with ``lrst_n`` asserted at least two ``pclk`` cycles before ``prst_n`` is released, since the state that two domains share (the ingress in-packet flag and the PLOAM ownership toggles) is cleared only by a joint reset. The LCLK reset reaches the PCLK domain's decision only through its own synchronizer, a status flop and a two-flop synchronizer in ``pclk``, so in operation too an LCLK reset that begins less than about two ``pclk`` cycles before a PCLK reset ends may not count as joint, and the PLOAM slots that the lane owned then stay owned. Resets that come close without overlapping may also count as joint, depending on the clocks' phases. A PCLK reset that begins less than 3.5 ns after an LCLK reset ends frees the PLOAM slots that the lane owned, one that begins 3.5 to 15 ns after it may or may not, and a later one leaves them owned. An LCLK reset that begins less than 1.5 ``fclk`` cycles after an FCLK reset ends clears the ingress in-packet flag, so the source starts with a new SDU as after a joint reset; one that begins 4.5 ``fclk`` cycles or more after it leaves the flag set, so the source goes on with the cut SDU as `Resets`_ states; and one that begins 1.5 to 4.5 ``fclk`` cycles after it may or may not clear the flag, which the source cannot see. An LCLK reset must therefore not begin 1.5 to 4.5 ``fclk`` cycles after an FCLK reset that cut an SDU ends: there either a new SDU is discarded as the rest of the cut one, or the rest of the cut one is taken as a new SDU.
+     - Active-low resets of the LCLK, FCLK and PCLK domains. Each may be asserted and released at any time, independently. A reset must be held for at least 4 cycles of its own clock. At power-up the three resets must overlap, with ``lrst_n`` asserted at least two ``pclk`` cycles before ``prst_n`` is released, since the state that two domains share (the ingress in-packet flag and the PLOAM ownership toggles) is cleared only by a joint reset. The LCLK reset reaches the PCLK domain's decision only through its own synchronizer, a status flop and a two-flop synchronizer in ``pclk``, so in operation too an LCLK reset that begins less than about two ``pclk`` cycles before a PCLK reset ends may not count as joint, and the PLOAM slots that the lane owned then stay owned. Resets that come close without overlapping may also count as joint, depending on the clocks' phases. A PCLK reset that begins less than 3.5 ns after an LCLK reset ends frees the PLOAM slots that the lane owned, one that begins 3.5 to 15 ns after it may or may not, and a later one leaves them owned. An LCLK reset that begins less than 1.5 ``fclk`` cycles after an FCLK reset ends clears the ingress in-packet flag, so the source starts with a new SDU as after a joint reset. One that begins 4.5 ``fclk`` cycles or more after it leaves the flag set, and the source goes on with the cut SDU as `Resets`_ states. One that begins in between may or may not clear the flag, and the source cannot see which. An LCLK reset must therefore not begin 1.5 to 4.5 ``fclk`` cycles after the end of an FCLK reset that cut an SDU, because either a new SDU would then be discarded as the rest of the cut one, or the rest of the cut one would be taken as a new SDU.
 
 All three functional clocks must run while their domain is used. A reset of one domain alone leaves the other two domains running, with the effects listed in `Resets`_.
 
