@@ -30,18 +30,33 @@ def parse_change(change):
     if not logic:
         fail(f"the change names no register: '{change}'")
     rest = rest[:logic.start()]
+    path = logic["reg"].split(".")
+    constant = re.match(r"bit (?P<bit>\d+) of a constant inverted in '(?P<context>.+)'$", rest, flags=re.S)
+    if constant:
+        name = constant_in(constant["context"])
+        return {
+            "file": place["file"],
+            "line": int(place["line"]),
+            "target": name,
+            "value": None,
+            "replacement": flipped_constant(name, int(constant["bit"])),
+            "statement": None,
+            "context": constant["context"],
+            "instance": path[:-1],
+            "register": re.sub(r"\[\d+\]$", "", path[-1]),
+        }
     kind = re.match(r"(?:'(?P<expr>.+?)'|(?P<signal>[\w.]+(?:\[\d+\])?)) "
                     r"(?:stuck at (?P<value>[01])|(?P<inverted>inverted))"
                     r"(?: as the condition of '(?P<statement>.+)'| in '(?P<context>.+)')?$", rest, flags=re.S)
     if not kind:
         fail(f"unsupported change: '{change}'")
     target = kind["expr"] or re.sub(r"\[\d+\]$", "", kind["signal"].split(".")[-1])
-    path = logic["reg"].split(".")
     return {
         "file": place["file"],
         "line": int(place["line"]),
         "target": target,
         "value": kind["value"],
+        "replacement": None,
         "statement": kind["statement"],
         "context": kind["context"],
         "instance": path[:-1],
@@ -49,7 +64,27 @@ def parse_change(change):
     }
 
 
-def mutated_text(text, value):
+def constant_in(context):
+    # the one named constant or sized literal of the expression
+    found = re.findall(r"\b\d+'[bdh][0-9a-fA-F_]+|\b[A-Z][A-Z0-9_]*\b", context)
+    if len(found) != 1:
+        fail(f"'{context}' holds {len(found)} constants, not one")
+    return found[0]
+
+
+def flipped_constant(name, bit):
+    literal = re.fullmatch(r"(\d+)'([bdh])([0-9a-fA-F_]+)", name)
+    if literal is None:
+        return f"({name} ^ (1 << {bit}))"
+    width, base, digits = int(literal[1]), literal[2], literal[3].replace("_", "")
+    value = int(digits, {"b": 2, "d": 10, "h": 16}[base]) ^ (1 << bit)
+    return f"{width}'d{value}"
+
+
+def mutated_text(change, text):
+    if change["replacement"] is not None:
+        return change["replacement"]
+    value = change["value"]
     return f"1'b{value}" if value is not None else f"!({text})"
 
 
@@ -74,7 +109,7 @@ def condition_span(line):
 
 
 def mutate_line(lines, index, change):
-    target, value = change["target"], change["value"]
+    target = change["target"]
     if change["statement"] is not None and change["statement"].lstrip().startswith(("if", "end")):
         where = index
     elif change["statement"] is not None:
@@ -95,18 +130,18 @@ def mutate_line(lines, index, change):
         start, end = span
         condition = line[start:end]
         if condition.strip() == target:
-            condition = mutated_text(target, value)
+            condition = mutated_text(change, target)
         else:
-            condition = replace_once(condition, target, mutated_text(target, value), f"line {where + 1}")
+            condition = replace_once(condition, target, mutated_text(change, target), f"line {where + 1}")
         lines[where] = line[:start] + condition + line[end:]
     elif change["context"] is not None:
         context = change["context"]
         if context not in line:
             fail(f"'{context}' is not on line {where + 1}")
-        new_context = replace_once(context, target, mutated_text(target, value), f"'{context}'")
+        new_context = replace_once(context, target, mutated_text(change, target), f"'{context}'")
         lines[where] = line.replace(context, new_context, 1)
     else:
-        lines[where] = replace_once(line, target, mutated_text(target, value), f"line {where + 1}")
+        lines[where] = replace_once(line, target, mutated_text(change, target), f"line {where + 1}")
 
 
 def block_span(lines, index):
@@ -195,6 +230,23 @@ def instance_parameters(text, given):
     return parameters
 
 
+def file_of(files, module):
+    found = [name for name in files if re.search(rf"^\s*module\s+{module}\b", Path(name).read_text(), flags=re.M)]
+    if len(found) != 1:
+        fail(f"{len(found)} design files hold module {module}")
+    return found[0]
+
+
+def instantiation(files, parent, instance):
+    # the module name and parameters of one instance in the parent's source
+    text = Path(file_of(files, parent)).read_text()
+    pattern = rf"\b(\w+)(\s*#\s*\((?:[^()]|\([^()]*\))*\))?\s+{instance}\s*\("
+    found = list(re.finditer(pattern, text))
+    if len(found) != 1:
+        fail(f"{parent} instantiates {instance} {len(found)} times")
+    return found[0]
+
+
 def module_of(lines, index):
     for row in range(index, -1, -1):
         match = re.match(r"\s*module\s+(\w+)", lines[row])
@@ -230,25 +282,40 @@ def main():
 
     instance = change["instance"]
     top = design["top"]
-    if len(instance) > 1:
-        fail(f"instance {'.'.join(instance)} is more than one level below {top}")
+    if any(not re.fullmatch(r"\w+", name) for name in instance):
+        fail(f"instance {'.'.join(instance)} passes through a generate block")
     if instance and module != top:
-        # only the named instance gets the mutant, through a renamed copy of its module
+        # only the named instance gets the mutant, through renamed copies of its module and of each module above it
+        parents = [top]
+        for name in instance[:-1]:
+            parents.append(instantiation(files, parents[-1], name).group(1))
+        found = instantiation(files, parents[-1], instance[-1])
+        if found.group(1) != module:
+            fail(f"{instance[-1]} in {parents[-1]} is a {found.group(1)}, not a {module}")
+        parameters = instance_parameters(found.group(2) or "", args.parameter)
+
         renamed = f"{module}__mutant"
         lines[header] = re.sub(rf"\bmodule\s+{module}\b", f"module {renamed}", lines[header], count=1)
         copy = out / f"{renamed}.sv"
         copy.write_text("".join(lines))
-        top_file = next(name for name in files if Path(name).stem == top)
-        top_text = Path(top_file).read_text()
-        pattern = rf"\b{module}(\s*#\s*\((?:[^()]|\([^()]*\))*\))?(\s+{instance[0]}\s*\()"
-        found = list(re.finditer(pattern, top_text))
-        if len(found) != 1:
-            fail(f"{top_file} instantiates {module} as {instance[0]} {len(found)} times")
-        parameters = instance_parameters(found[0].group(1) or "", args.parameter)
-        top_text = top_text[:found[0].start()] + renamed + top_text[found[0].start() + len(module):]
-        (out / Path(top_file).name).write_text(top_text)
-        place = files.index(top_file)
-        files[place:place + 1] = [str(copy), str(out / Path(top_file).name)]
+        written = [str(copy)]
+        child = renamed
+        for level in range(len(instance) - 1, -1, -1):
+            parent = parents[level]
+            parent_file = file_of(files, parent)
+            text = Path(parent_file).read_text()
+            found = instantiation(files, parent, instance[level])
+            text = text[:found.start(1)] + child + text[found.end(1):]
+            if level == 0:
+                path = out / Path(parent_file).name
+            else:
+                child = f"{parent}__mutant"
+                text = re.sub(rf"^(\s*)module\s+{parent}\b", rf"\1module {child}", text, count=1, flags=re.M)
+                path = out / f"{child}.sv"
+            path.write_text(text)
+            written.append(str(path))
+        place = files.index(file_of(files, top))
+        files[place:place + 1] = written
     else:
         renamed = module
         parameters = dict(item.split("=", 1) for item in args.parameter) if module == top else {}

@@ -77,7 +77,8 @@ register=${RELATION:-$register}
 if [ $level = top ] && python3 -c "import sys; sys.path.insert(0, 'tools/eqcheck'); import relations; \
     sys.exit(('$module', '$register') not in relations.RELATIONS)"; then
   relation=$work/relation.lec
-  python3 tools/eqcheck/relations.py $module $register $instance $work/rtl_files.txt $work/rtl $relation \
+  mkdir -p $work/relation
+  python3 tools/eqcheck/relations.py $module $register $instance $work/rtl_files.txt $work/relation $relation \
     --round-units $ROUND_UNITS --renames $work/renames.lec || exit 4
   echo "relation: $(grep -c '^map' $relation) map and $(grep -c '^inv' $relation) inv lines"
 fi
@@ -93,18 +94,24 @@ echo "synthesis $(( $(date +%s) - start )) s"
 
 libs=$(printf "'%s', " $(realpath $LIB_FILES))
 
+# gatesyn's reference of the given sources
+reference() {
+  local golden=$1 out=$2 log=$3
+  shift 3
+  $GATESYN ref --top $golden ${parameters:+$(printf -- '-G %s ' $parameters)} $(printf -- '--lib %s ' $LIB_FILES) \
+    --all-boxes -o $out "$@" > $log 2>&1 || { tail -20 $log; return 5; }
+}
+
 # one proof in a folder of its own, against the reference of the given sources
 # eqcheck refuses paths through links and inputs in its working folder
 prove() {
   local folder=$1 golden=$2 hints=$3 title=$4
   shift 4
   mkdir -p $folder/in
-  $GATESYN ref --top $golden ${parameters:+$(printf -- '-G %s ' $parameters)} $(printf -- '--lib %s ' $LIB_FILES) \
-    --all-boxes --findings $folder/in/findings.txt -o $folder/in/ref.v "$@" > $folder/ref.log 2>&1 \
-    || { tail -20 $folder/ref.log; return 5; }
+  reference $golden $folder/in/ref.v $folder/ref.log --findings $folder/in/findings.txt "$@" || return 5
   cp $work/synth/$top.v $folder/in/net.v
   cp -r $work/synth/stages $folder/in/stages
-  [[ $hints != *.lec* ]] || cp $work/$(basename ${hints//\'/}) $folder/in/stages/
+  [[ $hints != *.lec* ]] || cp $work/hints/$(basename ${hints//\'/}) $work/hints/source.v* $folder/in/stages/
 
   # every port is compared, from a reset of all domains in functional mode
   cat > $folder/job.yaml <<END
@@ -142,23 +149,29 @@ if [ -z "$relation" ]; then
   exit $?
 fi
 
-# the relation links the rtl to the mutant as read by synthesis, whose stages lead on to the netlist
+# the relation links the rtl to gatesyn's reference of the mutant with the relation's additions, and the stages
+# lead on from there to the netlist
+# synthesis's read.v does not serve as that middle: it names its registers by hash, and its link to the netlist
+# left the gated register banks and the relation's copies without partner
+mkdir -p $work/hints
+reference $top $work/hints/source.v $work/source.log $(cat $work/rtl_files.txt) || exit 5
 chain_hints() {
   grep -E '^(middle|guide) ' $work/synth/stages/hints.lec
-  echo "middle source read.v $top"
+  echo "middle source source.v $top"
   echo "chain source"
   echo "link A source"
   cat $1
 }
-chain_hints $relation > $work/relation.hints.lec
+chain_hints $relation > $work/hints/relation.hints.lec
 prove $work/eqcheck $golden_top "'in/stages/relation.hints.lec'" "mutant $number at $level level, with the relation" \
   $golden_files
 rc=$?
 
-# the netlist also holds what the relation added or renamed, so it is proved equal to the mutant as written too
+# the netlist also holds what the relation added or renamed, so it is proved equal to the mutant as written,
+# without the relation's additions, too
 hints="'in/stages'"
 if [ -s $work/renames.lec ]; then
-  chain_hints $work/renames.lec > $work/renames.hints.lec
+  chain_hints $work/renames.lec > $work/hints/renames.hints.lec
   hints="'in/stages/renames.hints.lec'"
 fi
 prove $work/extras $top "$hints" "mutant $number, its netlist against the mutant as written" $(cat $work/mutant_files.txt)
