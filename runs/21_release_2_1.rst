@@ -287,3 +287,22 @@ After the release: the routed gating check's self-test
 ------------------------------------------------------
 
 The self-test's list of rows that its planted fault must fail still held the scan gates' rows in capture. Since 5151d71 the capture constraints hold each controller's ``sclk`` latch output at 0, so those gates pass no clock in capture and have no gating check to fail; the check's own table of clocked gates already gave them a clock in shift alone. The list now expects them in shift alone. ``scripts/check_gating.sh --self-test`` on run 24's routed layout and parasitics then reported ``the planted fault failed the 20 rows expected and no others`` (exit 0); the check itself is unchanged.
+
+After the release: mutant survivors 96 and 10
+---------------------------------------------
+
+``make mutant-proof`` now proves survivor 96 equal to the RTL at every port from reset on this release's RTL (exit 0 after 129 s, and 22 s for the second job), after c1f4dc7 gave the proof a middle design that the checker can pair with the netlist. Survivor 10 is not proved: its top-level proof gave no answer in 1,791 s, and a scratch simulation showed that the mutant differs at the ports where the master drops ``apb_psel`` before ``apb_pready`` and reads the response anyway, which the APB protocol does not allow. The reasoning above holds only for a master that keeps to the protocol. Both are described in the record of mutant proofs.
+
+Run 25: the release run
+-----------------------
+
+``make release`` of 08f4c32 ran from a clean checkout under ``/var/cache`` with an empty home folder, in 100 minutes: the flow to GDS, the views, and ``signoff run signoff/weft_tc.toml -j 4 --release``. The layout and its figures equal run 24's (setup +38.75 ps, hold +6.392 ps, 31.219 mW, IR 0.79% and 0.84%), and the record check held them to ``runs/signoff.csv``.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 5244 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS weft_tc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The mutant check caught 27 of 30 mutants and 19 of 20 in control logic. Its survivors were 10, 11 and 23, and 96 in the control draw. ``make own-checks`` ran on the same build beside the sign-off run. It failed two targets, both listed misses: the pulse count with extracted delays (10 of 11 windows pass at SS and at FF, the load after entry into test mode fails as before) and the view check (the model comparison's hold of ``scan_in[9]`` against ``sclk`` at SS, 101.12 ps in the netlist and 100.07 ps in the model, in shift and in capture; the functional models compare with no difference). The routed gating check, with its corrected self-test, the reset bands and every other target passed.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run of the flow with the files of the named commit. Runs 01, 02, 07 to 15, 17, 19, 20, 23 and 24 started from a clean checkout; the records of the others say how they were built. Timing is setup at SS with 5% OCV; hold is at FF. A record beside this file gives the paths, the diagnosis and what followed for each run that decided something.
+Each row is a run of the flow with the files of the named commit. Runs 01, 02, 07 to 15, 17, 19, 20 and 23 to 25 started from a clean checkout; the records of the others say how they were built. Timing is setup at SS with 5% OCV; hold is at FF. A record beside this file gives the paths, the diagnosis and what followed for each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +254,16 @@ Each row is a run of the flow with the files of the named commit. Runs 01, 02, 0
      - as run 23
      - 0
      - IR 0.79% (VDD), 0.84% (VSS) in the IR check alone on the same layout
+     - the same layout as run 22
+     - ``21_release_2_1.rst``
+   * - 25
+     - 08f4c32, clean checkout, ``make release``
+     - release 2.1 to GDS and views; SIGNOFF PASS with ``--release`` (30 checks passed, record held); own checks: 2 failed (pulse count with delays, views), both listed
+     - +38.75
+     - 0
+     - +6.4
+     - 0
+     - 0 router, 0 deck markers; IR 0.79% (VDD), 0.84% (VSS)
      - the same layout as run 22
      - ``21_release_2_1.rst``
 

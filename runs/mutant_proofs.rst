@@ -75,4 +75,47 @@ Not covered: outputs during the eight reset rounds are not compared, and glitche
 
 Survivors 19 and 21, in the FCLK controller's scan-enable latch, stay listed as survivors until a test of the test-mode entry and exit rules can observe them.
 
-On release 2.1's RTL (b9ed9a0) the packer compare of survivor 95 is drawn as mutant 96, and 102 is set aside by the check's own rule. ``make mutant-proof`` (``MUTANTS = 96``) ended with no answer there: the search for a relation used up its share of the 1,800 s budget (exit 2 after 1,513 s, "no relation between the registers was found"), while the netlist was proved equal to the mutant as written in 22 s. Survivor 96 is therefore unproved on release 2.1's RTL, and its proof stands for release 1.1's.
+On release 2.1's RTL (b9ed9a0) the packer compare of survivor 95 is drawn as mutant 96, and 102 is set aside by the check's own rule. ``make mutant-proof`` (``MUTANTS = 96``) ended with no answer there: the search for a relation used up its share of the 1,800 s budget (exit 2 after 1,513 s, "no relation between the registers was found"), while the netlist was proved equal to the mutant as written in 22 s. That run used synthesis's ``read.v`` as the middle design between the RTL and the netlist.
+
+Release 2.1's proofs
+--------------------
+
+The log of that run showed the link from the RTL to the middle design proved, with the relation's three maps and four invariants, and the link from the middle design to the netlist not proved. ``read.v`` names its registers by hash, and the checker left them, the gated register banks (``u_lregs.counter``, ``u_lregs.pon_id``, ``u_fregs.length_drop_count``) and the relation's copies without partner. Commit c1f4dc7 makes the middle design the synthesis tool's reference of the mutant with the relation's additions, and writes those additions into a folder of their own, so the second job now compares the netlist with the mutant as written. The relation is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Level
+     - Relation
+     - Verdict
+     - Time
+   * - 96
+     - top
+     - 95's
+     - equivalent, exit 0
+     - 129 s, and 22 s for the second job
+   * - 96
+     - top
+     - none
+     - no answer, wall budget spent, exit 2
+     - 900 s budget
+   * - 0, caught by the bench
+     - top
+     - 96's forced onto it (``RELATION=xgem_left``)
+     - no answer, exit 2, which the script reports as a failure
+     - 893 s of a 900 s budget
+   * - 96, in a scratch copy of the job
+     - top
+     - 96's with the term ``s_phase == 2'd1`` dropped from one invariant
+     - no answer, exit 2
+     - 600 s budget
+   * - 10
+     - top
+     - none
+     - no answer, exit 2, "the designs differ after the rounds that each_clock counts, but no difference was found after more ticks"
+     - 1,791 s of an 1,800 s budget
+
+Survivor 96 is proved equal to the RTL at every port from reset on release 2.1's RTL. The runs with a wrong or spoiled relation show that the relation is proved by the checker and that a relation that does not hold fails the target.
+
+Survivor 10 changes the FCLK register target's ``acknowledge_error`` and ``acknowledge_data`` in a request that meets a reset of its transfer while the target waits in IDLE. A simulation of the top with a read of ``MAX_SDU`` and an FCLK reset inside the transfer gave ``apb_pslverr`` 1 and zero data on the RTL and on the mutant while ``apb_psel`` stayed high until ``apb_pready``. With ``apb_psel`` and ``apb_penable`` dropped once the bridge had taken the access, and the outputs read at the ``apb_pready`` that followed, the RTL gave ``apb_pslverr`` 1 and zero data, and the mutant ``apb_pslverr`` 0 and the register's old value. A master that keeps to the APB protocol never reads that response, so the survivor is harmless under the protocol but not under free inputs, which is what the checker compares. It stays a survivor. That simulation was a scratch bench and is not kept.

@@ -13,7 +13,7 @@ The routed layout of release 2.1 from run 23 (commit ec30f28), with the supply g
 | 1.0 | 2026-12-20 | 6e5401c | 10 (`make signoff`), 11 (`make release`) | First release: the whole design signed off at its targets in func, shift and capture (`runs/10_release.rst`) |
 | 1.1 | 2026-12-21 | e5cf23d (run 15; layout and figures equal to run 12's on 7e66f5a) | 12 and 15 (`make signoff`), 15 (`make release`) | Revision 2: `KEY3_DROP0` and `KEY3_DROP1`, and `ID` 0x57540002, made as an ECO on release 1.0's routed database (`runs/12_eco.rst`, `runs/14_release_1_1.rst`) |
 | 2.0 (never signed off) | | daeb63f (run 19); 0de8a98 builds the same layout | 19 and 20 (`make signoff`) | Revision 2 merged into the RTL and laid out anew with clock gating; timing models in all three modes (`runs/16_release_2_0.rst`) |
-| 2.1 | 2026-12-22 | fcc46ce (run 24, SIGNOFF PASS; layout and figures equal to run 23's on ec30f28) | 21 and 22 (flow), 23 and 24 (`make signoff`) | Release 2.0's lane restart, joint resets, APB errors at a domain reset and assertions in test mode repaired; `scan_en` timed in capture; clock limits judged with OCV and met by new clock-tree work; the HEC as balanced trees; the die re-derived at 214.54 x 133.92 um (`runs/21_release_2_1.rst`) |
+| 2.1 | 2026-12-22 | fcc46ce (run 24, SIGNOFF PASS; layout and figures equal to run 23's on ec30f28) | 21 and 22 (flow), 23 and 24 (`make signoff`), 25 (`make release` of 08f4c32, SIGNOFF PASS) | Release 2.0's lane restart, joint resets, APB errors at a domain reset and assertions in test mode repaired; `scan_en` timed in capture; clock limits judged with OCV and met by new clock-tree work; the HEC as balanced trees; the die re-derived at 214.54 x 133.92 um (`runs/21_release_2_1.rst`) |
 
 Each release is named by the commit that its figures come from. Releases 1.0 and 1.1 are no longer built by CI or by `make signoff`: `make rebuild-release RELEASE=e5cf23d` clones a released commit into `build/releases`, and runs its own `make signoff` there in a clean environment (run 17 in `runs/16_release_2_0.rst`). Release 2.0 never reached SIGNOFF PASS, and release 2.1 replaces it.
 
@@ -22,6 +22,7 @@ Release 2.1's sign-off, from `runs/21_release_2_1.rst`:
 - **Run 23, `make signoff` of ec30f28 from a clean checkout** with an empty build folder and an empty home folder: 28 of the sign-off command's checks passed and the IR check failed (**SIGNOFF FAIL**), because its feed points were still those of release 2.0's slightly larger die. The own checks failed four targets: the feed-point check (same cause), the routed gating check (its script did not read the SLVT sequential views of the SRAM gates; mended in 92a29cd, after which it passed on the same layout), the view check (one model figure 1.05 ps off, a listed miss) and the pulse count with extracted delays (a listed miss, below). Every figure below comes from run 23's layout, which run 22 built before it and run 24 builds again.
 - **Commit fcc46ce** writes the feed points from the new layout; the IR check alone on that layout then passed (0.79% on VDD, 0.84% on VSS).
 - **Run 24, `make signoff` of fcc46ce** from a clean checkout: every check passed (**SIGNOFF PASS**), and its `--record` figures are in `runs/signoff.csv`. Its own checks failed three targets, each listed: the pulse count with extracted delays and the view check, as in run 23, and the routed gating check's self-test, whose planted fault is expected to fail the scan gates' rows in capture too, which the capture constraints now hold off since 5151d71 (20 of the 24 expected rows fail; the check itself passes its 60 rows).
+- **Run 25, `make release` of 08f4c32** from a clean checkout: the same layout and figures, and the sign-off command's release run ended in **SIGNOFF PASS** (30 checks passed, the record check holding the figures of `runs/signoff.csv`). The own checks, run on the same build, failed two targets, both listed misses: the pulse count with extracted delays and the view check. The routed gating check with its corrected self-test and the reset bands passed. The commits after 08f4c32 change documents and the mutant proof's scripts only.
 
 ## Targets
 
@@ -52,11 +53,11 @@ The block is flat, so timing across a hierarchy does not apply. Power, IR drop a
 
 Closed in release 2.1: a lane set again after the freeze point at which it would stop takes no new SDU and starts anew, where it cut an SDU and lost its rest; the PCLK domain alone decides a joint LCLK and PCLK reset, so PLOAM ownership no longer flips and no slot is owned after power-up; an APB access that a reset of its target domain meets ends with `apb_pslverr`; the design's assertions stay off in test mode until the joint reset; `scan_en` is timed in capture to every pin it reaches and meets its bound at every corner; the clock report judges insertion and skew on early and late arrivals in every mode and corner, and every limit is met. Each repair has a test that fails on release 2.0 and passes now. The interface document states the lane restart, the near-miss bands of the joint reset, the power-up overlap of two `pclk` cycles, the lane start after an LCLK reset and the APB window, and its clause on when the ingress takes data is corrected; `make reset-bands` measures the near-miss bands at random clock phases and holds the document's figures. Closed before: releases 1.0 and 1.1, and release 2.0's clock gating, power goals and views, which release 2.1 keeps.
 
-Open: release 2.1 is signed off by run 24 (SIGNOFF PASS of fcc46ce), but own checks are open. The routed gating check's self-test, which failed in run 24 (see above), expected the scan gates' rows to fail in capture, where the capture constraints hold those gates without a clock; it now expects them in shift alone, as the check's own table of clocked gates has it, and passes on run 24's layout with the 20 rows expected. Own checks listed as misses: the pulse count with extracted delays, in which the FCLK domain sees one more functional pulse when `test_mode` rises less than about 170 ps before `fclk` falls, since `test_mode` now reaches the FCLK controller 167 ps after its pin at SS (the interface document asks for 200 ps; the bench keeps its 30 ps guard), and the view check's model comparison (the hold of `scan_in[9]` 1.05 ps off). The own check `reset-bands` came after run 24 and has not run in a `make signoff`; `make reset-bands` passes on release 2.1's RTL, which it measures. The release run (`make release`) of release 2.1 has not been made. The mutant proof of survivor 96 ended undecided on release 2.1's RTL. Nothing stands in `signoff/pending`.
+Open: release 2.1 is signed off by run 24 (SIGNOFF PASS of fcc46ce) and passed the release run (run 25 of 08f4c32), but two own checks are open. The routed gating check's self-test, which failed in run 24 (see above), expected the scan gates' rows to fail in capture, where the capture constraints hold those gates without a clock. It now expects them in shift alone, as the check's own table of clocked gates has it, and passed in run 25 with the 20 rows expected. Own checks listed as misses: the pulse count with extracted delays, in which the FCLK domain sees one more functional pulse when `test_mode` rises less than about 170 ps before `fclk` falls, since `test_mode` now reaches the FCLK controller 167 ps after its pin at SS (the interface document asks for 200 ps; the bench keeps its 30 ps guard), and the view check's model comparison (the hold of `scan_in[9]` 1.05 ps off). Run 25's own checks included the reset bands, which passed. `make mutant-proof` proves survivor 96 on release 2.1's RTL. Nothing stands in `signoff/pending`.
 
-Listed misses and weaknesses: the view check fails on one figure of the model comparison in shift and capture (the hold of `scan_in[9]` against `sclk` at SS, 1.05 ps apart against a tolerance of 1.01 ps), and leaves `scan_en` out of it in capture, where the model writer turns the `set_max_delay` bound into setup arcs that no clocked path matches (the integration notes give the bound instead); the mutant check's survivor 10, a redundant term in the FCLK register bridge, is reasoned harmless but not proved, and the proof of survivor 96 on release 2.1's RTL ended undecided; a reset of the target domain asserted less than about 24 ns before `apb_pready` can end an access with `apb_pslverr` = 0, though the reset undoes a write; resets that come close without overlapping may count as joint, as the interface document states: a PCLK reset that begins less than 3.5 ns after an LCLK reset ends always does, and one 3.5 to 15 ns after it may; an LCLK reset that begins less than 1.5 `fclk` cycles after an FCLK reset ends always does, and one 1.5 to 4.5 cycles after it may, which the source cannot see, so the document forbids that band after an FCLK reset that cut an SDU; an LCLK reset that begins less than about two `pclk` cycles before a PCLK reset ends may not count as joint; hold at FF in shift and capture is +6.4 ps, about half of release 2.0's margin; LCLK's skew, 72.2 ps of 80, is the clock figure with the least margin, since the 5% derates alone spread each domain by 25 to 30 ps; the gated units were compared with their ungated versions by random simulation, not by proof; the key SRAMs' hold checks from `sclk` in capture are removed on the strength of the switch's and the gates' logic and of the test-mode simulation's assertion; the model comparison releases the gates' test enables on its netlist side to work round its timer; the SRAMs' power rests on their typical-only views; the pulse count counts at the switches and on the ungated tree, not behind the gates; the die and the pin positions changed again, so the abstract must be placed anew at the chip; and, from earlier releases, the DRC deck judges only the windows that the check samples, the hand-off views have not been read by a parent design, and the test-mode models carry no arcs for the inputs held by case analysis. `doc/design_review.rst` lists each review finding with the test or run that covers it.
+Listed misses and weaknesses: the view check fails on one figure of the model comparison in shift and capture (the hold of `scan_in[9]` against `sclk` at SS, 1.05 ps apart against a tolerance of 1.01 ps), and leaves `scan_en` out of it in capture, where the model writer turns the `set_max_delay` bound into setup arcs that no clocked path matches (the integration notes give the bound instead); the mutant check's survivor 10, a term of the FCLK register bridge, is harmless only for a master that keeps `apb_psel` high until `apb_pready`, as the APB protocol requires, and is not proved (the equivalence checker's free inputs drop `apb_psel` early, where a simulation shows the mutant's response differs); a reset of the target domain asserted less than about 24 ns before `apb_pready` can end an access with `apb_pslverr` = 0, though the reset undoes a write; resets that come close without overlapping may count as joint, as the interface document states: a PCLK reset that begins less than 3.5 ns after an LCLK reset ends always does, and one 3.5 to 15 ns after it may; an LCLK reset that begins less than 1.5 `fclk` cycles after an FCLK reset ends always does, and one 1.5 to 4.5 cycles after it may, which the source cannot see, so the document forbids that band after an FCLK reset that cut an SDU; an LCLK reset that begins less than about two `pclk` cycles before a PCLK reset ends may not count as joint; hold at FF in shift and capture is +6.4 ps, about half of release 2.0's margin; LCLK's skew, 72.2 ps of 80, is the clock figure with the least margin, since the 5% derates alone spread each domain by 25 to 30 ps; the gated units were compared with their ungated versions by random simulation, not by proof; the key SRAMs' hold checks from `sclk` in capture are removed on the strength of the switch's and the gates' logic and of the test-mode simulation's assertion; the model comparison releases the gates' test enables on its netlist side to work round its timer; the SRAMs' power rests on their typical-only views; the pulse count counts at the switches and on the ungated tree, not behind the gates; the die and the pin positions changed again, so the abstract must be placed anew at the chip; and, from earlier releases, the DRC deck judges only the windows that the check samples, the hand-off views have not been read by a parent design, and the test-mode models carry no arcs for the inputs held by case analysis. `doc/design_review.rst` lists each review finding with the test or run that covers it.
 
-The mutant check catches 27 of 30 mutants and 19 of 20 in control logic, against bars of 26 and 14. Its survivors are listed with the reason for each in release 2.1's run record (10: a redundant refuse term in the FCLK register bridge; 11: a counter bit that the bench never reaches; 23: the FCLK controller's `sclk` latch, which the test-mode simulation kills; 96: a packer compare proved harmless in release 1.1). Coverage is 97.9% of lines and 97.1% of branches.
+The mutant check catches 27 of 30 mutants and 19 of 20 in control logic, against bars of 26 and 14. Its survivors are listed with the reason for each in release 2.1's run record (10: a refuse term in the FCLK register bridge that matters only to a master breaking the APB protocol; 11: a counter bit that the bench never reaches; 23: the FCLK controller's `sclk` latch, which the test-mode simulation kills; 96: a packer compare, proved harmless on release 2.1's RTL by `make mutant-proof`). Coverage is 97.9% of lines and 97.1% of branches.
 
 ## Using the repository
 
@@ -75,7 +76,7 @@ The mutant check catches 27 of 30 mutants and 19 of 20 in control logic, against
 | `make reset-bands` | The near-miss bands of the joint resets, swept at random clock phases against the interface document's figures (about a minute), then the same with the first band's sure part claimed 3 ns too long, which must fail |
 | `make unit-tests` | The unit tests under `tests/`, the test-mode simulation, and the latter on a key SRAM gate that opens in shift, which must fail |
 | `make equivalence` | Equivalence of the placed netlist with the RTL |
-| `make mutant-proof` | The proof that the mutant check's survivor 96 changes no port from reset (on release 2.1's RTL it ended undecided; see the run record) |
+| `make mutant-proof` | The proof that the mutant check's survivor 96 changes no port from reset (exit 0 on release 2.1's RTL in about 2.5 minutes; see the record of mutant proofs) |
 | `make test-mode-mutants` | The test-mode simulation on survivor 23, which must fail it |
 | `make early` | The sign-off command's early run on the placed layout |
 | `make eco`, `make eco-own-checks`, `make eco-signoff` | The block's ECO stage on a routed database, with its start database, patches, registers and sign-off configuration given as `ECO_START`, `ECO_PATCHES`, `ECO_CHANGED`, `ECO_WHOLE` and `ECO_SIGNOFF_CONFIG`. It last ran for release 1.1 (runs 12 and 15) and has not run on the databases of release 2.0 or 2.1 |
