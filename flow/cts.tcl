@@ -296,6 +296,22 @@ dict for {pin before} $parent_arrivals {
     [lindex $choice 1] [lindex $choice 0]]
 }
 
+# test_mode's slew buffers
+# the placement's repair buffered test_mode's long net, and the buffer that it put by the lclk pin
+# took 98 ps of test_mode's way to the fclk controller. the net is rebuilt below instead
+set test_mode_net [[$block findBTerm $entry_pin] getNet]
+set slew_buffers {}
+foreach iterm [$test_mode_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend slew_buffers [$inst getName]
+  }
+}
+if {[llength $slew_buffers]} {
+  remove_buffers [get_cells $slew_buffers]
+}
+puts "$entry_pin: [llength $slew_buffers] slew buffers removed"
+
 # buffer_ports leaves out the inputs under case analysis, and the tree builder sclk, so every input
 # that drives anything but one buffer gets a buffer of its own
 set port_buffer BUFx4_ASAP7_75t_R
@@ -309,7 +325,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set buffer $port_buffer
-  if {[$bterm getSigType] eq "CLOCK" || [$bterm getName] eq "sclk"} {
+  if {[$bterm getSigType] eq "CLOCK" || [$bterm getName] in [list sclk $entry_pin]} {
     set buffer $root_buffer
   }
   insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer -buffer_name port_[$bterm getName] \
@@ -317,33 +333,58 @@ foreach bterm [$block getBTerms] {
   puts "[$bterm getName] gets a port buffer $buffer"
 }
 
-# sclk on its way to the fclk controller
-# the fclk controller stands by the fclk pin on the west edge, 220 um from the sclk pin, so sclk gets
-# a repeater at least every 60 um on its way there
+# repeaters from a port's buffer to the pins of the fclk controller on its net, at least one every
+# 60 um, and the number of repeaters put in
 set repeater_spacing 60.0
-set sclk_buffer [[lindex [[[$block findBTerm sclk] getNet] getITerms] 0] getInst]
-set far_pins {}
-foreach iterm [[[$sclk_buffer findITerm Y] getNet] getITerms] {
-  if {[string match u_fclk_ctrl.* [[$iterm getInst] getName]]} {
-    lappend far_pins $iterm
+proc repeat_to_fclk_controller {port} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set port_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  set far_pins {}
+  foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+    if {[string match u_fclk_ctrl.* [[$iterm getInst] getName]]} {
+      lappend far_pins $iterm
+    }
+  }
+  if {[llength $far_pins] == 0} {
+    puts "error: $port reaches no pin of the fclk controller"
+    exit 1
+  }
+  lassign [$port_buffer getLocation] start_x start_y
+  set end_x [expr {[tcl::mathop::+ {*}[lmap iterm $far_pins {lindex [$iterm getAvgXY] 1}]] / [llength $far_pins]}]
+  set end_y [expr {[tcl::mathop::+ {*}[lmap iterm $far_pins {lindex [$iterm getAvgXY] 2}]] / [llength $far_pins]}]
+  set length [expr {double(abs($end_x - $start_x) + abs($end_y - $start_y)) / $dbu}]
+  set segments [expr {int(ceil($length / $::repeater_spacing))}]
+  set loads [lmap iterm $far_pins {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  for {set step [expr {$segments - 1}]} {$step >= 1} {incr step -1} {
+    set x [expr {($start_x + ($end_x - $start_x) * $step / double($segments)) / $dbu}]
+    set y [expr {($start_y + ($end_y - $start_y) * $step / double($segments)) / $dbu}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $loads -location [list $x $y] \
+      -buffer_name ${port}_repeater_$step -net_name ${port}_repeater_net_$step
+    set repeater [[driver_of [[lindex $far_pins 0] getNet]] getInst]
+    set far_pins [list [$repeater findITerm A]]
+    set loads [get_pins "[$repeater getName]/A"]
+  }
+  puts [format "%s: %d repeaters over %.1f um to the fclk controller" $port [expr {$segments - 1}] $length]
+  return [expr {$segments - 1}]
+}
+
+# sclk on its way to the fclk controller
+# the fclk controller stands by the fclk pin on the west edge, 220 um from the sclk pin
+repeat_to_fclk_controller sclk
+
+# test_mode on its way to the fclk controller
+# it must reach the controller's enable flop within the high phase of fclk in which it rises, so
+# its port buffer and repeaters are kept from the resizing that follows, which had turned the port
+# buffer into a BUFx2
+repeat_to_fclk_controller $entry_pin
+set port_buffer [[lindex [$test_mode_net getITerms] 0] getInst]
+$port_buffer setDoNotTouch 1
+foreach inst [$block getInsts] {
+  if {[string match ${entry_pin}_repeater_* [$inst getName]]} {
+    $inst setDoNotTouch 1
   }
 }
-lassign [$sclk_buffer getLocation] start_x start_y
-set end_x [expr {[tcl::mathop::+ {*}[lmap iterm $far_pins {lindex [$iterm getAvgXY] 1}]] / [llength $far_pins]}]
-set end_y [expr {[tcl::mathop::+ {*}[lmap iterm $far_pins {lindex [$iterm getAvgXY] 2}]] / [llength $far_pins]}]
-set length [expr {double(abs($end_x - $start_x) + abs($end_y - $start_y)) / $dbu}]
-set segments [expr {int(ceil($length / $repeater_spacing))}]
-set loads [lmap iterm $far_pins {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-for {set step [expr {$segments - 1}]} {$step >= 1} {incr step -1} {
-  set x [expr {($start_x + ($end_x - $start_x) * $step / double($segments)) / $dbu}]
-  set y [expr {($start_y + ($end_y - $start_y) * $step / double($segments)) / $dbu}]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $loads -location [list $x $y] \
-    -buffer_name sclk_repeater_$step -net_name sclk_repeater_net_$step
-  set repeater [[driver_of [[lindex $far_pins 0] getNet]] getInst]
-  set far_pins [list [$repeater findITerm A]]
-  set loads [get_pins "[$repeater getName]/A"]
-}
-puts [format "sclk: %d repeaters over %.1f um to the fclk controller" [expr {$segments - 1}] $length]
 
 # non-default rule on every clock net
 # the kit's width tables allow no width between one and five times the least, so the rule keeps

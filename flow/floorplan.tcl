@@ -263,11 +263,16 @@ if {$sorted_names ne $all_names} {
   exit 1
 }
 
-# pins spread evenly over their section of the edge, ordered by name
-proc spread_pins {names edge low high} {
+# pins spread evenly over their section of the edge, ordered by name. the pin named skip keeps its
+# slot empty
+proc spread_pins {names edge low high {skip {}}} {
   set step [expr {($high - $low) / [llength $names]}]
   set position [expr {$low + $step / 2}]
   foreach name $names {
+    if {$name eq $skip} {
+      set position [expr {$position + $step}]
+      continue
+    }
     switch $edge {
       left {
         place_pin -pin_name $name -layer $::pin_layer_horizontal -location [list 0 $position] -force_to_die_boundary
@@ -307,8 +312,13 @@ set south_low [expr {$regfile_east + $pin_edge_margin}]
 set south_high [expr {$map_x - $pin_edge_margin}]
 set south_rest [lsearch -all -inline -not -exact $south_names $middle_south_pin]
 set half [expr {[llength $south_rest] / 2}]
-spread_pins [lrange $south_rest 0 $half-1] bottom $south_low [expr {$die_middle - 1}]
-spread_pins [lrange $south_rest $half end] bottom [expr {$die_middle + 1}] $south_high
+spread_pins [lrange $south_rest 0 $half-1] bottom $south_low [expr {$die_middle - 1}] $entry_pin
+spread_pins [lrange $south_rest $half end] bottom [expr {$die_middle + 1}] $south_high $entry_pin
+
+# test_mode at the west end of the south pins, nearest to the fclk controller, whose enable flop must
+# see it rise before fclk falls. in its slot by name at the east end it took 167 ps at the slow
+# corner. that slot stays empty, so that no other pin moves
+place_pin -pin_name $entry_pin -layer $pin_layer_vertical -location [list $south_low 0] -force_to_die_boundary
 
 close $file
 write_db $results/1_floorplan.odb

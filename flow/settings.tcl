@@ -61,6 +61,7 @@ set west_pins {fclk frst_n s_axis_*}
 set east_pins {lrst_n tx0_* tx1_* bwm_*}
 set south_pins {lclk pclk sclk prst_n apb_* test_mode scan_en test_capture_* scan_in* scan_out*}
 set middle_south_pin lclk
+set entry_pin test_mode
 
 # power grid
 set supply_voltage 0.63
