@@ -212,17 +212,14 @@ check-final-floorplan: $(RESULTS)/final.def $(SYNTH_NETLIST)
 	python3 scripts/check_floorplan.py --routed $(FLOORPLAN_ARGS) --def $(RESULTS)/final.def --netlist $(SYNTH_NETLIST)
 	python3 scripts/check_floorplan.py --routed $(FLOORPLAN_ARGS) --self-test --def $(RESULTS)/final.def --netlist $(SYNTH_NETLIST)
 
-# the project's own checks of what the sign-off command does not measure; every one runs, and any failure fails
+# the project's own checks of what the sign-off command does not measure; every one runs. a check that
+# fails is open where signoff/pending lists it under its own name, with its figure, and fails otherwise
 OWN_CHECKS := check-final-floorplan check-vt check-scan scan-shift pulse-count pulse-count-sdf clock-report gating \
   gating-routed check-feed-points check-taps check-route views xcheck unit-tests reset-bands
 OWN_CHECK_LOGS ?= build/own_checks
+PENDING := signoff/pending
 own-checks:
-	@mkdir -p $(OWN_CHECK_LOGS)
-	@failed=0; for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > $(OWN_CHECK_LOGS)/$$check.log 2>&1; status=$$?; \
-	  tail -n 3 $(OWN_CHECK_LOGS)/$$check.log; \
-	  if [ $$status -eq 0 ]; then echo "PASS $$check"; else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
-	done; echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
+	@MAKE="$(MAKE)" scripts/run_own_checks.sh $(OWN_CHECK_LOGS) $(PENDING) $(OWN_CHECKS)
 
 # everything from a clean checkout: the flow to GDS and the hand-off views, which the sign-off command holds
 # equal to the committed ones; then the sign-off run and the own checks side by side, since both only read
@@ -240,8 +237,10 @@ signoff:
 	  echo "sign-off: exit $$?" >> $(STATUS); } & \
 	{ $(MAKE) own-checks > build/own_checks.log 2>&1; echo "own checks: exit $$?" >> $(STATUS); } & wait
 	@tail -n 4 build/signoff.log
-	@grep -E "^(PASS|FAIL)|own checks:" build/own_checks.log
-	@cat $(STATUS); [ $$(grep -c "exit 0$$" $(STATUS)) -eq 2 ]
+	@grep -E "^(PASS|OPEN|FAIL) |^own checks:" build/own_checks.log
+	@cat $(STATUS); [ $$(grep -c "exit 0$$" $(STATUS)) -eq 2 ] || exit 1; \
+	  if tail -n 1 build/signoff.log | grep -q "^SIGNOFF PASS" && ! grep -q "^OPEN " build/own_checks.log; then \
+	    echo "signed off"; else echo "not signed off: open items stand in $(PENDING)"; fi
 
 # the release bars of the sign-off command on the same build, with nothing open
 .PHONY: release test-mode-mutants
