@@ -111,7 +111,12 @@ timeout "$limit" poppy sim -f "$list" -I "$root/tests/top" --top test_modes_tb -
   --threads 4 --build-threads 4 ${only:++case=$only} > "$log" 2>&1
 status=$?
 echo "simulation: exit $status after $(( $(date +%s) - start )) s, see $log"
-grep -E '^(PASS|FAIL)' "$log" | head -n 60
+# the planted copy's failures are expected, so they are shown indented and marked
+if [ -n "$planted" ]; then
+  grep -E '^(PASS|FAIL)' "$log" | head -n 60 | sed 's/^/  planted copy: /'
+else
+  grep -E '^(PASS|FAIL)' "$log" | head -n 60
+fi
 
 result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
 if [ -z "$result" ]; then
@@ -122,7 +127,7 @@ read -r passed _ failed _ <<< "$result"
 
 if [ -n "$planted" ]; then
   if grep -qx 'FAIL key_sram_clock' "$log"; then
-    echo "the planted key SRAM gate is caught: $(grep -E '^key SRAMs:' "$log")"
+    echo "self-test: key SRAM gate opened in shift: fails as it must ($(grep -E '^key SRAMs:' "$log"))"
     echo "1 passed, 0 failed"
     exit 0
   fi

@@ -68,7 +68,12 @@ log=$out/xcheck${mode:+_planted}.log
 timeout "$limit" poppy sim -f "$list" --top xcheck_tb --seed "$seed" \
   --threads 4 --build-threads 4 > "$log" 2>&1
 status=$?
-grep -E '^(MISS|FAIL)' "$log"
+# the planted copy's failures are expected, so they are shown indented and marked
+if [ "$mode" = --planted ]; then
+  grep -E '^(MISS|FAIL)' "$log" | sed 's/^/  planted copy: /'
+else
+  grep -E '^(MISS|FAIL)' "$log"
+fi
 
 result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
 if [ -z "$result" ]; then
@@ -94,7 +99,7 @@ fi
 if [ "$mode" = --planted ]; then
   named=$(grep -c '^FAIL gated clock u_key[01]\.u_sram\.' "$log")
   if [ "$failed" -gt 0 ] && [ "$named" -eq 2 ]; then
-    echo "the planted enable is caught at both key memories' gates"
+    echo "self-test: key memories' gates enabled from a register without reset: fails as it must, both gates named"
     echo "1 passed, 0 failed"
     exit 0
   fi
