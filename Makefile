@@ -1,4 +1,6 @@
 TOP := weft_tc
+# python leaves no byte code beside the scripts, so that the build writes only to build/
+export PYTHONDONTWRITEBYTECODE := 1
 ROUND_UNITS ?= 2
 FLOW_DIR ?= build/flow
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -213,7 +215,7 @@ check-final-floorplan: $(RESULTS)/final.def $(SYNTH_NETLIST)
 	python3 scripts/check_floorplan.py --routed $(FLOORPLAN_ARGS) --self-test --def $(RESULTS)/final.def --netlist $(SYNTH_NETLIST)
 
 # the project's own checks of what the sign-off command does not measure; every one runs. a check that
-# fails is open where signoff/pending lists it under its own name, with its figure, and fails otherwise
+# fails is a listed miss where signoff/pending has it under its own name, with its figure, and fails otherwise
 OWN_CHECKS := check-final-floorplan check-vt check-scan scan-shift pulse-count pulse-count-sdf clock-report gating \
   gating-routed check-feed-points check-taps check-route views xcheck unit-tests reset-bands
 OWN_CHECK_LOGS ?= build/own_checks
@@ -237,10 +239,10 @@ signoff:
 	  echo "sign-off: exit $$?" >> $(STATUS); } & \
 	{ $(MAKE) own-checks > build/own_checks.log 2>&1; echo "own checks: exit $$?" >> $(STATUS); } & wait
 	@tail -n 4 build/signoff.log
-	@grep -E "^(PASS|OPEN|FAIL) |^own checks:" build/own_checks.log
+	@grep -E "^(PASS|MISS|FAIL) |^own checks:" build/own_checks.log
 	@cat $(STATUS); [ $$(grep -c "exit 0$$" $(STATUS)) -eq 2 ] || exit 1; \
-	  if tail -n 1 build/signoff.log | grep -q "^SIGNOFF PASS" && ! grep -q "^OPEN " build/own_checks.log; then \
-	    echo "signed off"; else echo "not signed off: open items stand in $(PENDING)"; fi
+	  if tail -n 1 build/signoff.log | grep -q "^SIGNOFF PASS" && ! grep -q "^MISS " build/own_checks.log; then \
+	    echo "signed off"; else echo "not signed off: listed misses stand in $(PENDING)"; fi
 
 # the release bars of the sign-off command on the same build, with nothing open
 .PHONY: release test-mode-mutants

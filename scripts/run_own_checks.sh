@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # usage: scripts/run_own_checks.sh LOG_DIR PENDING CHECK...
-# runs each make target CHECK, logging to LOG_DIR/CHECK.log. a failed check is OPEN where PENDING
+# runs each make target CHECK, logging to LOG_DIR/CHECK.log. a failed check is a MISS where PENDING
 # has a row whose key is the check's name, and FAIL otherwise. a row under which the check passes
 # fails too, since the row must then go. exits 0 when nothing failed
 set -u
@@ -20,7 +20,7 @@ reason_of() {
 }
 
 passed=0
-open=0
+missed=0
 failed=0
 for check in "$@"; do
   ${MAKE:-make} --no-print-directory "$check" > "$logs/$check.log" 2>&1
@@ -34,8 +34,8 @@ for check in "$@"; do
     echo "FAIL $check: it passes, so its row in $pending must go"
     failed=$((failed + 1))
   elif [ -n "$reason" ]; then
-    echo "OPEN $check: $reason"
-    open=$((open + 1))
+    echo "MISS $check: $reason"
+    missed=$((missed + 1))
   else
     echo "FAIL $check"
     failed=$((failed + 1))
@@ -50,5 +50,5 @@ for key in $(awk '$1 !~ /:/ && NF { print $1 }' "$pending"); do
   fi
 done
 
-echo "own checks: $passed passed, $open open, $failed failed"
+echo "own checks: $passed passed, $missed listed misses, $failed failed"
 [ "$failed" -eq 0 ]
