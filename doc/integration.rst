@@ -7,7 +7,7 @@ Release 1.1 is revision 2 of the register map (Weft-TC interface, Revisions), ma
 
 Release 2.0 is a new layout of revision 2 with clock gating for power (Weft-TC design plan, Clock gating). Software sees no difference: the register map and ``ID`` (0x57540002) are release 1.1's.
 
-Release 2.1 repairs release 2.0's behaviour at a lane restart, at overlapping resets and at an APB access that meets a domain reset, as the interface document now states, and is laid out anew. It keeps the ports, register map, ``ID``, modes and budgets. For the chip it changes the following, and the line card, outline, pin, clock and power figures below are release 2.1's, from the layout that runs 22 to 24 built alike (run 24 is ``make signoff`` of commit fcc46ce) unless a row says otherwise:
+Release 2.1 repairs release 2.0's behaviour at a lane restart, at overlapping resets and at an APB access that meets a domain reset, as the interface document now states, and is laid out anew. It keeps the ports, register map, ``ID``, modes and budgets. For the chip it changes the following, and the line card, outline and pin figures below are release 2.1's, from the layout that runs 22 to 24 built alike (run 24 is ``make signoff`` of commit fcc46ce), unless a row says otherwise or release 2.2 changed them:
 
 - The die is 214.542 x 133.92 um (28,731 um2), derived again by the floorplan at 56.5% from the new synthesis (release 2.0: 214.704 x 134.19 um). The pins keep their edges, layers and order, and their positions move with the outline (Outline, pins and layers). The block's abstract must therefore be placed anew.
 - The block draws 31.2 mW at SS in the workload run, 21.1 mW of it in the SRAMs, which are clocked only in cycles that access them (Power and IR drop).
@@ -15,7 +15,9 @@ Release 2.1 repairs release 2.0's behaviour at a lane restart, at overlapping re
 - In capture, ``scan_en`` has a timing bound of three ``lclk`` periods from its pin, and the capture models carry it (Timing models).
 - In ``shift`` no SRAM is clocked, and every register behind a clock gate shifts on every ``sclk`` pulse, so the chains and the test protocol are unchanged. The chains hold 810 or 811 flops each.
 
-Release 1.0's, 1.1's and 2.0's views stay in their commits, and the other figures in this document are release 1.0's unless a row says otherwise.
+Release 2.2 moves the ``test_mode`` pin to the west end of the south pins (70.57 um), beside the first APB pin, and lays the block out again from release 2.1's RTL and constraints (run 27, ``make signoff`` of commit ee565d1). Every other pin keeps its place, and the die, clocks, modes and budgets are release 2.1's. ``test_mode`` now reaches the FCLK controller 48 ps after its pin at SS, so the tester may raise it as late as 30 ps before ``fclk`` falls (Test access), where release 2.1 needed 200 ps. The clock, ``scan_en``, power and IR figures below are release 2.2's.
+
+Release 1.0's, 1.1's, 2.0's and 2.1's views stay in their commits, and the other figures in this document are release 1.0's unless a row says otherwise.
 
 Line card
 ---------
@@ -33,8 +35,8 @@ Line card
      - 28,731 um2
      - 229,848 um2, without channels
    * - Power at SS, workload run
-     - 31.2 mW (estimate; release 1.1 105.9 mW)
-     - 250 mW (estimate; release 1.1 847 mW)
+     - 30.9 mW (estimate; release 1.1 105.9 mW)
+     - 247 mW (estimate; release 1.1 847 mW)
    * - Scan chains
      - 16 of 810 or 811 flops
      - 128
@@ -100,6 +102,12 @@ The block is 214.542 x 133.92 um (1.602:1, 28,731 um2) with the core 2.16 um ins
      - M4
      - 74.08
      - 75.37
+   * - ``test_mode``
+     - 1
+     - south
+     - M5
+     - 70.57
+     - 70.57
    * - ``apb_paddr``, ``apb_penable``, ``apb_prdata``, ``apb_pready``, ``apb_psel``, ``apb_pslverr``, ``apb_pstrb``, ``apb_pwdata``, ``apb_pwrite``
      - 85
      - south
@@ -118,14 +126,14 @@ The block is 214.542 x 133.92 um (1.602:1, 28,731 um2) with the core 2.16 um ins
      - M5
      - 140.12
      - 141.47
-   * - ``scan_en``, ``scan_in``, ``scan_out``, ``sclk``, ``test_capture_double``, ``test_capture_fclk``, ``test_capture_lclk``, ``test_mode``
-     - 38
+   * - ``scan_en``, ``scan_in``, ``scan_out``, ``sclk``, ``test_capture_double``, ``test_capture_fclk``, ``test_capture_lclk``
+     - 37
      - south
      - M5
      - 142.81
-     - 192.97
+     - 191.63
 
-The ``bwm_data`` pins are interleaved with the lane and control pins of the east edge, and ``lclk`` stands among the ``apb_pwdata`` pins, below the engine column at the middle of the south edge. Release 1.0's document gave 117 APB pins and 39 test pins, which counted wrongly: the port list has 85 and 38. The exact position of every pin is in the LEF abstract.
+The ``bwm_data`` pins are interleaved with the lane and control pins of the east edge, and ``lclk`` stands among the ``apb_pwdata`` pins, below the engine column at the middle of the south edge. ``test_mode`` stands at the west end of the south pins, nearest to the FCLK controller, because it must reach that controller within a high phase of ``fclk`` (see the interface document, Test modes); every other pin is where release 2.1 put it. Release 1.0's document gave 117 APB pins and 39 test pins, which counted wrongly: the port list has 85 and 38. The exact position of every pin is in the LEF abstract.
 
 Routing inside the block uses M1 to M7, supplies included, and the abstract blocks M1 to M7 over the whole outline. The chip may route over the block on M8 and M9 only. ``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide, which run north to south over the whole core.
 
@@ -144,29 +152,29 @@ Clocks
    * - ``lclk``
      - transmit PLL of the instance's SerDes
      - 1244.16 MHz
-     - 297.3 ps
-     - 190.7 ps
-     - 72.2 ps
+     - 301.3 ps
+     - 190.5 ps
+     - 75.5 ps
    * - ``fclk``
      - traffic manager
      - 1000 MHz
-     - 226.6 ps
-     - 145.6 ps
-     - 54.1 ps
+     - 227.3 ps
+     - 147.6 ps
+     - 53.1 ps
    * - ``pclk``
      - system
      - 100 MHz
-     - 226.9 ps
-     - 141.7 ps
-     - 38.8 ps
+     - 219.2 ps
+     - 142.2 ps
+     - 38.5 ps
    * - ``sclk``
      - tester, test modes only
      - up to 100 MHz
-     - 305.6 ps (LCLK domain), 308.5 ps (FCLK), 239.2 ps (PCLK)
-     - 193.6 ps (LCLK domain), 199.7 ps (FCLK), 150.8 ps (PCLK)
-     - 71.1 ps (LCLK domain), 63.3 ps (FCLK), 41.0 ps (PCLK)
+     - 310.6 ps (LCLK domain), 309.1 ps (FCLK), 232.3 ps (PCLK)
+     - 197.4 ps (LCLK domain), 199.7 ps (FCLK), 151.9 ps (PCLK)
+     - 74.4 ps (LCLK domain), 62.6 ps (FCLK), 40.8 ps (PCLK)
 
-Insertion is the latest late arrival at any sink, from the clock pin through the clock controller, and skew the latest late less the earliest early arrival, both on the extracted layout of run 22 with the block's 5% derates on cells and nets (``make clock-report``, every mode and corner). The earliest early arrivals at SS are 225.1 ps (``lclk``), 172.5 ps (``fclk``) and 188.1 ps (``pclk``), and in shift 234.5, 245.2 and 198.1 ps for ``sclk`` at the LCLK, FCLK and PCLK sinks. Insertion is held to at most 350 ps so that the block balances with its neighbours. The chip balances its own port registers against these arrivals. The three functional clocks are asynchronous to one another, and every crossing inside the block is synchronized. ``sclk`` is stopped low in functional operation and is never related to the functional clocks.
+Insertion is the latest late arrival at any sink, from the clock pin through the clock controller, and skew the latest late less the earliest early arrival, both on the extracted layout of run 27 (release 2.2) with the block's 5% derates on cells and nets (``make clock-report``, every mode and corner). The earliest early arrivals at SS are 225.8 ps (``lclk``), 174.2 ps (``fclk``) and 180.7 ps (``pclk``), and in shift 236.2, 246.5 and 191.5 ps for ``sclk`` at the LCLK, FCLK and PCLK sinks. Insertion is held to at most 350 ps so that the block balances with its neighbours. The chip balances its own port registers against these arrivals. The three functional clocks are asynchronous to one another, and every crossing inside the block is synchronized. ``sclk`` is stopped low in functional operation and is never related to the functional clocks.
 
 Port budgets
 ------------
@@ -216,7 +224,7 @@ The LCLK and FCLK domains each have a clock controller, and the PCLK domain a te
      - Ports
      - Effect
    * - enter
-     - ``test_mode`` and ``scan_en`` rise together, or ``test_mode`` first, while ``lclk`` and ``fclk`` are high and ``pclk`` and ``sclk`` are low, with ``test_mode`` at least 200 ps before ``fclk`` falls at the pin
+     - ``test_mode`` and ``scan_en`` rise together, or ``test_mode`` first, while ``lclk`` and ``fclk`` are high and ``pclk`` and ``sclk`` are low, with ``test_mode`` at least 30 ps before ``fclk`` falls at the pin
      - The LCLK and FCLK domains see no further edge of their own clock. The PCLK domain runs on ``sclk``.
    * - shift
      - ``test_mode`` and ``scan_en`` at 1, ``sclk`` pulses
@@ -236,7 +244,7 @@ The LCLK and FCLK domains each have a clock controller, and the PCLK domain a te
 Power and IR drop
 -----------------
 
-The supply is one domain at 0.7 V nominal (0.63 V at SS). Release 2.1 draws 31.2 mW at SS in the testbench's workload run, 21.1 mW of it in the 12 SRAMs, each counted at its typical view's power plus 1.5 mW, and 10.1 mW in the cells (run 23). Release 2.0 drew 31.1 mW and release 1.1 105.9 mW. Eight instances on a line card draw 250 mW. The groups below are release 2.0's (run 19) and were not broken down again for release 2.1, whose total differs by 0.2 mW.
+The supply is one domain at 0.7 V nominal (0.63 V at SS). Release 2.2 draws 30.9 mW at SS in the testbench's workload run, 21.1 mW of it in the 12 SRAMs, each counted at its typical view's power plus 1.5 mW, and 9.7 mW in the cells (run 27). Release 2.1 drew 31.2 mW, release 2.0 31.1 mW and release 1.1 105.9 mW. Eight instances on a line card draw 247 mW. The groups below are release 2.0's (run 19) and were not broken down again for releases 2.1 and 2.2, whose totals differ from it by 0.2 mW or less.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +276,7 @@ The supply is one domain at 0.7 V nominal (0.63 V at SS). Release 2.1 draws 31.2
 
 The SRAM figures are their typical views' power, which with gating is charged only on the edges that reach them. The units' rows count their flops, gates and macros, and the flat netlist files the rest of the logic under the top.
 
-The chip feeds the block along all four edges of its core ring, where the chip's mesh meets the block's M6 and M7 straps. Fed at those points, the block's own static drop at SS is 0.79% of 0.63 V on VDD and 0.84% on VSS (release 2.1, the sign-off IR check on run 23's layout; release 1.1: 2.01% and 2.03%). The specification gives the block 2.5% per rail. Drops at the block and chip levels add, so the chip's grid must deliver the supply to the block's edges within the chip's total budget less the block's 2.5%. A chip that drops vias from M8 onto the M7 straps over the whole block feeds it better than the check assumes. The feed points that the check used are in the sign-off configuration's feed-point list.
+The chip feeds the block along all four edges of its core ring, where the chip's mesh meets the block's M6 and M7 straps. Fed at those points, the block's own static drop at SS is 0.84% of 0.63 V on VDD and 0.74% on VSS (release 2.2, the sign-off IR check of run 27; release 2.1: 0.79% and 0.84%; release 1.1: 2.01% and 2.03%). The specification gives the block 2.5% per rail. Drops at the block and chip levels add, so the chip's grid must deliver the supply to the block's edges within the chip's total budget less the block's 2.5%. A chip that drops vias from M8 onto the M7 straps over the whole block feeds it better than the check assumes. The feed points that the check used are in the sign-off configuration's feed-point list.
 
 Hand-off views
 --------------
@@ -364,13 +372,13 @@ The shift and capture models let the chip time the block's scan and test ports i
      -
      - none
 
-In its shift and capture modes the chip reads the matching model at each corner in place of the functional one, with ``sclk`` as the block's scan clock. The early ``sclk`` clock tree arc (24 ps at SS, against 284 ps late in shift and 218 ps in capture) is that of the scan-enable latches in the two clock controllers, which ``sclk`` reaches ahead of its clock tree. The flops are clocked close to the late figure.
+In its shift and capture modes the chip reads the matching model at each corner in place of the functional one, with ``sclk`` as the block's scan clock. The early ``sclk`` clock tree arc (24 ps at SS, against 286 ps late in shift and 211 ps in capture, release 2.2) is that of the scan-enable latches in the two clock controllers, which ``sclk`` reaches ahead of its clock tree. The flops are clocked close to the late figure.
 
 In the shift model every chain's ends are timed against ``sclk``, and the chip times ``scan_in`` and ``scan_out`` against the tester or the compressor. The capture model holds the controllers' scan-enable latches at 0, as they are once ``scan_en`` has fallen, so each chain's ends are timed against the clock that captures their flops: ``lclk`` or ``fclk`` where the chain starts or ends in the LCLK or FCLK domain, ``sclk`` in the PCLK domain. These arcs matter at the chip only for the capture pulse itself, since the chains are loaded and unloaded in shift. The kit's scan flop has setup and hold arcs on D and SI that do not depend on SE, so both data inputs of every flop are checked, and each model therefore also holds arcs that its mode does not use, such as the functional inputs against ``sclk`` in shift. Such an arc can only add a check at the chip.
 
 The model relates the arcs of ``sclk_lane`` and ``sclk_ingress`` to ``sclk`` and cannot carry the clock groups that make each of them exclusive with the functional clock of its switch. The functional ports of the lane and ingress domains therefore have setup and clock-to-output arcs against ``sclk`` that the block's own timing leaves out. At the chip they add checks between the functional clocks and ``sclk``, which can be cut by false paths on these ports in the test modes or kept as a pessimism.
 
-In capture, ``scan_en`` is bounded from its pin: its fall must reach every scan flop's SE pin, every register gate's test enable, the SRAM enables and the controllers' synchronizers within three ``lclk`` periods less setup (2,411.25 ps, ``set_max_delay`` with the clock latency ignored), since a controller passes the first capture pulse at the fourth rising edge of its clock after it sees ``scan_en`` fall. Inside the block the latest arrival is 1,470.7 ps at SS (at the register gates' test enables) and the least slack 845.9 ps; at FF the least slack is 1,658.1 ps (``reports/scan_enable_slow.txt`` and ``_fast.txt`` of the final timing). The capture models carry this bound as setup arcs of ``scan_en`` against ``lclk``, ``fclk`` and ``sclk``, which the model comparison leaves out because no clocked path of the netlist matches them; the chip should instead give ``scan_en`` its own bound from the tester's pin to the block's pin, within the 845.9 ps that the block leaves at SS. The chip's test sequence must still keep the ordering rules of Test access for ``scan_en``, which no timing check can show.
+In capture, ``scan_en`` is bounded from its pin: its fall must reach every scan flop's SE pin, every register gate's test enable, the SRAM enables and the controllers' synchronizers within three ``lclk`` periods less setup (2,411.25 ps, ``set_max_delay`` with the clock latency ignored), since a controller passes the first capture pulse at the fourth rising edge of its clock after it sees ``scan_en`` fall. Inside the block the latest arrival on run 27's layout is 1,497.8 ps at SS (at a scan flop's SE pin) and the least slack 814.4 ps (at the register gates' test enables); at FF the least slack is 1,640.6 ps (``reports/scan_enable_slow.txt`` and ``_fast.txt`` of the final timing). The capture models carry this bound as setup arcs of ``scan_en`` against ``lclk``, ``fclk`` and ``sclk``, which the model comparison leaves out because no clocked path of the netlist matches them; the chip should instead give ``scan_en`` its own bound from the tester's pin to the block's pin, within the 814.4 ps that the block leaves at SS. The chip's test sequence must still keep the ordering rules of Test access for ``scan_en``, which no timing check can show.
 
 ``test_mode`` and the capture selects have no arcs in any model, and ``scan_en`` none in the functional and shift models, because those modes hold them constant by case analysis. The chip must hold them by case analysis in its matching modes as well, and keep to the rules of Test access for them by the order of its test sequence.
 
@@ -441,6 +449,8 @@ Results of the shift and capture models, run on the release 1.0 layout (built fr
      - 0.24 ps (``scan_out[0]``, ``sclk``)
 
 Setup has more figures than in func because the functional inputs are also timed against ``sclk``, and hold has fewer than setup because the crossings between the functional clocks and ``sclk`` have no hold check.
+
+The layout of run 27 passes the comparison in all three modes at both corners. Its closest figure is the hold of ``apb_penable`` against ``pclk`` at SS, 0.88 ps apart, 0.87 of its tolerance. Release 2.1's layout failed it on one figure, the hold of ``scan_in[9]`` against ``sclk`` at SS in shift and capture: 101.12 ps on the netlist and 100.07 ps in the model, 1.05 ps apart against a tolerance of 1.01 ps (run 26). The models are written by the router's timer, which gives the ``sclk`` side of the PCLK test mux's AND gate an output slew of 11.0 ps where the sign-off timer gives 14.5 ps, so ``sclk`` reached the PCLK flops 1.0 ps earlier in the model. Timed by the router's timer, the netlist gave the model's 100.07 ps. The same difference can appear at another figure near the tolerance on a later layout.
 
 Typical-only SRAM views
 -----------------------

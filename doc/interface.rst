@@ -508,7 +508,7 @@ Test modes
 
 In shift every scan flop shifts on ``sclk``, and the memories are disabled. The clock controllers' own registers are not on the chains. While ``test_mode`` is 1 the PCLK domain, APB included, runs on ``sclk`` and ignores ``pclk``, and the LCLK and FCLK domains receive no pulse of their own clocks outside a capture. With ``scan_en`` at 0 and ``sclk`` stopped low they therefore hold their state, and a capture advances the chosen domain by exactly its one or two cycles, so a lane that was running resumes where it stopped when ``test_mode`` returns to 0 between frames of a test.
 
-The controllers' switches respond to ``test_mode`` without a register, so the mode changes only at safe moments. ``scan_en`` and ``test_mode`` rise together, or ``test_mode`` first, while ``lclk`` and ``fclk`` are high and ``pclk`` and ``sclk`` are low, after which the LCLK and FCLK domains see no further rising edge. ``test_mode`` must rise at least 200 ps before the falling edge of ``fclk`` at the pins, since it reaches the FCLK controller 167 ps after its pin at SS; raised later, the FCLK domain may see one more rising edge. ``test_mode`` falls only while all four clocks are low, and at least 200 ps before the next rising edge of ``lclk`` and of ``fclk`` at the pins, because the functional switch opens one reset-to-output delay of its enable flop after ``test_mode`` falls. ``scan_en`` stays at 1 for at least 8 cycles of the chosen clock before it falls for a capture. During an FCLK capture a waiting AXI beat is taken once for each capture pulse. In test mode the APB port is driven from ``sclk`` edges and its outputs change only at rising ``sclk`` edges. A PCLK reset sets ``apb_prdata`` and ``apb_pslverr`` to 0. In capture the chosen domain's clock controller passes exactly one pulse of its functional clock, or two with ``test_capture_double``, after ``scan_en`` falls, and the PCLK domain captures on an ``sclk`` pulse. ``scan_en`` and the capture ports change only while ``sclk`` is stopped low. After ``scan_en`` falls the tester waits at least 8 cycles of the chosen clock before it raises ``scan_en`` again, and the first ``sclk`` pulse after that shifts every domain.
+The controllers' switches respond to ``test_mode`` without a register, so the mode changes only at safe moments. ``scan_en`` and ``test_mode`` rise together, or ``test_mode`` first, while ``lclk`` and ``fclk`` are high and ``pclk`` and ``sclk`` are low, after which the LCLK and FCLK domains see no further rising edge. ``test_mode`` must rise at least 30 ps before the falling edge of ``fclk`` at the pins, since at SS it reaches the FCLK controller 48 ps after its pin and the falling edge of ``fclk`` reaches it after 28 ps; raised later, the FCLK domain may see one more rising edge. ``test_mode`` falls only while all four clocks are low, and at least 200 ps before the next rising edge of ``lclk`` and of ``fclk`` at the pins, because the functional switch opens one reset-to-output delay of its enable flop after ``test_mode`` falls. ``scan_en`` stays at 1 for at least 8 cycles of the chosen clock before it falls for a capture. During an FCLK capture a waiting AXI beat is taken once for each capture pulse. In test mode the APB port is driven from ``sclk`` edges and its outputs change only at rising ``sclk`` edges. A PCLK reset sets ``apb_prdata`` and ``apb_pslverr`` to 0. In capture the chosen domain's clock controller passes exactly one pulse of its functional clock, or two with ``test_capture_double``, after ``scan_en`` falls, and the PCLK domain captures on an ``sclk`` pulse. ``scan_en`` and the capture ports change only while ``sclk`` is stopped low. After ``scan_en`` falls the tester waits at least 8 cycles of the chosen clock before it raises ``scan_en`` again, and the first ``sclk`` pulse after that shifts every domain.
 
 After a test that shifted the chains, the tester returns ``test_mode`` to 0 and then asserts ``lrst_n``, ``frst_n`` and ``prst_n`` together for at least 4 cycles of each clock, as at power-up, before functional use. The shifted state is not a functional state, and the state that two domains share is cleared only by a joint reset.
 

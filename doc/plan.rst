@@ -348,7 +348,7 @@ Clock trees
 
 The tree builder builds one tree for each functional clock from its controller's output, with SLVT buffers (``BUFx4`` to ``BUFx12f``, a ``BUFx16f`` root), at most 50 ps of skew and 50 ps of slew as its own aims, and clock wires priced on M5. The flow then mends what the builder leaves:
 
-- Each controller stands just inside the core beside its functional clock pin, moved there after global placement and legalized: ``lclk``'s at the middle of the south edge, ``fclk``'s on the west edge and ``pclk``'s on the south edge. ``sclk`` reaches the FCLK controller over 220 um, and gets a ``BUFx12f`` repeater at least every 60 um on the way.
+- Each controller stands just inside the core beside its functional clock pin, moved there after global placement and legalized: ``lclk``'s at the middle of the south edge, ``fclk``'s on the west edge and ``pclk``'s on the south edge. ``sclk`` reaches the FCLK controller over 220 um, and gets a ``BUFx12f`` repeater at least every 60 um on the way. ``test_mode`` must reach that controller's enable flop before the falling edge of ``fclk`` in the high phase in which it rises, so its pin stands at the west end of the south pins, 102 um from the controller, with a ``BUFx16f`` port buffer and a ``BUFx12f`` repeater that are kept from resizing.
 - The switch cells of each controller are the LVT ``AND2x2`` and, for the output, ``OR2x4``, and are kept from the timing repair, which sees the test-mode gates as untimed in ``func``.
 - The builder puts a root and a leaf buffer between each clock port and its controller. The root buffer drives the controller's pins itself, and the leaf is removed.
 - Each lockup latch hangs on the leaf net of the flop that launches into it.

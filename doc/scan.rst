@@ -424,9 +424,9 @@ The ordering rules are those of Weft-TC interface, Test modes. The table gives t
    * - Rule
      - Reason in the circuit
    * - ``test_mode`` rises with ``scan_en`` or before it, while ``lclk`` and ``fclk`` are high and ``pclk`` and ``sclk`` are low.
-     - The functional enable closes at the next falling edge, so the high phase in progress ends normally and no further rising edge follows. ``test_mode`` releases the enable flop's reset, which must come before that falling edge: it reaches the FCLK controller, which stands by the ``fclk`` pin on the west edge, 167 ps after the pin at SS and 86 ps at FF, so ``test_mode`` must rise at least 200 ps before ``fclk`` falls. The PCLK test mux switches at once, so a high ``pclk`` would be cut short. With ``sclk`` low, the ``sclk`` enable opens between pulses.
+     - The functional enable closes at the next falling edge, so the high phase in progress ends normally and no further rising edge follows. ``test_mode`` releases the enable flop's reset, which must come before that falling edge. The ``test_mode`` pin stands at the west end of the south pins, nearest to the FCLK controller by the ``fclk`` pin, and has a ``BUFx16f`` port buffer and a ``BUFx12f`` repeater on its way there. It reaches that controller's enable flop 47.6 ps after the pin at SS (33.0 ps at FF), and the falling edge of ``fclk`` reaches the flop's clock 28.2 ps after its pin (16.3 ps), so ``test_mode`` must rise at least 30 ps before ``fclk`` falls. At the LCLK controller the figures are 25.5 ps and 27.4 ps. The PCLK test mux switches at once, so a high ``pclk`` would be cut short. With ``sclk`` low, the ``sclk`` enable opens between pulses.
    * - ``test_mode`` falls only while all four clocks are low, and at least 200 ps before the next rising edge of ``lclk`` and ``fclk``.
-     - The reset forces the functional enable on, and the test mux switches at once. A clock that is high at that moment would give a short pulse. On the routed block at SS the enable reaches the LCLK switch 126 ps after ``test_mode`` falls at its pin (47 ps in the port buffer and 80 ps from the flop's reset to its output), while ``lclk`` reaches it 16 ps after its pin, so a rising edge less than 110 ps after the fall is cut short. For FCLK the figure is 58 ps.
+     - The reset forces the functional enable on, and the test mux switches at once. A clock that is high at that moment would give a short pulse. On the routed block at SS the enable reaches the LCLK switch up to 126 ps after ``test_mode`` falls at its pin (26 ps to the flop and up to 100 ps from its reset to its output), while ``lclk`` reaches it 15 ps after its pin, so a rising edge less than 111 ps after the fall is cut short. For FCLK, whose flop ``test_mode`` reaches after 51 ps, the figure is 135 ps.
    * - ``scan_en`` and the capture selects change only while ``sclk`` is stopped low.
      - The ``sclk`` enable latch is transparent while ``sclk`` is low, so a change of ``scan_en`` reaches the switches between pulses. The capture selects are read when ``scan_en`` falls and must be steady by then.
    * - ``scan_en`` stays at 1 for at least 8 cycles of the chosen clock before it falls.
@@ -538,15 +538,15 @@ The target then runs the same bench on a copy of the netlist with ``test_capture
      - not applicable
      - not recorded
    * - SS delays
-     - 10 of 11: the load fails
-     - 414.3 ps and 512.7 ps
-     - 311 s
+     - 11 of 11
+     - 414.2 ps and 512.5 ps
+     - 155 s
    * - FF delays
-     - 10 of 11: the load fails
+     - 11 of 11
      - 404.9 ps and 503.0 ps
-     - 313 s
+     - 168 s
 
-The figures are those of run 23's layout. With extracted delays the first window, the load after entry into test mode, fails at both corners: the FCLK domain sees 812 rising edges instead of 811, the first being one more functional pulse (512.7 ps wide at SS). The bench raises ``test_mode`` 350 ps after ``fclk`` rose and as little as 30 ps before it falls, and ``test_mode`` reaches the reset of the FCLK controller's enable flop 167 ps after its pin at SS (86 ps at FF), since that controller now stands by the ``fclk`` pin on the west edge, 220 um from the test pins. The flop therefore misses the falling edge of the high phase in progress and closes one cycle later. The interface document asks since release 2.1 for ``test_mode`` to rise at least 200 ps before ``fclk`` falls; the bench keeps its 30 ps guard, so this run stays a listed miss until ``test_mode`` reaches the controller sooner. Every later window, captures and unloads, passes at both corners.
+The figures are those of run 27's layout. The bench raises ``test_mode`` 350 ps after ``fclk`` rose and as little as 30 ps before it falls (65 ps in these runs), and ``test_mode`` reaches the reset of the FCLK controller's enable flop 47.6 ps after its pin at SS and 33.0 ps at FF, while the falling edge of ``fclk`` reaches the flop's clock after 28.2 ps and 16.3 ps. On release 2.1's layout, where ``test_mode`` stood at the east end of the south pins and took 167 ps, the load after entry failed at both corners with 812 FCLK edges instead of 811 (runs 23 to 26).
 
 Edges are counted on the nets at their drivers and not at each pin, so interconnect delay between a leaf buffer and its pins is not seen. Test mode is entered at one phase of the clocks only, and ``test_mode`` never falls. Captured values are not predicted, and setup and hold are not checked in the delayed runs.
 

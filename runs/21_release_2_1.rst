@@ -306,3 +306,8 @@ Run 25: the release run
     SIGNOFF PASS weft_tc: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The mutant check caught 27 of 30 mutants and 19 of 20 in control logic. Its survivors were 10, 11 and 23, and 96 in the control draw. ``make own-checks`` ran on the same build beside the sign-off run. It failed two targets, both listed misses: the pulse count with extracted delays (10 of 11 windows pass at SS and at FF, the load after entry into test mode fails as before) and the view check (the model comparison's hold of ``scan_in[9]`` against ``sclk`` at SS, 101.12 ps in the netlist and 100.07 ps in the model, in shift and in capture; the functional models compare with no difference). The routed gating check, with its corrected self-test, the reset bands and every other target passed.
+
+After the release: the two listed misses
+----------------------------------------
+
+Release 2.2 closes the pulse count with extracted delays by moving the ``test_mode`` pin, and its layout passes the view check, whose miss here came from a difference between the model writer's timer and the sign-off timer. Runs 26 and 27 are recorded in ``26_test_entry.rst``.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run of the flow with the files of the named commit. Runs 01, 02, 07 to 15, 17, 19, 20 and 23 to 25 started from a clean checkout; the records of the others say how they were built. Timing is setup at SS with 5% OCV; hold is at FF. A record beside this file gives the paths, the diagnosis and what followed for each run that decided something.
+Each row is a run of the flow with the files of the named commit. Runs 01, 02, 07 to 15, 17, 19, 20 and 23 to 27 started from a clean checkout; the records of the others say how they were built. Timing is setup at SS with 5% OCV; hold is at FF. A record beside this file gives the paths, the diagnosis and what followed for each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -266,6 +266,26 @@ Each row is a run of the flow with the files of the named commit. Runs 01, 02, 0
      - 0 router, 0 deck markers; IR 0.79% (VDD), 0.84% (VSS)
      - the same layout as run 22
      - ``21_release_2_1.rst``
+   * - 26
+     - 0ce1091, clean checkout, ``make signoff``
+     - release 2.1 to GDS and views again on a new machine; SIGNOFF PASS (30 checks, record held); own checks: 2 failed (pulse count with delays, views), so the target exited 2
+     - +38.75
+     - 0
+     - +6.4
+     - 0
+     - 0 router, 0 deck markers; IR 0.79% (VDD), 0.84% (VSS)
+     - the same layout as run 22
+     - ``26_test_entry.rst``
+   * - 27
+     - ee565d1, clean checkout, ``make signoff`` with ``--record``
+     - release 2.2 (``test_mode`` at the west end of the south pins) to GDS and views; SIGNOFF PASS (29 checks); own checks: 16 passed, 0 failed; its figures recorded in ``runs/signoff.csv``; 30.85 mW, cells 9.72 mW
+     - +39.00 (every mode)
+     - 0
+     - +8.5 (every mode)
+     - 0
+     - 0 router, 0 deck markers; IR 0.84% (VDD), 0.74% (VSS)
+     - die 214.54 x 133.92 um, 56.18% of the core; 52,787 logic cells
+     - ``26_test_entry.rst``
 
 The RTL of release 1.0 was frozen at commit 36604cc, which every run from 03 to 15 used; the ECO of runs 12 to 15 applied its ``eco/rtl.patch`` to a copy of it. Release 2.0 changed the RTL for the power report's reason (run 16): revision 2 merged in 489b80d and the clock gates in 295e21b, which runs 18 to 20 used. A later RTL change needs a reason from a report, a review or a failing test, and starts a new run. Release 2.1 changed the RTL for the repairs of release 2.0's failing tests at a lane restart, overlapping resets, APB accesses that meet a reset and test mode (65afd82) and for run 21's setup miss (b9ed9a0), which runs 22 and 23 used.
 

@@ -108,3 +108,6 @@ Every check that the project writes was run once on a deliberately bad input, in
    * - reset bands (``make reset-bands``)
      - the first band's sure part claimed as less than 6.5 ns in place of 3.5 ns (``+planted``), run in every ``make reset-bands``
      - ``FAIL: PCLK reset after an LCLK reset, 5.00 ns: joint in 11 of 12 tries, expected all`` and one more step, exit 1
+   * - own-check runner (``scripts/run_own_checks.sh``, in ``make own-checks``)
+     - a pending list with a row under ``check-vt``, which passes; a failing target with no row; a row that names no check; no pending list
+     - ``FAIL check-vt: it passes, so its row ... must go``, ``FAIL no-such-check`` and ``FAIL stale-row: listed in ..., but no such check ran``, each with exit 1; ``no pending list`` with exit 2. With a row under the failing target it printed ``MISS no-such-check: ...`` and exited 0
