@@ -134,4 +134,17 @@ Run 27 ran the runner as of ee565d1, which named a listed miss OPEN; 5780c3e nam
 
 The mutant check caught 27 of 30 and 19 of 20 in control logic, with survivors 10, 11, 23 and 96 as in release 2.1, and coverage is 97.9% of lines and 97.1% of branches. LCLK's skew of 75.5 ps, 4.5 ps inside the limit, is now the clock figure with the least margin. Run 26 printed its figures from ``runs/signoff.csv`` as recorded by run 24, and run 27's replace them.
 
-``make release`` was not run on release 2.2. CI (``.ci/run``) passed on ee565d1 from a clean checkout in 10 minutes (8 passed, 0 failed).
+CI (``.ci/run``) passed on ee565d1 from a clean checkout in 10 minutes (8 passed, 0 failed), and on 7d3e3a1.
+
+Run 28
+------
+
+Run 28 is ``make release`` of 7d3e3a1 from a clean checkout with an empty home folder. It built the same layout and views, and the sign-off command's release run held them to run 27's recorded figures:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS weft_tc: 30 passed; not applicable: frozen, antenna, levels, faults
+    release: exit 0
+
+The commits between ee565d1 and 7d3e3a1 change the own-check runner's wording, the Python byte code setting and documents only. ``make release`` runs no own checks.

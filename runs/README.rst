@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run of the flow with the files of the named commit. Runs 01, 02, 07 to 15, 17, 19, 20 and 23 to 27 started from a clean checkout; the records of the others say how they were built. Timing is setup at SS with 5% OCV; hold is at FF. A record beside this file gives the paths, the diagnosis and what followed for each run that decided something.
+Each row is a run of the flow with the files of the named commit. Runs 01, 02, 07 to 15, 17, 19, 20 and 23 to 28 started from a clean checkout; the records of the others say how they were built. Timing is setup at SS with 5% OCV; hold is at FF. A record beside this file gives the paths, the diagnosis and what followed for each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +285,16 @@ Each row is a run of the flow with the files of the named commit. Runs 01, 02, 0
      - 0
      - 0 router, 0 deck markers; IR 0.84% (VDD), 0.74% (VSS)
      - die 214.54 x 133.92 um, 56.18% of the core; 52,787 logic cells
+     - ``26_test_entry.rst``
+   * - 28
+     - 7d3e3a1, clean checkout, ``make release``
+     - release 2.2 to GDS and views; SIGNOFF PASS with ``--release`` (30 checks passed, record held)
+     - +39.00
+     - 0
+     - +8.5
+     - 0
+     - 0 router, 0 deck markers; IR 0.84% (VDD), 0.74% (VSS)
+     - the same layout as run 27
      - ``26_test_entry.rst``
 
 The RTL of release 1.0 was frozen at commit 36604cc, which every run from 03 to 15 used; the ECO of runs 12 to 15 applied its ``eco/rtl.patch`` to a copy of it. Release 2.0 changed the RTL for the power report's reason (run 16): revision 2 merged in 489b80d and the clock gates in 295e21b, which runs 18 to 20 used. A later RTL change needs a reason from a report, a review or a failing test, and starts a new run. Release 2.1 changed the RTL for the repairs of release 2.0's failing tests at a lane restart, overlapping resets, APB accesses that meet a reset and test mode (65afd82) and for run 21's setup miss (b9ed9a0), which runs 22 and 23 used.
