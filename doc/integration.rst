@@ -15,7 +15,7 @@ Release 2.1 repairs release 2.0's behaviour at a lane restart, at overlapping re
 - In capture, ``scan_en`` has a timing bound of three ``lclk`` periods from its pin, and the capture models carry it (Timing models).
 - In ``shift`` no SRAM is clocked, and every register behind a clock gate shifts on every ``sclk`` pulse, so the chains and the test protocol are unchanged. The chains hold 810 or 811 flops each.
 
-Release 2.2 moves the ``test_mode`` pin to the west end of the south pins (70.57 um), beside the first APB pin, and lays the block out again from release 2.1's RTL and constraints (run 27, ``make signoff`` of commit ee565d1). Every other pin keeps its place, and the die, clocks, modes and budgets are release 2.1's. ``test_mode`` now reaches the FCLK controller 48 ps after its pin at SS, so the tester may raise it as late as 30 ps before ``fclk`` falls (Test access), where release 2.1 needed 200 ps. The clock, ``scan_en``, power and IR figures below are release 2.2's.
+Release 2.2 moves the ``test_mode`` pin to the west end of the south pins (70.57 um), beside the first APB pin, and lays the block out again from release 2.1's RTL and constraints (run 27, ``make signoff`` of commit ee565d1). Every other pin keeps its place, and the die, clocks, modes and budgets are release 2.1's. ``test_mode`` reaches the FCLK controller 48 ps after its pin at SS, so the tester may raise it as late as 30 ps before ``fclk`` falls (Test access). The clock, ``scan_en``, power and IR figures below are release 2.2's.
 
 Release 1.0's, 1.1's, 2.0's and 2.1's views stay in their commits, and the other figures in this document are release 1.0's unless a row says otherwise.
 
@@ -133,7 +133,7 @@ The block is 214.542 x 133.92 um (1.602:1, 28,731 um2) with the core 2.16 um ins
      - 142.81
      - 191.63
 
-The ``bwm_data`` pins are interleaved with the lane and control pins of the east edge, and ``lclk`` stands among the ``apb_pwdata`` pins, below the engine column at the middle of the south edge. ``test_mode`` stands at the west end of the south pins, nearest to the FCLK controller, because it must reach that controller within a high phase of ``fclk`` (see the interface document, Test modes); every other pin is where release 2.1 put it. Release 1.0's document gave 117 APB pins and 39 test pins, which counted wrongly: the port list has 85 and 38. The exact position of every pin is in the LEF abstract.
+The ``bwm_data`` pins are interleaved with the lane and control pins of the east edge, and ``lclk`` stands among the ``apb_pwdata`` pins, below the engine column at the middle of the south edge. ``test_mode`` stands at the west end of the south pins, nearest to the FCLK controller, because it must reach that controller within a high phase of ``fclk`` (see the interface document, Test modes); every other pin is in its place by name. Release 1.0's document gave 117 APB pins and 39 test pins, which counted wrongly: the port list has 85 and 38. The exact position of every pin is in the LEF abstract.
 
 Routing inside the block uses M1 to M7, supplies included, and the abstract blocks M1 to M7 over the whole outline. The chip may route over the block on M8 and M9 only. ``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide, which run north to south over the whole core.
 
@@ -450,7 +450,7 @@ Results of the shift and capture models, run on the release 1.0 layout (built fr
 
 Setup has more figures than in func because the functional inputs are also timed against ``sclk``, and hold has fewer than setup because the crossings between the functional clocks and ``sclk`` have no hold check.
 
-The layout of run 27 passes the comparison in all three modes at both corners. Its closest figure is the hold of ``apb_penable`` against ``pclk`` at SS, 0.88 ps apart, 0.87 of its tolerance. Release 2.1's layout failed it on one figure, the hold of ``scan_in[9]`` against ``sclk`` at SS in shift and capture: 101.12 ps on the netlist and 100.07 ps in the model, 1.05 ps apart against a tolerance of 1.01 ps (run 26). The models are written by the router's timer, which gives the ``sclk`` side of the PCLK test mux's AND gate an output slew of 11.0 ps where the sign-off timer gives 14.5 ps, so ``sclk`` reached the PCLK flops 1.0 ps earlier in the model. Timed by the router's timer, the netlist gave the model's 100.07 ps. The same difference can appear at another figure near the tolerance on a later layout.
+The layout of run 27 passes the comparison in all three modes at both corners. Its closest figure is the hold of ``apb_penable`` against ``pclk`` at SS, 0.88 ps apart, 0.87 of its tolerance. The models are written by the router's timer, which gives the ``sclk`` side of the PCLK test mux's AND gate an output slew of 11.0 ps where the sign-off timer gives 14.5 ps, so ``sclk`` reaches the PCLK flops 1.0 ps earlier in the model than in the sign-off timing. A hold figure of about 100 ps at those flops is therefore close to its 1% tolerance on any layout, and the chip's timer may differ from the model by as much.
 
 Typical-only SRAM views
 -----------------------

@@ -546,7 +546,7 @@ The target then runs the same bench on a copy of the netlist with ``test_capture
      - 404.9 ps and 503.0 ps
      - 168 s
 
-The figures are those of run 27's layout. The bench raises ``test_mode`` 350 ps after ``fclk`` rose and as little as 30 ps before it falls (65 ps in these runs), and ``test_mode`` reaches the reset of the FCLK controller's enable flop 47.6 ps after its pin at SS and 33.0 ps at FF, while the falling edge of ``fclk`` reaches the flop's clock after 28.2 ps and 16.3 ps. On release 2.1's layout, where ``test_mode`` stood at the east end of the south pins and took 167 ps, the load after entry failed at both corners with 812 FCLK edges instead of 811 (runs 23 to 26).
+The figures are those of run 27's layout. The bench raises ``test_mode`` 350 ps after ``fclk`` rose and as little as 30 ps before it falls (65 ps in these runs), and ``test_mode`` reaches the reset of the FCLK controller's enable flop 47.6 ps after its pin at SS and 33.0 ps at FF, while the falling edge of ``fclk`` reaches the flop's clock after 28.2 ps and 16.3 ps.
 
 Edges are counted on the nets at their drivers and not at each pin, so interconnect delay between a leaf buffer and its pins is not seen. Test mode is entered at one phase of the clocks only, and ``test_mode`` never falls. Captured values are not predicted, and setup and hold are not checked in the delayed runs.
 

@@ -297,8 +297,8 @@ dict for {pin before} $parent_arrivals {
 }
 
 # test_mode's slew buffers
-# the placement's repair buffered test_mode's long net, and the buffer that it put by the lclk pin
-# took 98 ps of test_mode's way to the fclk controller. the net is rebuilt below instead
+# any slew buffer that the placement's repair put on test_mode's net gives way to the port buffer
+# and repeater below, which bring test_mode to the fclk controller sooner
 set test_mode_net [[$block findBTerm $entry_pin] getNet]
 set slew_buffers {}
 foreach iterm [$test_mode_net getITerms] {
@@ -375,8 +375,8 @@ repeat_to_fclk_controller sclk
 
 # test_mode on its way to the fclk controller
 # it must reach the controller's enable flop within the high phase of fclk in which it rises, so
-# its port buffer and repeaters are kept from the resizing that follows, which had turned the port
-# buffer into a BUFx2
+# its port buffer and repeaters are kept from the resizing that follows. test_mode is constant in
+# every mode, so the repair sees no timed path through them and would shrink them
 repeat_to_fclk_controller $entry_pin
 set port_buffer [[lindex [$test_mode_net getITerms] 0] getInst]
 $port_buffer setDoNotTouch 1

@@ -316,8 +316,8 @@ spread_pins [lrange $south_rest 0 $half-1] bottom $south_low [expr {$die_middle 
 spread_pins [lrange $south_rest $half end] bottom [expr {$die_middle + 1}] $south_high $entry_pin
 
 # test_mode at the west end of the south pins, nearest to the fclk controller, whose enable flop must
-# see it rise before fclk falls. in its slot by name at the east end it took 167 ps at the slow
-# corner. that slot stays empty, so that no other pin moves
+# see it rise before fclk falls. its slot by name at the east end stays empty, so that no other pin
+# moves
 place_pin -pin_name $entry_pin -layer $pin_layer_vertical -location [list $south_low 0] -force_to_die_boundary
 
 close $file

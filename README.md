@@ -20,8 +20,8 @@ Each release is named by the commit that its figures come from. Releases 1.0 and
 
 Release 2.2's sign-off, from `runs/26_test_entry.rst` (release 2.1's runs are in `runs/21_release_2_1.rst`):
 
-- **Run 26, `make signoff` of 0ce1091 (release 2.1) from a clean checkout** on a new machine: SIGNOFF PASS, but the pulse count with extracted delays and the view check failed, so the target exited 2. The summary also showed the expected failures of two planted copies as `FAIL` lines, though both checks passed.
-- **Run 27, `make signoff` of ee565d1 from a clean checkout** with an empty build folder and an empty home folder, with `--record`: **SIGNOFF PASS** (29 checks), all 16 own checks passed, and the target ended with `signed off`. Every figure below comes from run 27, whose figures are in `runs/signoff.csv`. The commits after ee565d1 change the own-check runner's word for a listed miss, keep Python's byte code out of the source tree, and change documents.
+- **Run 26, `make signoff` of 0ce1091 (release 2.1) from a clean checkout** on a new machine: SIGNOFF PASS, but the pulse count with extracted delays and the view check failed, so the target exited 2.
+- **Run 27, `make signoff` of ee565d1 from a clean checkout** with an empty build folder and an empty home folder, with `--record`: **SIGNOFF PASS** (29 checks), all 16 own checks passed, and the target ended with `signed off`. Every figure below comes from run 27, whose figures are in `runs/signoff.csv`. The commits after ee565d1 change the own-check runner's word for a listed miss, keep Python's byte code out of the source tree, and change documents and comments.
 - **Run 28, `make release` of 7d3e3a1** from a clean checkout: the same layout, and the sign-off command's release run ended in **SIGNOFF PASS** (30 checks passed, the record check holding run 27's figures).
 
 ## Targets
@@ -51,11 +51,11 @@ The block is flat, so timing across a hierarchy does not apply. Power, IR drop a
 
 ## What is closed and what is open
 
-Closed in release 2.2: the pulse count with extracted delays passes all 11 windows at SS and FF, since `test_mode` now reaches the FCLK controller's enable flop 47.6 ps after its pin at SS (167 ps in release 2.1) and the interface document asks for it 30 ps before `fclk` falls, the bench's own guard (was 200 ps); the view check passes in all three modes; `make signoff` passes from a clean checkout (run 27). The own-check runner prints one verdict a check, shows the planted copies' expected failures indented and marked, and treats a failed check as a listed miss only under its own row in `signoff/pending`, with its figure.
+Closed in release 2.2: the pulse count with extracted delays passes all 11 windows at SS and FF, since `test_mode` reaches the FCLK controller's enable flop 47.6 ps after its pin at SS and the interface document asks for it 30 ps before `fclk` falls, the bench's own guard; the view check passes in all three modes; `make signoff` passes from a clean checkout (run 27). The own-check runner prints one verdict a check, shows the planted copies' expected failures indented and marked, and treats a failed check as a listed miss only under its own row in `signoff/pending`, with its figure.
 
 Closed in release 2.1: a lane set again after the freeze point at which it would stop takes no new SDU and starts anew, where it cut an SDU and lost its rest; the PCLK domain alone decides a joint LCLK and PCLK reset, so PLOAM ownership no longer flips and no slot is owned after power-up; an APB access that a reset of its target domain meets ends with `apb_pslverr`; the design's assertions stay off in test mode until the joint reset; `scan_en` is timed in capture to every pin it reaches and meets its bound at every corner; the clock report judges insertion and skew on early and late arrivals in every mode and corner, and every limit is met. Each repair has a test that fails on release 2.0 and passes now. The interface document states the lane restart, the near-miss bands of the joint reset, the power-up overlap of two `pclk` cycles, the lane start after an LCLK reset and the APB window, and its clause on when the ingress takes data is corrected; `make reset-bands` measures the near-miss bands at random clock phases and holds the document's figures. Closed before: releases 1.0 and 1.1, and release 2.0's clock gating, power goals and views, which release 2.1 keeps.
 
-Open: nothing stands in `signoff/pending`, and no own check fails. Release 2.2 passed the release run (run 28), which runs no own checks. The view check passes, but the timing models are written by the router's timer, which differs from the sign-off timer at the `sclk` side of the PCLK test mux (an output slew of 11.0 ps against 14.5 ps). Release 2.1's layout failed the check on that account by 0.04 ps (the hold of `scan_in[9]`, 1.05 ps apart against a tolerance of 1.01 ps). On release 2.2's layout the closest figure is at 0.87 of its tolerance, so a later layout can fail the check for the same reason.
+Open: nothing stands in `signoff/pending`, and no own check fails. Release 2.2 passed the release run (run 28), which runs no own checks. The view check passes with its closest figure at 0.87 of its tolerance (the hold of `apb_penable` at SS). The timing models are written by the router's timer, which gives the `sclk` side of the PCLK test mux an output slew of 11.0 ps where the sign-off timer gives 14.5 ps, 1.0 ps of `sclk` latency at the PCLK flops, so a hold figure near 100 ps there sits close to its 1% tolerance on any layout.
 
 Listed weaknesses: the view check leaves `scan_en` out of the comparison in capture, where the model writer turns the `set_max_delay` bound into setup arcs that no clocked path matches (the integration notes give the bound instead); the mutant check's survivor 10, a term of the FCLK register bridge, is harmless only for a master that keeps `apb_psel` high until `apb_pready`, as the APB protocol requires, and is not proved (the equivalence checker's free inputs drop `apb_psel` early, where a simulation shows the mutant's response differs); a reset of the target domain asserted less than about 24 ns before `apb_pready` can end an access with `apb_pslverr` = 0, though the reset undoes a write; resets that come close without overlapping may count as joint, as the interface document states: a PCLK reset that begins less than 3.5 ns after an LCLK reset ends always does, and one 3.5 to 15 ns after it may; an LCLK reset that begins less than 1.5 `fclk` cycles after an FCLK reset ends always does, and one 1.5 to 4.5 cycles after it may, which the source cannot see, so the document forbids that band after an FCLK reset that cut an SDU; an LCLK reset that begins less than about two `pclk` cycles before a PCLK reset ends may not count as joint; the pulse count enters test mode at one clock phase only, 65 ps before `fclk` falls, and in the simulation the FCLK enable flop needs `test_mode` 19.4 ps before that edge at SS, so the 30 ps rule leaves about 10 ps; hold at FF is +8.5 ps, below release 2.0's +13.9 ps; LCLK's skew, 75.5 ps of 80, is the clock figure with the least margin, since the 5% derates alone spread each domain by 25 to 30 ps; the gated units were compared with their ungated versions by random simulation, not by proof; the key SRAMs' hold checks from `sclk` in capture are removed on the strength of the switch's and the gates' logic and of the test-mode simulation's assertion; the model comparison releases the gates' test enables on its netlist side to work round its timer; the SRAMs' power rests on their typical-only views; the pulse count counts at the switches and on the ungated tree, not behind the gates; the `test_mode` pin moved, so the abstract must be placed anew at the chip; and, from earlier releases, the DRC deck judges only the windows that the check samples, the hand-off views have not been read by a parent design, and the test-mode models carry no arcs for the inputs held by case analysis. `doc/design_review.rst` lists each review finding with the test or run that covers it.
 
